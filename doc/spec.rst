@@ -1,0 +1,426 @@
+Ubrique-FTE specification
+=========================
+
+Ubrique-FTE is the floating-tap echo equalizer of one 100G PAM4 lane. It sits
+between the SerDes analog lane and the PCS of a linear-drive-optics switch. In
+the receive path it cancels up to ``TAPS`` echoes at 100 to 611 UI. In the
+transmit path it applies up to ``TAPS`` taps that the link partner requested.
+A correlator of 16 banks by 32 bins finds the echoes, and a placement
+controller decides which echo is cancelled locally and which one the partner
+pre-cancels. Configuration, status and tap requests travel as packets on a
+32-bit stream. The block is one flat level, ``fte``, in ASAP7 at 1.0625 GHz.
+
+Ports, registers and packet formats are in the interface specification
+(*Ubrique-FTE interface*). The reference model in ``model/`` implements every
+rule below bit for bit.
+
+Numbers and notation
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TAPS``
+     - 4 (3 to 5)
+     - floating taps per direction, package parameter
+   * - W
+     - 50
+     - symbols per word, one word per clock cycle each way
+   * - d
+     - 100 to 611
+     - tap or bin delay in UI (symbols)
+   * - A
+     - register ``LEVEL``, default 32
+     - receive level unit; the four levels are -3A, -A, +A, +3A
+   * - s, S
+     - register ``EPOCH``, s from 2 to 14, S = 2^s
+     - sweeps in one correlator epoch
+
+Symbol j of a word is bits [8j+7:8j] of the SerDes buses and bits [2j+1:2j]
+of the PCS buses, symbol 0 first in time. Symbols are Gray coded:
+00 = -3, 01 = -1, 11 = +1, 10 = +3. Samples and transmit levels are two's
+complement. The absolute symbol index of symbol j of word w is i = 50w + j.
+
+``sgn(v)`` is +1 for v >= 0 and -1 for v < 0. ``sign(v)`` is +1, 0 or -1.
+``sat_n(v)`` clamps v to the n-bit two's complement range. ``>>>`` is an
+arithmetic shift (floor).
+
+Receive path
+------------
+
+Word numbering
+~~~~~~~~~~~~~~
+
+The receive path runs while the lane is enabled (``CTRL.rx_enable`` as held in
+the RCLK domain). Word w = 0 is the word that ``serdes_rx_data`` presents at
+the first RCLK edge at which the receive path is enabled, and each later edge
+captures the next word. Disabling the lane, or an RCLK reset, ends the
+numbering; the next enable starts again at w = 0.
+
+Canceler
+~~~~~~~~
+
+For each symbol i of word w, with sample x_i, the canceler forms
+
+.. code-block:: text
+
+   y_i = x_i - sum over enabled local taps k of c_k(w) * a_(i - d_k(w))
+   a_i = +3 if y_i >= 2A;  +1 if 0 <= y_i < 2A;  -1 if -2A <= y_i < 0;  -3 if y_i < -2A
+   e_i = y_i - A * a_i
+
+where c_k = cfull_k >>> 4 is the integer part of the tap's 12-bit coefficient
+``cfull`` (4 fraction bits). y and e are held in 12 and 13 bits, which cannot
+overflow for 8-bit samples, A up to 255 and five taps.
+
+Words 0 to 12 are the refill: every tap is masked (y = x) because a tap at
+611 UI would reach decisions from before the enable. The history depth and the
+refill length follow from 611 UI: word 13, symbol 0, at d = 611 reaches
+i = 650 - 611 = 39, the first word whose reach stays inside words w >= 0.
+
+A tap's delay and coefficient change only between words, for all 50 symbols
+at once. ``d_k(w)`` and ``c_k(w)`` are the values in force for word w.
+
+Loop timing
+~~~~~~~~~~~
+
+Let t_w be the RCLK edge at which word w is captured in the input register.
+The decisions of word w are registered at t_w + 2 and the history serves the
+tap selects of word w + 2 at t_w + 3. This two-cycle loop is why the shortest
+delay is 100 UI: symbol 49 of word w - 2 is the newest decision that word w
+can use. ``pcs_rx_data`` carries the decisions of word w after edge
+t_w + 4 (``RX_LATENCY``), within the PCS's budget of five cycles.
+``pcs_rx_valid`` is 1 for words w >= 13 and 0 for refill words, while the lane
+is disabled and while ``rrst_n`` acts.
+
+Local tap tracking
+~~~~~~~~~~~~~~~~~~
+
+When ``CTRL.track`` is 1, every enabled local tap is tracked by sign-sign LMS
+from word 13 on. For word w the step of tap k is
+
+.. code-block:: text
+
+   step_k(w) = sign( sum over j of sgn(e_(50w+j)) * a_(50w+j-d_k(w)) )
+
+and ``cfull`` is saturated to 12 bits after each step. The step of word w
+is in force from word w + 5 (``LMS_LAG``): c_k(m) includes the steps of words
+up to m - 5. A step is only taken for words for which the tap had the same
+delay; a tap newly placed or moved starts from its stated coefficient.
+
+Correlator
+~~~~~~~~~~
+
+Bin n (0 to 511) of the correlator holds delay d = 100 + n. With n = 16k + b,
+it lives in bank b, word k of that bank's 32x46 macro. Bits [22:0] of the
+macro word hold ``acc_dec``, bits [45:23] hold ``acc_err``, both 23-bit two's
+complement.
+
+The correlator accumulates words w >= 13, at phase k = (w - 13) mod 32. Word w
+is in sweep (w - 13) div 32 and epoch E = (w - 13) div (32 S). At phase k,
+each bank b adds to bin n = 16k + b
+
+.. code-block:: text
+
+   C_dec(w, d) = sum over j of sgn(e_(50w+j)) * a_(50w+j-d)          (9 bits)
+   C_err(w, d) = sum over j of sgn(e_(50w+j)) * sgn(e_(50w+j-d))     (7 bits)
+   acc = C                   in the first sweep of an epoch (clearing sweep)
+   acc = sat23(acc + C)      in every other sweep
+
+so that every bin updates once in 32 cycles, and every bank adds in every
+cycle. An epoch has at most 2^14 sweeps, so 150 x 2^14 stays below 2^22 and
+saturation is only a guard. The decision history is 16 words deep and the
+error-sign history 15 words deep at a correlator lag of one word: bin 611 of
+symbol 0 needs decision age 711 + 50 and error-sign age 661 + 50 counted from
+the newest symbol of the canceler's current word. An elaboration assertion in
+``corr_shift`` checks both depths.
+
+The same words give the error magnitude of epoch E:
+``sum_abs(E)`` = sum over its words and symbols of abs(e_i), saturated to
+40 bits, and ``M(E) = min(sum_abs(E) >> s, 65535)``, which is about 1600 times
+the mean of abs(e).
+
+Placement controller
+--------------------
+
+The controller keeps ``TAPS`` local slots (en, d, cfull) and ``TAPS`` partner
+slots (en, d, t, with t a 6-bit two's complement coefficient in the partner's
+transmit units). With ``CTRL.search`` = 0 the local slots follow the manual
+registers ``LTAP`` and the partner slots are empty. When ``search`` rises, all
+slots start empty.
+
+Ranking pass
+~~~~~~~~~~~~
+
+The reads of the clearing sweep of epoch E + 1 return the final bins of epoch
+E. The controller ranks them in that one pass, for E >= 0 only: the clearing
+sweep of epoch 0 follows an enable or a reset and is never ranked, because the
+macros then hold power-up contents or a partial epoch. A bin read by packet is
+answered from the same pass (see the interface specification).
+
+Everything below is computed from epoch E's bins, ``M = M(E)`` and the slots as
+they were during the pass. Products are exact integers.
+
+.. code-block:: text
+
+   N      = NOISE[s], the noise level round(sqrt(250 * 2^s)) of one bin
+   TH     = thr_mult * N * M                      (placement threshold)
+   MG     = margin * N * M                        (neighbour replacement margin)
+   local slot k:    V_k = cfull_k * 15916 * 2^s  +  C_dec[d_k] * M
+   partner slot k:  V_k = -t_k * A * 7958 * 2^s  +  C_dec[d_k] * M
+   U_k = abs(V_k)                                 (echo estimate, scaled by M)
+
+NOISE[s] for s = 2 to 14 is 32, 45, 63, 89, 126, 179, 253, 358, 506, 716,
+1012, 1431, 2024. The constants 15916 and 7958 convert a coefficient to bin
+units for an epoch of S sweeps: an echo of r LSB gives an expected bin value of
+50 S x 5 x r x 2/(pi m) = 159.15 S r / m for a mean error magnitude m (the
+error is taken as Gaussian), so r in 1/16 LSB units scaled by M = 1600 S m
+gives 15916 x 2^s, and a partner coefficient t moves our sample by t A / 32.
+
+Steps, in this order:
+
+1. **Free.** Every enabled slot with U_k < TH is freed.
+2. **Move.** For every slot still enabled, in the order local 0 to TAPS-1,
+   partner 0 to TAPS-1: of its neighbours d_k - 1 and d_k + 1 that lie in 100
+   to 611 and hold no enabled slot, take the one with the larger abs(C_dec)
+   (the lower delay on a tie). If abs(C_dec) * M > U_k + MG, the slot moves
+   to that delay with coefficient 0.
+3. **Place.** The candidate is the bin with the largest abs(C_dec) (lowest
+   delay on a tie) that holds no slot and lies next to no slot, as the slots
+   were during the pass. It is placed if Uc = abs(C_dec) * M > TH.
+   The side is chosen by the residual error covariance that each choice
+   predicts: local cancellation leaves the decision-error correlation at that
+   lag, R_local = 5 * abs(C_err); partner cancellation leaves the 6-bit
+   quantisation and tracking residual, R_partner = abs(C_dec) >> pshift.
+   The side is partner if R_partner < R_local, else local. The lowest free
+   slot of that side is taken, else the lowest free slot of the other side,
+   else the side's slot with the smallest U_k is replaced if Uc > U_k
+   (lowest index on a tie). A placed slot starts with coefficient 0.
+4. **Track partner taps.** Every enabled partner slot that was not placed or
+   moved in this pass steps t by -1 if C_dec[d] > N, by +1 if C_dec[d] < -N,
+   and saturates to [-32, 31].
+
+The slots during the pass are those in force for word 13 + 32 S (E + 1), the
+first word of the pass, with the local coefficients of that word. The new slots
+are in force for the canceler from word 13 + 32 S (E + 1) + 96, the first word
+of sweep 3 of epoch E + 1 (S >= 4, so sweep 3 exists). A local slot that keeps
+its delay keeps the coefficient that LMS has reached; a placed or moved slot
+starts at 0. The
+partner slots are published to the packet port at the same time. Acquiring
+2 TAPS echoes therefore takes 2 TAPS epochs.
+
+Transmit path
+-------------
+
+The transmit path runs on TCLK while ``CTRL.tx_enable`` is 1 as held in the
+TCLK domain. Transmit word v = 0 is the ``pcs_tx_data`` word captured at the
+first enabled TCLK edge. For symbol i of word v,
+
+.. code-block:: text
+
+   level(-3, -1, +1, +3) = -96, -32, +32, +96
+   out_i = level(a_i) + sat6( sum over enabled transmit taps k of t_k * a_(i - d_k) )
+
+Words 0 to 12 are a refill in which the taps are masked. ``serdes_tx_data``
+carries out of word v after edge t_v + 4 (``TX_LATENCY``) and is all zero while
+the transmit path is disabled or ``trst_n`` acts. The transmit tap set and the
+enable come from MCLK in one image (see Crossings) and change on a word
+boundary.
+
+Clocks, crossings and resets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - rclk
+     - 0.941 ns
+     - receive path, correlator, controller
+   * - tclk
+     - 0.941 ns, asynchronous to rclk (+-100 ppm)
+     - transmit path
+   * - mclk
+     - 3.2 ns, asynchronous
+     - packet port and registers
+   * - sclk
+     - 5.0 ns
+     - every register, in scan shift only
+
+Crossings
+~~~~~~~~~
+
+Each crossing is a held data register with a toggle request, a two-flop
+synchronizer and a toggle acknowledge back. The source loads a new image
+only when the previous one has been acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Content
+     - Sent when
+   * - mclk
+     - rclk
+     - configuration image (CTRL, LEVEL, EPOCH, LTAP, bin read request)
+     - a write, a bin read, or the far end leaving reset
+   * - mclk
+     - tclk
+     - transmit image (tx_enable and the TXTAP set)
+     - a write, a partner tap request, or the far end leaving reset
+   * - rclk
+     - mclk
+     - status image (slots, epoch count, M, lane state, bin reply)
+     - continuously, a new image as soon as the last is acknowledged
+
+The transmit image goes straight from MCLK to TCLK, so transmit traffic never
+waits for RCLK. An RCLK reset or a loss of the recovered clock leaves the
+transmit path running with the set it holds.
+
+Resets
+~~~~~~
+
+Each reset is asynchronous, active low, and released through a two-flop
+synchronizer in its own domain. Registers other than the synchronizers have
+synchronous resets. Each handshake end is reset by its own domain's reset and
+by a synchronized copy of the other domain's, so no stale toggle survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves running
+   * - ``rrst_n``
+     - receive path, correlator sequencing, controller slots, RCLK ends of the
+       MCLK handshakes; ``pcs_rx_valid`` is 0
+     - transmit path, packet port and registers
+   * - ``trst_n``
+     - transmit path and its image; ``serdes_tx_data`` is 0
+     - receive path, packet port and registers
+   * - ``mrst_n``
+     - registers to their defaults, parser, output queue, MCLK handshake
+       ends; ``pkt_in_ready`` is 0 from the assertion itself
+     - nothing else directly; the defaults disable the lane and the transmit
+       path once the images arrive
+
+When a far end leaves reset, the MCLK source sends its whole image again, so
+the state in force matches what reads back. The MCLK side sends a tap request
+to the partner whenever a partner slot differs from the copy it last sent, so
+a request lost to a reset is sent again.
+
+Every reset must be held low for at least 16 ns with all clocks running. That
+covers two edges of the slowest clock that a reset must reach (MCLK at 3.2 ns)
+for the far-end synchronizers, plus the two edges that a clock gate needs:
+every gate-enable register is forced on while its domain's reset is asserted,
+so the synchronous resets reach the registers behind closed gates. No port
+accepts a transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1;
+``sclk`` then clocks every register through a clock multiplexer at each root,
+and the scan chains shift between ``scan_in`` and ``scan_out``. Reset
+synchronizers are bypassed in test mode and kept off the chains.
+
+Units
+-----
+
+One module per file in ``rtl/``. The unit boundaries below are fixed so that
+the units can be built and tested apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rx_front``
+     - rclk (loop gate)
+     - sample input register and staging to the canceler
+   * - ``rx_history``
+     - rclk (loop gate)
+     - decision history of 16 words and error-sign history of 15 words
+   * - ``rx_tap_select`` (x TAPS)
+     - rclk (loop gate)
+     - the 50 decisions at delay d for the word two cycles ahead: a word
+       choice inside each symbol slice, then one rotation by d mod 50
+   * - ``rx_canceler``
+     - rclk (loop gate)
+     - products, sum, slicer, error, per-tap LMS, tap registers, abs(e) sum
+   * - ``rx_seq``
+     - rclk (ungated)
+     - word count, refill, correlator phase, sweep and epoch counters, the
+       rank and apply strobes
+   * - ``corr_shift``
+     - rclk (correlator gates)
+     - shared coarse shift of both histories by 16k for the 16 banks
+   * - ``corr_bank`` (x 16)
+     - rclk (west or east gate)
+     - the two correlations of one word, accumulate, macro behind
+       ``regfile_32x46``
+   * - ``place_ctrl``
+     - rclk (controller gate)
+     - ranking, placement, partner tracking, bin capture
+   * - ``tx_front``, ``tx_history``, ``tx_tap_select`` (x TAPS), ``tx_fir``
+     - tclk (west and east gates)
+     - symbol input, 14-word history, window select, correction and output
+   * - ``pkt_port``, ``cfg_regs``
+     - mclk
+     - packet parse and build, registers
+   * - ``cdc_handshake``, ``sync_2ff``, ``reset_sync``, ``clock_gate``,
+       ``clock_mux``, ``regfile_32x46``
+     - all
+     - wrappers: toggle handshake, synchronizer, reset synchronizer,
+       integrated clock gate, scan clock multiplexer, macro
+
+Controller interface
+~~~~~~~~~~~~~~~~~~~~
+
+``rx_seq`` and the correlator deliver one ranking pass per epoch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rank_start``
+     - 1
+     - one cycle before the first bin of a pass; ``rank_ok``, ``rank_epoch``
+       and ``rank_mean`` are valid with it
+   * - ``rank_ok``
+     - 1
+     - 0 for the clearing sweep of epoch 0, which is only cleared
+   * - ``rank_epoch``
+     - 16
+     - E, the epoch whose final bins the pass reads
+   * - ``rank_mean``
+     - 16
+     - M(E)
+   * - ``rank_valid``, ``rank_phase``
+     - 1, 5
+     - for 32 cycles after ``rank_start``: phase k of the bins
+   * - ``rank_bins``
+     - 16 x 46
+     - macro word k of banks 0 to 15, bank b at [46b+45:46b]
+   * - ``rank_cfull``
+     - TAPS x 12
+     - local coefficients in force for the first word of the pass, valid
+       with ``rank_start``
+   * - ``slot_apply``
+     - 1
+     - from ``rx_seq``, at least 56 cycles after the last ``rank_valid``;
+       the canceler takes the controller's slot outputs for the word of
+       sweep 3, phase 0
+
+``place_ctrl`` holds ``lslot_en``, ``lslot_d``, ``lslot_cfull`` and
+``lslot_load`` (load the coefficient, per slot) stable from the end of its
+computation until ``slot_apply``. The partner slots, the epoch count, M and
+the bin reply go to the status image.
