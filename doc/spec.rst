@@ -148,7 +148,10 @@ Placement controller
 The controller keeps ``TAPS`` local slots (en, d, cfull) and ``TAPS`` partner
 slots (en, d, t, with t a 6-bit two's complement coefficient in the partner's
 transmit units). With ``CTRL.search`` = 0 the local slots follow the manual
-registers ``LTAP`` and the partner slots are empty. When ``search`` rises, all
+registers ``LTAP`` and the partner slots are empty. A changed ``LTAP`` entry is
+loaded, with its coefficient, on a word boundary a few cycles after it arrives
+in the RCLK domain, and pending LMS steps of that slot are dropped. Manual taps
+are meant to be set before the lane is enabled. When ``search`` rises, all
 slots start empty.
 
 Ranking pass
@@ -184,7 +187,8 @@ Steps, in this order:
 1. **Free.** Every enabled slot with U_k < TH is freed.
 2. **Move.** For every slot still enabled, in the order local 0 to TAPS-1,
    partner 0 to TAPS-1: of its neighbours d_k - 1 and d_k + 1 that lie in 100
-   to 611 and hold no enabled slot, take the one with the larger abs(C_dec)
+   to 611 and hold no enabled slot at that point of the pass (after Free and
+   after earlier moves), take the one with the larger abs(C_dec)
    (the lower delay on a tie). If abs(C_dec) * M > U_k + MG, the slot moves
    to that delay with coefficient 0.
 3. **Place.** The candidate is the bin with the largest abs(C_dec) (lowest
@@ -198,6 +202,9 @@ Steps, in this order:
    slot of that side is taken, else the lowest free slot of the other side,
    else the side's slot with the smallest U_k is replaced if Uc > U_k
    (lowest index on a tie). A placed slot starts with coefficient 0.
+   A freed slot's old delay still blocks its neighbours in this pass, so an
+   echo that has moved by one UI is placed one epoch after its old tap is
+   freed.
 4. **Track partner taps.** Every enabled partner slot that was not placed or
    moved in this pass steps t by -1 if C_dec[d] > N, by +1 if C_dec[d] < -N,
    and saturates to [-32, 31].
@@ -207,7 +214,11 @@ first word of the pass, with the local coefficients of that word. The new slots
 are in force for the canceler from word 13 + 32 S (E + 1) + 96, the first word
 of sweep 3 of epoch E + 1 (S >= 4, so sweep 3 exists). A local slot that keeps
 its delay keeps the coefficient that LMS has reached; a placed or moved slot
-starts at 0. The
+starts at 0. A freed or empty slot reads as enable 0, delay 0 and
+coefficient 0. ``EPOCHS`` counts every pass with ``rank_ok``, with or without
+``search``, and ``EPOCHS``, ``MEAN`` and the partner slots change at the same
+word as the local slots. A bin read is answered from the next pass with
+``rank_ok``. The
 partner slots are published to the packet port at the same time. Acquiring
 2 TAPS echoes therefore takes 2 TAPS epochs.
 

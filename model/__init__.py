@@ -1,0 +1,1 @@
+from .fte_model import *
