@@ -24,5 +24,25 @@ package fte_pkg;
   parameter int CORR_LAG = 1;             // correlator words behind the canceler
   parameter int RX_LATENCY = 4;           // serdes_rx_data edge to pcs_rx_data edge
   parameter int TX_LATENCY = 4;           // pcs_tx_data edge to serdes_tx_data edge
+  parameter int REFILL_WORDS = 13;        // words after an enable with every tap masked
+  parameter int TX_HISTORY_WORDS = 14;    // transmit symbol history
+
+  // RECEIVE PATH
+  parameter int CFULL_BITS = COEF_BITS + COEF_FRAC;  // local tap coefficient with its LMS fraction
+  parameter int LEVEL_BITS = 8;           // LEVEL.A
+  parameter int LMS_LAG = 5;              // words from an LMS step to the first word that uses it
+  parameter int SELECT_WORDS = 12;        // decision words that a tap select reaches
+  parameter int DEC_WORDS = 16;           // decision history depth
+  parameter int ERR_WORDS = 15;           // error-sign history depth
+  parameter int ABS_WORD_BITS = 17;       // sum of abs(e) over one word
+
+  // CORRELATOR SEQUENCE
+  parameter int PHASE_BITS = 5;
+  parameter int WINDOW = SYMBOLS + BANKS - 1;   // symbols of the shifted window shared by the banks
+  parameter int EPOCH_BITS = 16;
+  parameter int MEAN_BITS = 16;
+  parameter int SUM_ABS_BITS = 40;
+  parameter int EPOCH_SHIFT_MIN = 2;
+  parameter int EPOCH_SHIFT_MAX = 14;
 
 endpackage

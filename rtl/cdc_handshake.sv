@@ -1,0 +1,91 @@
+// Toggle handshake that carries a held image from one clock domain to another.
+module cdc_handshake #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  // SOURCE
+  input  logic             src_clk,
+  input  logic             src_rst,       // own or far reset, synchronous to src_clk
+  input  logic             src_send,      // the image changed
+  input  logic [WIDTH-1:0] src_data,
+
+  // DESTINATION
+  input  logic             dst_clk,
+  input  logic             dst_rst,       // own or far reset, synchronous to dst_clk
+  input  logic             dst_data_rst,  // own reset only
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_load       // dst_data took a new image
+);
+
+  logic [WIDTH-1:0] held;
+  logic             request;
+  logic             request_sync;
+  logic             acknowledge;
+  logic             acknowledge_sync;
+  logic             pending;
+  logic             source_take;
+  logic             destination_take;
+
+  // SOURCE END
+  // A reset of either end leaves pending set, so the whole image is sent
+  // again once both ends are out of reset.
+  sync_2ff u_acknowledge_sync (
+    .clk (src_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  assign source_take = pending && (request == acknowledge_sync);
+
+  always_ff @(posedge src_clk) begin
+    if (src_rst) begin
+      request <= 1'b0;
+      pending <= 1'b1;
+    end else if (source_take) begin
+      request <= ~request;
+      pending <= src_send;
+    end else if (src_send) begin
+      pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (source_take && !src_rst) begin
+      held <= src_data;
+    end
+  end
+
+  // DESTINATION END
+  sync_2ff u_request_sync (
+    .clk (dst_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  assign destination_take = (request_sync != acknowledge) && !dst_rst;
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_data_rst) begin
+      dst_data <= RESET_VALUE;
+    end else if (destination_take) begin
+      dst_data <= held;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) begin
+      dst_load <= 1'b0;
+    end else begin
+      dst_load <= destination_take;
+    end
+  end
+
+endmodule
