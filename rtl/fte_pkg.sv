@@ -2,7 +2,7 @@
 package fte_pkg;
 
   // SIZING
-  parameter int TAPS = 4;                 // floating taps per direction
+  parameter int TAPS = 3;                 // floating taps per direction
   parameter int SYMBOLS = 50;             // symbols per word
   parameter int SCAN_CHAINS = 16;
 

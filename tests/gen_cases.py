@@ -293,7 +293,7 @@ def build():
 
     # R1: long delays in the bins and in transmit
     r1_echoes = [Echo(500, 2.0), Echo(501, -1.5), Echo(551, 2.5), Echo(600, -2.0), Echo(611, 3.0)]
-    lane = receive_case("r1", 1560 + TAIL, ctrl=0x1, echoes=r1_echoes, noise=1.0, seed=21,
+    lane = receive_case("r1", 1800 + TAIL, ctrl=0x1, echoes=r1_echoes, noise=1.0, seed=21,
                         bins=(400, 401, 451, 500, 511, 399, 510, 0, 300, 450), state=True)
     transmit_case("r1_tx", 2000, [(1, 611, 25), (1, 100, -11), (1, 357, 7)], seed=22)
 
