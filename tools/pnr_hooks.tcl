@@ -1,0 +1,4 @@
+# LAYPNR SETTINGS
+# The repairs also buffer nets against crosstalk, which no limit of the
+# project asks for and which filled one top with buffers until it overflowed.
+set_signoff_parts -noise_cures 0

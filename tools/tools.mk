@@ -1,0 +1,15 @@
+# TOOLS
+THREADS ?= 8
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+PICTURE = openroad -gui -exit
+
+# Versions go into every stage's input hash, so a new tool reruns the flow.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1) $(shell laypnr --version 2>&1 | head -1)
+
+# synth_run OUT_DIR SDC MODE: a flat netlist, or cell counts by unit
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(RTL) > $(1)/synth_$(3).log 2>&1
+
+# pnr_run SCRIPT LOG
+pnr_run = $(PNR) $(1) > $(2) 2>&1
