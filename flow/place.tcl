@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/common.tcl
+read_stage $::env(IN_DIR)/scan.odb
+
+# The scan enable is left free here, so that repair builds its buffer tree
+# and shift paths are seen by later hold repair.
+unset_case_analysis [get_ports scan_en]
+
+source $::env(FLOW_DIR)/clock_gates.tcl
+place_gates $gate_sites $::env(OUT_DIR)/clock_gates_planned.txt 0
+
+# PORT BUFFERS
+# Every switching port gets its own buffer, placed with the rest.
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# CLOCK GATES ON THE TRUNK
+place_gates $gate_sites $::env(OUT_DIR)/clock_gates.txt 1
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# DESIGN RULES AND LEGAL PLACES
+repair_design
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(OUT_DIR)/placed.odb
+write_def $::env(OUT_DIR)/placed.def
