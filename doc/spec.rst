@@ -93,7 +93,10 @@ delay is 100 UI: symbol 49 of word w - 2 is the newest decision that word w
 can use. ``pcs_rx_data`` carries the decisions of word w after edge
 t_w + 4 (``RX_LATENCY``), within the PCS's budget of five cycles.
 ``pcs_rx_valid`` is 1 for words w >= 13 and 0 for refill words, while the lane
-is disabled and while ``rrst_n`` acts.
+is disabled and while ``rrst_n`` acts. Once the lane is disabled, the receive
+clock gates close within eight RCLK cycles, and from then on ``pcs_rx_data``
+holds the word it last carried, because no register of the receive path is
+clocked.
 
 Local tap tracking
 ~~~~~~~~~~~~~~~~~~
