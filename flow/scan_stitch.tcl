@@ -106,14 +106,37 @@ foreach chain [lsort -index 0 -integer $planned] {
   set old [$port getNet]
   $port disconnect
   $port connect $net
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+
+  # The old net keeps the tie-off cone of the RTL (a tie cell, often with a
+  # buffer), which would still drive a net of the port's name in the netlist.
+  set dead [list $old]
+  while {[llength $dead] > 0} {
+    set net [lindex $dead 0]
+    set dead [lrange $dead 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend dead [$iterm getNet]
+        }
+      }
       odb::dbInst_destroy $inst
     }
-  }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
+    odb::dbNet_destroy $net
   }
   puts $report [format "chain %2d  %-5s %5d flops  first %s  last %s" $index $root [llength $walk] \
     [[lindex $walk 0] getName] [[lindex $walk end] getName]]
