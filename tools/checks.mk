@@ -1,0 +1,142 @@
+# INPUTS
+CHECK_WORK ?= build/checks
+CHECK_NETLIST ?= build/flow/final/fte.v
+CHECK_DEF ?= build/flow/final/fte.def
+CHECK_SPEF ?= build/flow/final/fte.spef
+CHECK_CTS_DEF ?= build/flow/cts/fte.def
+CHECK_SDC ?= constraints/func.sdc
+CHECK_POWER_NETLIST ?= $(CHECK_NETLIST)
+CHECK_DESIGN ?= design.json
+
+# SIMULATOR
+CHECK_THREADS ?= 2
+CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify -f {files} --top {top} --seed 1
+CHECK_VERILATE = poppy verilate
+CHECK_SEQ_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+XCHECK_SEEDS ?= 1 2 3 4
+XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-cases
+
+checks: check-xcheck check-slvt check-idle-power check-scan check-clock
+
+# FOUR-STATE RESET CHECK
+# Four-state runs find registers that no reset reaches. A clock gate whose
+# enable is unknown passes an unknown edge, which four-state simulation
+# takes as a clock, so a gate that stays shut in reset is only found from a
+# random two-state start with the resets asserted at once. Several seeds are
+# run because each one finds it only when the gate happens to start shut.
+check-xcheck:
+	@mkdir -p $(CHECK_WORK)/xcheck
+	@status=0; \
+	for seed in $(XCHECK_SEEDS); do \
+	  log=$(CHECK_WORK)/xcheck/four_state_$$seed.log; \
+	  timeout 900 $(CHECK_SIM) -f tb/xcheck.f --top fte_xcheck_tb --seed $$seed > $$log 2>&1; \
+	  code=$$?; verdict=$$(tail -n 1 $$log); \
+	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q '^XCHECK PASS'; then \
+	    echo "four-state seed $$seed: FAIL (code $$code) $$verdict, see $$log"; status=1; \
+	  else echo "four-state seed $$seed: $$verdict"; fi; \
+	done; \
+	for seed in $(XCHECK_RANDOM_SEEDS); do \
+	  log=$(CHECK_WORK)/xcheck/random_start_$$seed.log; \
+	  timeout 900 $(CHECK_SIM) -f tb/xcheck.f --top fte_xcheck_tb --seed $$seed \
+	    --two-state=random:$$seed --two-state-module fte +power_up_ns=0 > $$log 2>&1; \
+	  code=$$?; verdict=$$(tail -n 1 $$log); \
+	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q '^XCHECK PASS'; then \
+	    echo "random start $$seed: FAIL (code $$code) $$verdict, see $$log"; status=1; \
+	  else echo "random start $$seed: $$verdict"; fi; \
+	done; \
+	exit $$status
+
+# SLVT SHARE
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+# IDLE POWER
+check-idle-power:
+	python3 scripts/idle_power.py $(CHECK_POWER_NETLIST) --verilate '$(CHECK_VERILATE)' \
+	  --design $(CHECK_DESIGN) --spef '$(CHECK_SPEF)' --sdc $(CHECK_SDC) --work $(CHECK_WORK)/idle_power
+
+# SCAN SHIFT
+check-scan:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --simulator '$(CHECK_SIM_NETLIST)' \
+	  --work $(CHECK_WORK)/scan_shift
+
+# CLOCK INSERTION AND SKEW
+check-clock:
+	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion.txt \
+	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
+
+check-clock-cts:
+	CHECK_DEF=$(CHECK_CTS_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF= \
+	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion_cts.txt \
+	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
+
+# BAD INPUTS
+# Every case below must make its check fail, and the control cases must
+# pass, or this target fails.
+CASES = tests/cases
+CASE_LOGS = $(CHECK_WORK)/cases
+
+define expect
+	@mkdir -p $(CASE_LOGS); \
+	log=$(CASE_LOGS)/$(2).log; \
+	if ( $(3) ) > $$log 2>&1; then result=pass; else result=fail; fi; \
+	verdict=$$(grep -E 'PASS|FAIL' $$log | head -n 1); \
+	[ -n "$$verdict" ] || verdict=$$(tail -n 1 $$log); \
+	if [ $$result = $(1) ]; then echo "$(2): $$result as expected: $$verdict"; \
+	else echo "$(2): $$result, expected $(1), see $$log"; exit 1; fi
+endef
+
+XCHECK_STUB = $(CHECK_SIM) rtl/reset_sync.sv rtl/clock_gate.sv $(1) tb/fte_xcheck_tb.sv \
+  -v $(CHECK_SEQ_MODELS) --top fte_xcheck_tb --seed 1
+CLOCK_CASE = CHECK_DEF=$(CASES)/clock_insertion/$(1) CHECK_SDC=$(CASES)/clock_insertion/$(2) \
+  CHECK_SPEF= CHECK_TABLE=$(CASE_LOGS)/clock_$(1)_$(2).txt \
+  timeout 600 openroad -no_init -exit scripts/clock_insertion.tcl
+SCAN_CASE = python3 scripts/scan_shift.py $(CASES)/scan_shift/$(1) --work $(CASE_LOGS)/$(3) \
+  --simulator '$(2)' --timeout 20
+POWER_CASE = python3 scripts/idle_power.py --judge $(CASES)/idle_power/$(1)
+POWER_RUN = python3 scripts/idle_power.py $(CASES)/scan_shift/two_chains.v --verilate '$(1)' \
+  --work $(CASE_LOGS)/$(2) --timeout 10
+
+check-cases:
+	$(call expect,pass,xcheck_gate_forced,$(call XCHECK_STUB,$(CASES)/xcheck/gate_forced.sv))
+	$(call expect,fail,xcheck_no_reset,$(call XCHECK_STUB,$(CASES)/xcheck/no_reset.sv))
+	$(call expect,fail,xcheck_gate_off,$(call XCHECK_STUB,$(CASES)/xcheck/gate_off.sv))
+	$(call expect,fail,xcheck_gate_off_random,$(call XCHECK_STUB,$(CASES)/xcheck/gate_off.sv) \
+	  --two-state=random:1 --two-state-module fte +power_up_ns=0)
+	$(call expect,fail,xcheck_missing_file,$(call XCHECK_STUB,$(CASES)/xcheck/missing.sv))
+	$(call expect,pass,slvt_within_limit,python3 scripts/slvt_share.py $(CASES)/slvt_share/within_limit.v)
+	$(call expect,fail,slvt_over_limit,python3 scripts/slvt_share.py $(CASES)/slvt_share/over_limit.v)
+	$(call expect,fail,slvt_empty,python3 scripts/slvt_share.py $(CASES)/slvt_share/empty.v)
+	$(call expect,fail,slvt_garbled,python3 scripts/slvt_share.py $(CASES)/slvt_share/garbled.v)
+	$(call expect,fail,slvt_truncated,python3 scripts/slvt_share.py $(CASES)/slvt_share/truncated.v)
+	$(call expect,fail,slvt_unknown_cell,python3 scripts/slvt_share.py $(CASES)/slvt_share/unknown_cell.v)
+	$(call expect,fail,slvt_missing,python3 scripts/slvt_share.py $(CASES)/slvt_share/missing.v)
+	$(call expect,pass,scan_two_chains,$(call SCAN_CASE,two_chains.v,$(CHECK_SIM_NETLIST),scan_two_chains))
+	$(call expect,fail,scan_broken,$(call SCAN_CASE,broken.v,$(CHECK_SIM_NETLIST),scan_broken))
+	$(call expect,fail,scan_forked,$(call SCAN_CASE,forked.v,$(CHECK_SIM_NETLIST),scan_forked))
+	$(call expect,fail,scan_crossed,$(call SCAN_CASE,crossed.v,$(CHECK_SIM_NETLIST),scan_crossed))
+	$(call expect,fail,scan_truncated,$(call SCAN_CASE,truncated.v,$(CHECK_SIM_NETLIST),scan_truncated))
+	$(call expect,fail,scan_enable_tied,$(call SCAN_CASE,scan_enable_tied.v,$(CHECK_SIM_NETLIST),scan_enable_tied))
+	$(call expect,fail,scan_gate_closed,$(call SCAN_CASE,gate_closed.v,$(CHECK_SIM_NETLIST),scan_gate_closed))
+	$(call expect,fail,scan_simulator_crash,$(call SCAN_CASE,two_chains.v,false {files},scan_simulator_crash))
+	$(call expect,fail,scan_simulator_hang,$(call SCAN_CASE,two_chains.v,sh -c "sleep 600" {files},scan_simulator_hang))
+	$(call expect,fail,scan_unread_line,$(call SCAN_CASE,two_chains.v,echo SCAN chain 0: garbled {files},scan_unread_line))
+	$(call expect,pass,clock_small,$(call CLOCK_CASE,small.def,small.sdc))
+	$(call expect,fail,clock_late_source,$(call CLOCK_CASE,small.def,late_source.sdc))
+	$(call expect,fail,clock_no_tclk,$(call CLOCK_CASE,small.def,no_tclk.sdc))
+	$(call expect,fail,clock_truncated,$(call CLOCK_CASE,truncated.def,small.sdc))
+	$(call expect,fail,clock_missing,$(call CLOCK_CASE,missing.def,small.sdc))
+	$(call expect,pass,power_within_limit,$(call POWER_CASE,within_limit))
+	$(call expect,fail,power_over_limit,$(call POWER_CASE,over_limit))
+	$(call expect,fail,power_missing_group,$(call POWER_CASE,missing_group))
+	$(call expect,fail,power_low_annotation,$(call POWER_CASE,low_annotation))
+	$(call expect,fail,power_bench_failed,$(call POWER_CASE,bench_failed))
+	$(call expect,fail,power_missing_report,$(call POWER_CASE,missing_report))
+	$(call expect,fail,power_garbled_annotation,$(call POWER_CASE,garbled_annotation))
+	$(call expect,fail,power_build_crash,$(call POWER_RUN,false,power_build_crash))
+	$(call expect,fail,power_build_hang,$(call POWER_RUN,sh -c "sleep 600",power_build_hang))
