@@ -5,7 +5,6 @@ module fte_xcheck_tb;
 
   // TIMING
   localparam time RESET_MIN = 16ns;                  // shortest reset with all clocks running
-  localparam time POWER_UP = 20ns;                   // clocks run before the first reset
   localparam time SETTLE = 32ns;                     // synchronizer and handshake edges after power-up
   localparam time GAP = 80ns;                        // observation between two resets
   localparam int ERRORS_SHOWN = 20;
@@ -152,12 +151,17 @@ module fte_xcheck_tb;
     #GAP;
   endtask
 
+  // Power-up: every input driven and the clocks running in an unknown state
+  // for power_up_ns (20 by default) before the resets are asserted. From a
+  // random start, 0 asserts them on the start state itself, so a clock gate
+  // that happens to start shut stays shut through the reset.
+  real power_up_ns = 20.0;
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("power_up_ns=%f", power_up_ns));
 
-    // Power-up: every input driven and the clocks running in an unknown state
-    // before the resets are asserted.
-    #POWER_UP;
+    #(power_up_ns * 1ns);
     rrst_n = 1'b0;
     trst_n = 1'b0;
     mrst_n = 1'b0;

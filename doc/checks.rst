@@ -1,0 +1,140 @@
+Project checks
+==============
+
+The sign-off command judges most of ``fte``. Five targets of the
+specification are outside what it measures, and we check them with short
+scripts of our own. Each one prints a table, ends with a ``PASS`` or ``FAIL``
+line and exits non-zero on a failure. A missing or unreadable input, a line
+that a script cannot read, a crash or a time-out is a failure, never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measures
+     - Limit
+     - Input
+     - Make target
+   * - Four-state reset
+     - control outputs after each reset, lane down
+     - no X or Z, ``pcs_rx_valid`` 0, ``serdes_tx_data`` 0
+     - RTL
+     - ``check-xcheck``
+   * - SLVT share
+     - SLVT cells over all logic cells
+     - 28%
+     - any netlist
+     - ``check-slvt``
+   * - Idle power
+     - standard-cell power, lane down, over full search
+     - 15%
+     - final netlist and parasitics
+     - ``check-idle-power``
+   * - Scan shift
+     - a random stream through every chain
+     - every bit arrives, after the chain length
+     - stitched netlist
+     - ``check-scan``
+   * - Clock insertion and skew
+     - clock arrival at every register and macro clock pin, at SS
+     - 350 ps insertion, 80 ps skew, RCLK and TCLK
+     - DEF after the clock tree, or the final DEF and SPEF
+     - ``check-clock-cts``, ``check-clock``
+
+The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
+includes. Inputs are taken from ``build/flow/`` and can be given on the
+command line, for example ``make check-slvt CHECK_NETLIST=build/flow/synth/fte.v``.
+Work files go to ``build/checks/``. ``make check-cases`` runs every bad input
+in ``tests/cases/`` and fails unless each one is caught and each control case
+passes.
+
+Four-state reset
+----------------
+
+``tb/fte_xcheck_tb.sv`` drives every input from time zero and runs all four
+clocks, with ``tclk`` 100 ppm slow at a seeded phase. It never writes a
+register, so the lane stays down. After 20 ns of unknown state the three
+resets are asserted together for 16 ns, the minimum length in *Ubrique-FTE
+specification*, section Resets. After 32 ns for the synchronizers the bench
+checks, at every edge of the owning clock, that ``pcs_rx_valid`` and
+``serdes_tx_data`` are exactly zero and that ``pkt_in_ready``,
+``pkt_out_valid`` and ``pkt_out_last`` are known (``pkt_out_data`` too while
+valid). It then applies ``rrst_n``, ``trst_n`` and ``mrst_n`` alone and all
+three together, each for 16 ns at a seeded phase, and keeps checking through
+each of them. ``pkt_in_ready`` must be 0 within 1 ps of the ``mrst_n``
+assertion.
+
+The target runs four seeds in four states and eight from a random two-state
+start of ``fte``. Both are needed. Four-state simulation finds a register that
+no reset reaches, but an unknown gate enable passes an unknown edge that the
+simulator takes as a clock, so a gate that stays shut in reset can pass there.
+The random starts assert the resets at time zero (``+power_up_ns=0``), so a
+gate enable that starts at 0 meets the reset as it is. A seed finds such a
+gate only when it starts shut, which is why eight are run. With the transmit
+gate enables of ``fte`` changed to reset to 0, seven of the eight seeds failed
+and all four-state runs passed.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py NETLIST`` counts the leaf cells of ``fte`` by the
+ASAP7 suffix (``_R``, ``_L``, ``_SL``, ``_SRAM``). Fill, tap and decap cells
+and the ``fakeregfile_32x46`` macros are listed apart and left out of the
+share. A cell type without a known flavour fails the check.
+
+Idle power
+----------
+
+``scripts/idle_power.py NETLIST`` builds the netlist and the testbench as a
+Verilator model, with the kit's cell models and a harness of its own
+(``scripts/power_harness.cpp``). The build command is set in
+``tools/checks.mk``. The testbench, its workload run and the packages that it
+imports are taken from ``design.json``. The workload prints its windows as
+``FIGURE search_start_ns``, ``search_end_ns``, ``idle_start_ns`` and
+``idle_end_ns``. A second run from the same start state writes one VCD for
+each window, and ``scripts/idle_power.tcl`` reads each one into OpenROAD and
+reports power. Standard-cell power is the sequential, combinational and clock
+groups, without the macros.
+
+We use the SS corner (0.63 V, 100 C). Leakage is a larger part of the power
+there and switching power is lower, so the idle share is higher than at TT.
+On a synthesized netlist of the RTL at ``TAPS`` = 3, without parasitics or
+clock tree, it came to 6.2% at SS and 5.0% at TT.
+The check also fails when the workload does not pass on the netlist, or when
+fewer than 95% of the pins get activity from the VCD. With ``--spef`` the
+clocks are propagated. Without it the figure has neither wire load nor clock
+tree, and the report says so. A synthesized netlist is run with
+``make check-idle-power CHECK_POWER_NETLIST=build/flow/synth/fte.v CHECK_SPEF=``.
+``--judge FOLDER`` repeats the verdict from the reports of an earlier run.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py NETLIST`` walks each chain from ``scan_in[i]``
+through buffers, inverters and the ``SI`` to ``QN`` path of each scan flop
+to ``scan_out[i]``. It fails on a break, a fork, a chain that ends on another
+output, an output with more than one driver, or a scan flop on no chain. Each
+ASAP7 scan flop inverts, so a chain inverts when its flops and inverters add
+up to an odd number. The script then writes a bench that holds ``test_mode``
+and ``scan_en`` at 1 with the resets released, clocks ``sclk``, shifts a
+random stream into every chain for twice the longest chain plus 32 cycles,
+and compares each output bit with the bit sent one chain length earlier. The
+netlist runs in four states with the kit's cell models and without timing.
+
+Clock insertion and skew
+------------------------
+
+``scripts/clock_insertion.tcl`` runs in OpenROAD on a DEF, with the SS
+libraries of every Vt flavour, ``constraints/func.sdc`` and propagated
+clocks. Each register and macro clock pin belongs to the first clock gate
+found by walking back through buffers and inverters, or else to the ungated
+trunk. The table gives the earliest and latest rising arrival for each clock
+and region.
+
+Insertion is the latest arrival of the clock with the derates of the SDC, so
+it includes the 5% OCV of the corner. Skew is the latest minus the earliest
+nominal arrival over every register of the clock, gated or not, with the
+derates removed, because the timing sign-off already applies OCV to every
+path between two branches. Without ``CHECK_SPEF`` the
+parasitics are estimated from placement, which suits the database after the
+clock tree.

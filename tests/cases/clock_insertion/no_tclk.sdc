@@ -1,0 +1,1 @@
+create_clock -name rclk -period 0.941 [get_ports rclk]
