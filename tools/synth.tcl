@@ -36,7 +36,13 @@ if {$mode eq "units"} {
 }
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# The stages of the flat netlist guide the equivalence proof. They do not
+# change the netlist.
+if {$mode eq "flat"} {
+  synthesize -effort medium -stages $out_dir/stages
+} else {
+  synthesize -effort medium
+}
 
 # REPORTS
 report_results > $out_dir/synth_results.txt

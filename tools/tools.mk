@@ -13,3 +13,9 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(RTL) > $(1)/synth_$(3).log
 
 # pnr_run SCRIPT LOG
 pnr_run = $(PNR) $(1) > $(2) 2>&1
+
+# ROUTER MESSAGES
+# Lines of a stage log for an SDC object that matches nothing, and of the
+# drop report for a cell whose supply pin is on no net or off the grid.
+UNMATCHED_CONSTRAINT := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing: )
+UNCONNECTED_SUPPLY := \[(WARNING|ERROR) PSM-(0038|0039|0069|9092)\]
