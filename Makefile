@@ -1,4 +1,4 @@
-include tools/tools.mk
+include tools/tools.mk tools/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -20,8 +20,9 @@ UNIT_MODULES := rx_front rx_history rx_tap_select rx_canceler rx_seq corr_shift 
   place_ctrl tx_front tx_history tx_tap_select tx_fir pkt_port cfg_regs cdc_handshake
 export UNIT_MODULES
 
-.PHONY: all synth synth-units floorplan scan place timing groute ir early check-floorplan \
-  test-check-floorplan picture ci ci-flow clean FORCE
+.PHONY: all synth synth-units floorplan scan place netlist timing groute ir equiv early \
+  check-floorplan test-check-floorplan check-constraints check-supply test-flow-checks picture \
+  ci ci-model ci-signoff ci-flow ci-checks clean FORCE
 
 all: groute
 
@@ -89,6 +90,15 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
 	  $(call pnr_run,flow/place.tcl,$(@D)/place.log)
 	@cat $(@D)/clock_gates.txt $(@D)/scan_chains.txt
 
+# PLACED NETLIST
+netlist: $(BUILD)/netlist/placed.v
+
+$(BUILD)/netlist/inputs.sha256: $(BUILD)/place/placed.odb flow/write_netlist.tcl FORCE
+	$(call stage_hash)
+
+$(BUILD)/netlist/placed.v: $(BUILD)/netlist/inputs.sha256
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) $(call pnr_run,flow/write_netlist.tcl,$(@D)/write_netlist.log)
+
 # PLACED TIMING
 timing: $(REPORTS)/placed_summary.txt
 
@@ -127,10 +137,30 @@ $(REPORTS)/ir_VDD.txt: $(BUILD)/ir/inputs.sha256
 	  $(call pnr_run,flow/ir_check.tcl,$(BUILD)/ir/ir.log)
 	@grep -h "Net\|Total power\|IR drop\|Percentage" $(REPORTS)/ir_VDD.txt $(REPORTS)/ir_VSS.txt
 
+# EQUIVALENCE
+# The placed netlist, scan chains stitched, against the RTL. The scan outputs
+# are tied off in the RTL, so they are taken off both sides.
+equiv: $(BUILD)/equiv/proved.txt
+
+$(BUILD)/equiv/inputs.sha256: $(RTL) $(BUILD)/synth/fte.v $(BUILD)/netlist/placed.v \
+    scripts/drop_outputs.py tools/equiv.mk FORCE
+	$(call stage_hash,$(EQUIV_VERSION) $(EQUIV_WALL))
+
+$(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
+	@rm -f $@
+	$(call equiv_reference,$(@D)/ref.v,$(@D)/reference.log)
+	python3 scripts/drop_outputs.py $(BUILD)/netlist/placed.v $(@D)/net.v --top fte --port scan_out
+	$(call equiv_run)
+	@grep -h "Verdict: EQUIVALENT" $(@D)/eqcheck.out | sed "s/^.*\] //" > $@
+
 # CHECKS
-# The sign-off command empties its output folder, so it gets one of its own.
+# The sign-off command empties its output folder, so every run gets one of
+# its own. SIGNOFF_CORES, where set, limits the cores it takes.
+SIGNOFF_CORES ?=
+SIGNOFF = signoff run signoff/fte.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 early: $(BUILD)/place/placed.odb
-	signoff run signoff/fte.toml --early $(BUILD)/place/placed.def --out build/signoff-early
+	$(SIGNOFF) --early $(BUILD)/place/placed.def --out build/signoff-early
 
 check-floorplan: $(BUILD)/place/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --flow flow
@@ -148,6 +178,46 @@ test-check-floorplan:
 	done
 	@echo "floorplan check fails on the bad case, as it must"
 
+# The router only warns where an SDC object matches nothing or where a cell
+# has a supply pin on no net, so these checks fail on those lines.
+STAGE_LOGS = $(BUILD)/place/place.log $(BUILD)/timing/timing.log $(BUILD)/groute/groute.log \
+  $(BUILD)/ir/ir.log
+IR_REPORTS = $(REPORTS)/ir_VDD.txt $(REPORTS)/ir_VSS.txt
+
+# report_free PATTERN FILES
+define report_free
+for file in $(2); do [ -s $$file ] || { echo "$$file is missing or empty"; exit 1; }; done; \
+! grep -HE '$(1)' $(2)
+endef
+
+check-constraints: $(REPORTS)/groute_summary.txt $(REPORTS)/ir_VDD.txt
+	@$(call report_free,$(UNMATCHED_CONSTRAINT),$(STAGE_LOGS))
+	@echo "every constraint matches in the logs of $(words $(STAGE_LOGS)) stages"
+
+check-supply: $(REPORTS)/ir_VDD.txt
+	@$(call report_free,$(UNCONNECTED_SUPPLY),$(IR_REPORTS) $(BUILD)/ir/ir.log)
+	@echo "every supply pin is on its net and on the grid"
+
+# The bad case is the placed design with one cell's VDD pin off its net, read
+# with an SDC that names a port and a pin that do not exist. The drop stage
+# still passes on it, and both checks must fail.
+FLOW_BAD := $(BUILD)/flow_checks_bad
+
+test-flow-checks: $(BUILD)/place/placed.odb
+	@mkdir -p $(FLOW_BAD)
+	IN_DIR=$(BUILD)/place OUT_DIR=$(FLOW_BAD) \
+	  $(call pnr_run,tests/cases/flow_checks/cut_supply.tcl,$(FLOW_BAD)/cut_supply.log)
+	IN_DIR=$(FLOW_BAD) OUT_DIR=$(FLOW_BAD) SDC=tests/cases/flow_checks/unmatched.sdc CORNER=TT \
+	  $(call pnr_run,flow/ir_check.tcl,$(FLOW_BAD)/ir.log)
+	@! ($(call report_free,$(UNMATCHED_CONSTRAINT),$(FLOW_BAD)/ir.log)) > $(FLOW_BAD)/constraints.txt
+	@! ($(call report_free,$(UNCONNECTED_SUPPLY),$(FLOW_BAD)/ir_VDD.txt)) > $(FLOW_BAD)/supply.txt
+	@for fault in no_such_port no_such_flop; do \
+	  grep -q "$$fault" $(FLOW_BAD)/constraints.txt || { echo "not reported: $$fault"; exit 1; }; \
+	done
+	@grep -q "$$(cat $(FLOW_BAD)/cut_instance.txt)" $(FLOW_BAD)/supply.txt || \
+	  { echo "not reported: $$(cat $(FLOW_BAD)/cut_instance.txt)"; exit 1; }
+	@echo "constraint and supply checks fail on the bad case, as they must"
+
 # PICTURE
 picture: doc/placement.png
 
@@ -155,11 +225,52 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/placed.def IMAGE=$@ RESOLUTION=0.6 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-ci-flow: groute check-floorplan test-check-floorplan early
+# OWN CHECKS
+# The targets of tools/checks.mk are written for the plain shell, without
+# -e and pipefail, so they run in a make of their own.
+CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock \
+  check-clock-cts check-cases
+CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
-ci: ci-flow
+.PHONY: $(CHECK_TARGETS)
+
+$(CHECK_TARGETS):
+	@$(CHECKS) $@
+
+# CONTINUOUS INTEGRATION
+# Each step runs once the one before it has passed. The checks of a routed
+# design (idle power, clock insertion) wait for the back end.
+CI_STEPS := ci-model ci-signoff ci-flow equiv ci-checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=1; result=failed; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  [ $$failed -eq 0 ] || break; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	python3 model/test_model.py
+
+# The verdict must be SIGNOFF PARTIAL, and no check may fail or stand open.
+ci-signoff:
+	@mkdir -p build/ci
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/ci/signoff | tee build/ci/signoff.log
+	@grep -q "^SIGNOFF PARTIAL" build/ci/signoff.log || { echo "verdict is not SIGNOFF PARTIAL"; exit 1; }
+	@! grep -E "^(FAIL|OPEN|ERROR)" build/ci/signoff.log
+
+ci-flow: groute ir check-floorplan test-check-floorplan check-constraints check-supply \
+  test-flow-checks early
+
+ci-checks: $(BUILD)/netlist/placed.v
+	@$(CHECKS) check-xcheck check-slvt check-scan check-cases CHECK_NETLIST=$<
 
 clean:
-	rm -rf $(BUILD) build/signoff-early
+	rm -rf $(BUILD) build/signoff-early build/ci build/checks
 
 FORCE:
