@@ -1,9 +1,9 @@
 # INPUTS
 CHECK_WORK ?= build/checks
-CHECK_NETLIST ?= build/flow/final/fte.v
-CHECK_DEF ?= build/flow/final/fte.def
-CHECK_SPEF ?= build/flow/final/fte.spef
-CHECK_CTS_DEF ?= build/flow/cts/fte.def
+CHECK_NETLIST ?= build/be/final/fte.v
+CHECK_DEF ?= build/be/final/fte.def
+CHECK_SPEF ?= build/be/final/fte.spef
+CHECK_CTS_DEF ?= build/be/cts/fte.def
 CHECK_SDC ?= constraints/func.sdc
 CHECK_POWER_NETLIST ?= $(CHECK_NETLIST)
 CHECK_DESIGN ?= design.json

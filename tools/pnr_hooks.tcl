@@ -2,3 +2,7 @@
 # The repairs also buffer nets against crosstalk, which no limit of the
 # project asks for and which filled one top with buffers until it overflowed.
 set_signoff_parts -noise_cures 0
+
+# Setup repair takes out port buffers on static inputs, which sign-off
+# wants on every port that switches.
+set_opt_config -keep_port_buffers 1
