@@ -11,6 +11,9 @@ export PLAN_DIR := build/flow/floorplan
 
 BUILD := build/flow
 REPORTS := $(BUILD)/reports
+
+# CLOCK TREE, ROUTING AND GDS
+include flow/backend.mk
 RTL := rtl/fte_pkg.sv $(filter-out rtl/fte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 PLACE_DENSITY := 0.60
@@ -22,7 +25,7 @@ export UNIT_MODULES
 
 .PHONY: all synth synth-units floorplan scan place netlist timing groute ir equiv early \
   check-floorplan test-check-floorplan check-constraints check-supply test-flow-checks picture \
-  ci ci-model ci-signoff ci-flow ci-checks clean FORCE
+  ci ci-model ci-signoff ci-flow ci-checks cts route final gds signoff clean FORCE
 
 all: groute
 
@@ -237,6 +240,14 @@ CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 $(CHECK_TARGETS):
 	@$(CHECKS) $@
 
+
+# SIGN-OFF
+# The whole flow from a clean checkout to GDS, the sign-off command in both
+# modes, and the project's own checks of the routed design.
+signoff: gds
+	$(SIGNOFF) --out build/signoff | tee build/signoff.log
+	@$(CHECKS) checks
+
 # CONTINUOUS INTEGRATION
 # Each step runs once the one before it has passed. The checks of a routed
 # design (idle power, clock insertion) wait for the back end.
@@ -271,6 +282,6 @@ ci-checks: $(BUILD)/netlist/placed.v
 	@$(CHECKS) check-xcheck check-slvt check-scan check-cases CHECK_NETLIST=$<
 
 clean:
-	rm -rf $(BUILD) build/signoff-early build/ci build/checks
+	rm -rf $(BUILD) build/be build/signoff-early build/ci build/checks
 
 FORCE:

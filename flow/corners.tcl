@@ -18,16 +18,68 @@ foreach {corner suffix} {ss SS ff FF} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_2*.lib*]]
       read_liberty -corner $corner [lindex $files 0]
+      lappend corner_libraries($corner) [lindex $files 0]
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_32x46.lib
+  lappend corner_libraries($corner) $platform/lib/NLDM/fakeregfile_32x46.lib
+}
+
+# MODES
+# SDC lists the modes' constraint files, the main mode first, each mode
+# named after its file. The main mode is timed on the corners ss and ff,
+# every other one on scenes of its own over the same libraries.
+proc mode_of {file} {
+  file rootname [file tail $file]
 }
 
 proc read_stage {odb} {
   read_db $odb
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   set_routing_layers -signal M2-M7 -clock M6-M7
-  read_sdc $::env(SDC)
+  set main [lindex $::env(SDC) 0]
+  read_sdc -mode [mode_of $main] $main
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# Reads every mode's constraints again once parasitics exist, since port
+# budgets count from the clock arrival. scan_en is left free in every mode:
+# in the main mode so that shift paths get hold repair, and in shift because
+# the timer passes no edge through a clock gate whose test enable is held
+# at 1, which would leave every gated register untimed.
+proc read_modes {parasitics} {
+  global modes_defined
+  foreach file [lrange $::env(SDC) 1 end] {
+    set mode [mode_of $file]
+    if {![info exists modes_defined($mode)]} {
+      set_mode $mode
+      foreach corner {ss ff} {
+        define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+      }
+      set modes_defined($mode) 1
+    }
+  }
+  eval $parasitics
+  foreach file $::env(SDC) {
+    read_sdc -mode [mode_of $file] $file
+  }
+  foreach file $::env(SDC) {
+    set_mode [mode_of $file]
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [mode_of [lindex $::env(SDC) 0]]
+}
+
+proc report_scenes {out summary} {
+  report_worst_slack -max >> $out/$summary
+  report_worst_slack -min >> $out/$summary
+  report_tns -max >> $out/$summary
+  report_tns -min >> $out/$summary
+  report_design_area >> $out/$summary
+  foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+    report_checks -scenes $scene -path_delay max -format full_clock_expanded > $out/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -format full_clock_expanded > $out/hold_$scene.rpt
+  }
 }

@@ -6,12 +6,28 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# A scan chain can start at its first flop with no buffer behind the port,
+# and sign-off wants one on every port that switches.
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    puts "input [get_full_name $port] gets a buffer"
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port -net_name port
+  }
+}
 detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder would give the register files a tree of their own,
 # balanced by itself. Their clock pins come off the net here and go back on
-# after the tree, one buffer level above the registers of their bank.
+# the register tree of their bank once it is built.
 proc nearest_register {macro net} {
   lassign [$macro getLocation] mx my
   set best ""
@@ -43,13 +59,14 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off: [llength $macro_pins]"
 
 # CLOCK TREE
-# Buffers only, so a macro pin moved up one level keeps its polarity. Gates
-# stay single because each region is defined by its one gate.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L}
+# Buffers only, so a macro pin fed from higher up keeps its polarity. Gates
+# stay single because each region is defined by its one gate. The buffers
+# are SLVT: with LVT the extracted insertion through the gates came to about
+# 370 ps against the 350 ps budget.
+set clock_buffers [lmap size {4 6f 8 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -max_skew 40 -no_inverters -no_gate_clones -apply_ndr none
 
 # MACRO CLOCK PINS BACK
@@ -77,13 +94,12 @@ foreach macro [lsort -unique [lmap entry $macro_pins {[lindex $entry 0] getInst}
     if {[$iterm getInst] ne $macro} continue
     set feed [upstream [upstream [[$register findITerm $pin] getNet]]]
     $iterm connect $feed
-    lappend pins [get_full_name [get_pins -of_objects [get_cells [$macro getName]] \
-      -filter "name == [[$iterm getMTerm] getName]"]]
+    set pins [concat $pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]]
     lassign [$iterm getAvgXY] found x y
   }
   lassign [$macro getLocation] macro_x
   set side [expr {$x > $macro_x ? 2.0 : -2.0}]
-  insert_buffer -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_L \
+  insert_buffer -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_SL \
     -location [list [expr {[ord::dbu_to_microns $x] + $side}] [ord::dbu_to_microns $y]] \
     -buffer_name macro_clock -net_name macro_clock
   incr macro_buffers
@@ -111,20 +127,48 @@ foreach clock [all_clocks] {
   if {!$buffered} {
     set name [get_name $clock]
     puts "clock $name has no tree: one buffer added"
-    insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_root \
+    insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name ${name}_root \
       -net_name ${name}_root
   }
 }
 
+# MCLK LATENCY
+# In shift, sclk reaches all three roots, and the crossings, the packet port
+# and the resets become paths of one clock. MCLK is delayed at its root to
+# the mean register arrival of RCLK and TCLK, so that these paths see the
+# skew of one tree and not the 150 ps between a short tree and two long ones.
+proc mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+estimate_parasitics -placement
+set target [expr {([mean_arrival rclk] + [mean_arrival tclk]) / 2}]
+set mclk_root [[[$block findInst u_mclk_mux.u_mux] findITerm Y] getNet]
+set delay_buffers 0
+while {[mean_arrival mclk] < $target - 10 && $delay_buffers < 20} {
+  insert_buffer -net [$mclk_root getName] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name mclk_delay \
+    -net_name mclk_delay
+  estimate_parasitics -placement
+  incr delay_buffers
+}
+puts [format "mclk: %d delay buffers, mean arrival %.1f ps against %.1f ps" $delay_buffers \
+  [mean_arrival mclk] $target]
+detailed_placement
+
 # TRUNK RULE
-# Every net from a root multiplexer to a gate input takes double width and
-# spacing. The nets below the gates keep the default rule.
-create_ndr -name trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# Every net from a clock pin through its root multiplexer to a gate input
+# takes double spacing. Wider wires are not in the width tables of the
+# kit's layers, and the router turns them back to the least width.
+create_ndr -name trunk -spacing {M2:M7 *2}
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
+  while {$net ne "NULL" && ![$net isSpecial]} {
     lappend trunk_nets [$net getName]
     set driver ""
     foreach iterm [$net getITerms] {
@@ -132,8 +176,14 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} break
-    set net [[$driver findITerm A] getNet]
+    if {$driver eq ""} break
+    if {[[$driver getMaster] getName] in $clock_buffers} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match *_mux.u_mux [$driver getName]]} {
+      set net [[$driver findITerm A1] getNet]
+    } else {
+      break
+    }
   }
 }
 foreach name [lsort -unique $trunk_nets] {
@@ -148,16 +198,11 @@ write_db $out/tree.odb
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean arrival at the registers, which exists
-# only now. The scan enable is left free again so that shift paths get hold
-# repair.
+# only now. Shift mode joins here, so that hold repair sees it too.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+read_modes {estimate_parasitics -placement}
 
 # REPAIR
-set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup
 set cells_setup [llength [$block getInsts]]
@@ -169,17 +214,9 @@ global_connect
 estimate_parasitics -placement
 
 # REPORTS
-report_worst_slack -max > $out/summary.txt
-report_worst_slack -min >> $out/summary.txt
-report_tns -max >> $out/summary.txt
-report_tns -min >> $out/summary.txt
-report_design_area >> $out/summary.txt
-foreach corner {ss ff} {
-  report_checks -corner $corner -path_delay max -format full_clock_expanded > $out/setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -format full_clock_expanded > $out/hold_$corner.rpt
-}
+file delete $out/summary.txt
+report_scenes $out summary.txt
 report_clock_latency > $out/latency.rpt
-report_clock_skew > $out/skew.rpt
 
 write_db $out/fte.odb
 write_def $out/fte.def

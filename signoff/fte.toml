@@ -2,10 +2,14 @@ include = "signoff/fte.limits.toml"
 design = "design.json"
 patience = 4
 
-[files]
+[vars]
 synth = "build/flow/synth/fte.v"
-def = "build/flow/final/fte.def"
-gds = "build/flow/final/fte.gds"
+layout = "build/be/final"
+
+[files]
+synth = "$synth"
+def = "$layout/fte.def"
+gds = "$layout/fte.gds"
 
 # MODES
 [[mode]]
@@ -33,3 +37,36 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 workload = "test=workload"
 from_ns = "search_start_ns"
 to_ns = "idle_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n"]
+to = ["u_rrst_sync.u_stage1", "u_rrst_sync.u_stage2", "u_rrst_mclk_sync.u_stage1", "u_rrst_mclk_sync.u_stage2"]
+modes = ["func"]
+reason = "the receive reset is released through a two-flop synchronizer in RCLK and in MCLK, for the far end of the handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_trst_sync.u_stage1", "u_trst_sync.u_stage2", "u_trst_mclk_sync.u_stage1", "u_trst_mclk_sync.u_stage2"]
+modes = ["func"]
+reason = "the transmit reset is released through a two-flop synchronizer in TCLK and in MCLK"
+
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+to = ["u_mrst_sync.u_stage1", "u_mrst_sync.u_stage2", "u_mrst_rclk_sync.u_stage1", "u_mrst_rclk_sync.u_stage2", "u_mrst_tclk_sync.u_stage1", "u_mrst_tclk_sync.u_stage2"]
+modes = ["func"]
+reason = "the packet-side reset is released through a two-flop synchronizer in MCLK, and in RCLK and TCLK for the far ends"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_handshake.request", "u_config_handshake.acknowledge", "u_transmit_handshake.request", "u_transmit_handshake.acknowledge", "u_status_handshake.request", "u_status_handshake.acknowledge", "u_transmit_handshake.dst_data[51]"]
+reason = "toggle request and acknowledge of each handshake, and the transmit-enabled flag, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_handshake.held", "u_transmit_handshake.held", "u_status_handshake.held"]
+to = ["u_config_handshake.dst_data", "u_transmit_handshake.dst_data", "u_status_handshake.dst_data"]
+reason = "held images, taken only after the synchronized toggle request shows that they have stopped changing"

@@ -1,0 +1,178 @@
+Ubrique-FTE back end
+====================
+
+The back end takes the placed database of the flow through the clock tree,
+timing repair, routing, fill and GDS. Each stage reads the database of the
+stage before it and writes its own database and DEF under ``build/be/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Writes
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts/tree.odb`` (tree only), ``cts/fte.odb`` and ``cts/fte.def``
+       (tree and repair)
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``route/groute.odb``, ``route/route.odb`` and ``route/route.def``
+   * - ``final``
+     - ``flow/finish.tcl``
+     - ``final/fte.odb``, ``fte.def``, ``fte.v`` and ``fte.spef``
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``final/fte.gds``
+
+Every stage loads the SS and FF libraries as two corners
+(``flow/corners.tcl``), with the register file's typical view in both, and
+repairs and reports at both, in functional and in shift mode. The tools that run each stage are listed in
+``tools/README.rst``.
+
+Clock tree
+----------
+
+The tree follows *Ubrique-FTE clocking*. The six clock gates stay at the
+sites that placement gave them on the trunks, and the root multiplexers
+where placement left them. The tree builder builds one tree for each clock
+from its pin, with the gates as loads of the trunk and a local tree below
+each gate. The register-file clock pins are taken off their nets before the
+build and put back afterwards (see below).
+
+We set the following:
+
+* A skew bound of 40 ps. The limit is 80 ps across every register of a
+  clock. The builder's own estimate of skew runs well below the extracted
+  one: in run 022 it reported 14.9 ps for RCLK where the extracted tree
+  spread by 62.6 ps. Half the limit for the builder has left 17 ps in
+  hand on RCLK.
+* Clock wires estimated with the M5 values of the kit's RC table
+  (19.3 ohm/um) in place of the platform's clock default (51.4 ohm/um).
+  The nets above the leaf level are routed on M6 and M7 (11.9 and
+  12.5 ohm/um), so the estimate is on the safe side.
+* SLVT buffers (BUFx4 to BUFx24), no inverters, and no copies of the gates.
+  With LVT buffers the extracted insertion through the gates was 367.7 ps on
+  RCLK and 376.9 ps on TCLK (run 021), against the 350 ps budget. The
+  buffers are about 500 cells, well inside the SLVT share.
+* Double spacing on the trunk, from each clock pin through its multiplexer
+  to each gate input. The plan asks for double width as well, but ASAP7's
+  layers allow only the widths in their tables: in run 022 the router wrote
+  all of the double-width trunk at the least width.
+
+Placing the multiplexers beside their pins, as the plan draws them, was
+tried in run 023 and dropped. The builder then put repeaters along the
+whole trunk and its own estimate of the TCLK latency rose from 310 ps to
+362 ps, which the insertion budget cannot take.
+
+Register-file clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``fakeregfile_32x46`` has two clock pins of 25 fF each. Hung straight
+on the net one level above its bank's registers, as first tried (run 020),
+16 macros added 50 fF each to a few upper nets of the correlator trees. One
+leaf stage then took 223 ps, and scan paths into the bank registers missed
+hold by up to 242 ps.
+
+Each macro now gets a buffer of its own beside its clock pins, fed from the
+net two levels above its nearest register. Its pins then see the clock
+about one buffer delay before the registers, close to the 35 ps of the
+plan (about 45 ps on bank 10 in run 023). In run 022, 112 of the 3,220 hold buffers stand ahead of the macro
+inputs, against the 1,900 to 3,700 that review finding R11 in
+*Ubrique-FTE design review* allowed for.
+
+Scan shift
+~~~~~~~~~~
+
+In shift mode ``sclk`` reaches all three roots, so the crossings, the packet
+port and the resets become paths of one clock. MCLK's own tree is short
+(about 150 ps against about 300 ps for RCLK and TCLK), and in run 021 the
+sign-off timing of shift mode failed hold by 168 ps on the transmit
+crossing, removal on the ``mrst_n`` synchronizers and output hold on the
+packet port. The script adds buffers at the MCLK root, one at a time, until
+its mean register arrival is within 10 ps of the mean of RCLK and TCLK. In
+run 022 that took 7 buffers and left 67 shift hold misses of up to 61 ps,
+all on inputs into the TCLK tree, which ``sclk`` reaches last.
+
+From run 023 on, the repairs time shift mode as well, on scenes of its own
+at SS and FF. ``scan_en`` is left free in both modes: the timer passes no
+edge through a clock gate whose test enable is held at 1, and would leave
+every gated register untimed in shift.
+
+Timing repair
+-------------
+
+After the tree the constraints of both modes are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival. Repair runs for design rules, then setup, then hold with a
+margin of 10 ps. The hold
+uncertainty of 8 ps is in the constraints already. The margin covers the
+step from estimated to extracted wires, which took 3.9 ps off the worst
+hold slack in run 022 (10.0 ps at global route, 6.1 ps extracted).
+
+Placement estimates read the long reset and broadcast nets too short. In
+run 021 the worst setup slack went from +7.6 ps on the placement to
+-183.1 ps on the global routes, on the ``rrst_n`` bound into the
+controller. Setup and hold are therefore repaired again on the global
+routes before detailed routing, and the routes of the changed nets are
+updated.
+
+Routing
+-------
+
+Signals use M2 to M7. M1 holds the cells' pins and rails, M8 and M9 the
+supply straps, and sign-off allows no signal above M7. Clock nets that reach
+no register pin use M6 and M7, and the leaf nets use the signal layers.
+The global router keeps a quarter of every layer back for pin access, as
+the placement stage does. Its overflow is counted against that reduced
+capacity. Every overflowing edge still has free tracks, and the detailed
+router has finished without markers in every run so far.
+
+Fill is plain filler cells in every gap. Decap cells carry metal that can
+come too close to wires that are already routed.
+
+GDS
+---
+
+``flow/gds.py`` streams the final DEF with KLayout and the platform's
+``asap7.lyt``, which maps pins to datatype 251 and labels to datatype 2.
+The technology's LEF paths are relative and would drop every via, so the
+script gives them in full. Every standard cell stays an instance of the
+kit's GDS. The register files have no layout in the kit and stay empty
+cells of their own name.
+
+Results
+-------
+
+Run 023 is the current layout. Slacks are those of the sign-off timing run
+(extracted, each mode and corner in a session of its own), and the clock
+figures those of the trunk report at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, functional SS / FF
+     - +11.2 / +198.6 ps
+   * - Hold WNS, functional SS / FF
+     - +20.2 / +8.6 ps
+   * - Hold WNS, shift SS / FF
+     - +20.2 / +8.6 ps
+   * - RCLK insertion / skew
+     - 329.1 / 65.4 ps
+   * - TCLK insertion / skew
+     - 344.4 / 49.9 ps
+   * - Global-route overflow
+     - 697 tracks, every edge with free tracks
+   * - Router markers
+     - 0
+   * - Wire length
+     - 916,586 um
+   * - Cell area, utilization
+     - 16,452 um2, 59%
+   * - Hold buffers
+     - 3,741 (49 ahead of register-file inputs)
+
+The router's own extraction in the final stage reads setup 20 ps worse
+than sign-off (-8.5 ps on one register-file write path, see run 023).

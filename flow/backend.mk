@@ -1,0 +1,61 @@
+BACKEND := build/be
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+MODES = constraints/func.sdc constraints/shift.sdc
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+.PHONY: cts route final gds
+
+# CLOCK TREE AND TIMING REPAIR
+cts: $(BACKEND)/cts/fte.odb
+
+$(BACKEND)/cts/inputs.sha256: $(BUILD)/place/placed.odb $(MODES) constraints/common.sdc \
+    flow/corners.tcl flow/cts.tcl $(PNR_HOOKS) FORCE
+	$(call stage_hash)
+
+$(BACKEND)/cts/fte.odb: $(BACKEND)/cts/inputs.sha256
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) SDC='$(MODES)' PNR_HOOKS=$(PNR_HOOKS) \
+	  $(call pnr_run,flow/cts.tcl,$(@D)/cts.log)
+	@cat $(@D)/summary.txt
+
+# ROUTING
+route: $(BACKEND)/route/route.odb
+
+$(BACKEND)/route/inputs.sha256: $(BACKEND)/cts/fte.odb $(MODES) constraints/common.sdc flow/corners.tcl \
+    flow/route.tcl $(PNR_HOOKS) FORCE
+	$(call stage_hash)
+
+$(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.sha256
+	IN_DIR=$(BACKEND)/cts OUT_DIR=$(@D) SDC='$(MODES)' PNR_HOOKS=$(PNR_HOOKS) \
+	  $(call pnr_run,flow/route.tcl,$(@D)/route.log)
+	@cat $(@D)/groute_summary.txt
+
+# FILL, FINAL DATABASE, NETLIST AND PARASITICS
+final: $(BACKEND)/final/fte.def
+
+$(BACKEND)/final/inputs.sha256: $(BACKEND)/route/route.odb $(MODES) constraints/common.sdc flow/corners.tcl \
+    flow/finish.tcl $(PNR_HOOKS) FORCE
+	$(call stage_hash)
+
+$(BACKEND)/final/fte.def: $(BACKEND)/final/inputs.sha256
+	IN_DIR=$(BACKEND)/route OUT_DIR=$(@D) SDC='$(MODES)' PNR_HOOKS=$(PNR_HOOKS) \
+	  $(call pnr_run,flow/finish.tcl,$(@D)/finish.log)
+	@cat $(@D)/summary.txt
+
+# GDS
+gds: $(BACKEND)/final/fte.gds
+
+$(BACKEND)/gds/inputs.sha256: $(BACKEND)/final/fte.def flow/gds.py FORCE
+	$(call stage_hash)
+
+$(BACKEND)/final/fte.gds: $(BACKEND)/gds/inputs.sha256
+	python3 flow/gds.py --def $(BACKEND)/final/fte.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach file,$(CELL_LEF),--lef $(file)) $(foreach file,$(CELL_GDS),--gds $(file)) \
+	  --allow-empty 'fakeregfile_.*' --out $@
+
+# PICTURE OF THE ROUTED BLOCK
+doc/layout.png: $(BACKEND)/final/fte.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 \
+	  $(PICTURE) flow/layout_picture.tcl > $(BACKEND)/layout_picture.log 2>&1
