@@ -162,9 +162,11 @@ module fte_tb;
 
   string rx_case = "";
   int rx_words = 0;
+  int rx_base = 0;                        // first word of the current round of a sweep case
   int rx_epoch_words = 128;
   bit rx_has_state = 0;
   int tx_words = 0;
+  int tx_base = 0;
 
   task automatic load_rx(string name);
     string base = {"tests/cases/bench/", name};
@@ -183,6 +185,7 @@ module fte_tb;
     end
     rx_case = name;
     rx_words = rx_cfg[RC_WORDS];
+    rx_base = 0;
     rx_epoch_words = rx_cfg[RC_EPOCH_WORDS];
   endtask
 
@@ -200,6 +203,7 @@ module fte_tb;
       $readmemh({base, ".outb"}, tx_out_b);
     end
     tx_words = tx_cfg[TC_WORDS];
+    tx_base = 0;
   endtask
 
   // RECEIVE STREAM
@@ -214,6 +218,7 @@ module fte_tb;
   bit rx_checking = 0;
   bit rx_junk = 0;
   logic [399:0] rx_junk_word = '0;
+  bit rx_noise = 0;                       // random samples while the lane is down
   bit rx_aligned = 0;
   longint rclk_count = 0;
   longint rx_t0 = 0;
@@ -232,8 +237,16 @@ module fte_tb;
     rclk_count <= rclk_count + 1;
   end
 
+  function automatic logic [399:0] random_samples();
+    logic [399:0] word;
+    for (int k = 0; k < 25; k++) begin
+      word[16*k +: 16] = 16'($urandom);
+    end
+    return word;
+  endfunction
+
   task automatic rx_compare(int w);
-    logic [99:0] expect_word = rx_expect[w];
+    logic [99:0] expect_word = rx_expect[rx_base + w];
     int first_symbol = -1;
     int differ = 0;
     rx_compared++;
@@ -317,11 +330,13 @@ module fte_tb;
 
       next = int'(p + 1 - rx_t0);
       if (rx_aligned && rx_mode == RX_CHECK) begin
-        serdes_rx_data <= rx_samples[next < rx_words ? next : rx_words - 1];
+        serdes_rx_data <= rx_samples[rx_base + (next < rx_words ? next : rx_words - 1)];
+      end else if (rx_noise) begin
+        serdes_rx_data <= random_samples();
       end else if (rx_junk) begin
         serdes_rx_data <= rx_junk_word;
       end else begin
-        serdes_rx_data <= rx_samples[0];
+        serdes_rx_data <= rx_samples[rx_base];
       end
     end
   end
@@ -371,14 +386,14 @@ module fte_tb;
   function automatic logic [399:0] untapped(int v);
     logic [399:0] word;
     for (int j = 0; j < SYMBOLS; j++) begin
-      word[8*j +: 8] = 8'(32 * level_of(tx_symbols[v][2*j +: 2]));
+      word[8*j +: 8] = 8'(32 * level_of(tx_symbols[tx_base + v][2*j +: 2]));
     end
     return word;
   endfunction
 
   task automatic tx_compare(int v);
-    logic [399:0] a = tx_out_a[v];
-    logic [399:0] b = tx_out_b[v];
+    logic [399:0] a = tx_out_a[tx_base + v];
+    logic [399:0] b = tx_out_b[tx_base + v];
     logic [399:0] seen = serdes_tx_data;
     bit ok = 0;
     tx_compared++;
@@ -461,9 +476,9 @@ module fte_tb;
 
       next = int'(p + 1 - tx_t0);
       if (tx_aligned) begin
-        pcs_tx_data <= tx_symbols[next < tx_words ? next : tx_words - 1];
+        pcs_tx_data <= tx_symbols[tx_base + (next < tx_words ? next : tx_words - 1)];
       end else begin
-        pcs_tx_data <= tx_symbols[0];
+        pcs_tx_data <= tx_symbols[tx_base];
       end
     end
   end
@@ -1112,6 +1127,27 @@ module fte_tb;
     #(ns);
   endtask
 
+  // With the lane down the receive gates close within eight rclk cycles of
+  // the disable, which is no later than the fall of pcs_rx_valid. Random
+  // samples keep arriving so that a running pipeline would show.
+  task automatic check_rx_hold(int cycles = 24);
+    logic [99:0] held;
+    int changes = 0;
+    rx_noise = 1;
+    repeat (8) @(negedge rclk);
+    held = pcs_rx_data;
+    repeat (cycles) begin
+      @(negedge rclk);
+      if (pcs_rx_data !== held) begin
+        changes++;
+      end
+    end
+    rx_noise = 0;
+    if (changes > 0) begin
+      fail($sformatf("pcs_rx_data changed in %0d of %0d rclk cycles with the lane down", changes, cycles));
+    end
+  endtask
+
   // OBSERVER
   // Reads the case's bins one per pass and the slot registers once an epoch,
   // each against the model's values for the words around the read.
@@ -1162,6 +1198,21 @@ module fte_tb;
   task automatic start_rx(int mode = RX_CHECK);
     rx_mode = mode;
     bin_index = 0;
+  endtask
+
+  // A whole receive case with the lane up, then the lane down again.
+  task automatic receive_pass(string name, bit read_bins);
+    bring_up(name, "", 1, 0);
+    wait_rx_word(REFILL + 1);
+    observe(rx_words - RX_TAIL, read_bins, rx_epoch_words);
+    if (read_bins && bin_index != int'(rx_cfg[RC_BIN_COUNT])) begin
+      fail($sformatf("only %0d of %0d bins of case %s were read", bin_index, rx_cfg[RC_BIN_COUNT], name));
+    end
+    if (room_for_slots()) check_slots();
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+    settle(100.0);
   endtask
 
   // TESTS
@@ -1262,7 +1313,8 @@ module fte_tb;
     end
   endtask
 
-  // R2: a stable tap set, a third echo placed at epoch 4, and the coefficient scale
+  // R2: a stable tap set, a third echo placed at epoch 4, the coefficient scale,
+  // close calls in the placement, and a threshold above 2^31
   task automatic test_r2();
     power_up();
     bring_up("r2", "", 1, 0);
@@ -1278,6 +1330,16 @@ module fte_tb;
     wait_rx_word(REFILL + 1);
     observe(rx_words - RX_TAIL, 0, rx_epoch_words);
     if (room_for_slots()) check_slots();
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+    settle(100.0);
+
+    // a candidate just above the threshold, two candidates two counts apart,
+    // and a threshold above 2^31
+    receive_pass("edge", 0);
+    receive_pass("close", 0);
+    receive_pass("threshold", 1);
   endtask
 
   // R3: bins by packet over several epochs of eight sweeps
@@ -1295,7 +1357,53 @@ module fte_tb;
     end
   endtask
 
-  // R4: a tap at 611 after a history filled with a wrong level
+  // Each round is one enable of both paths with a new delay in every slot.
+  logic [32*2*SLOTS_MAX-1:0] sweep_taps [ROUNDS_MAX];
+
+  task automatic sweep_delays();
+    int rounds;
+    int rx_before = rx_compared;
+    int tx_before = tx_compared;
+    load_rx("sweep");
+    load_tx("sweep_tx");
+    $readmemh("tests/cases/bench/sweep.taps", sweep_taps);
+    rounds = rx_cfg[RC_ROUNDS];
+    if (rounds != int'(tx_cfg[TC_ROUNDS]) || rounds > ROUNDS_MAX) begin
+      fail($sformatf("sweep case has %0d receive and %0d transmit rounds", rounds, tx_cfg[TC_ROUNDS]));
+      return;
+    end
+    reg_write(REG_LEVEL, rx_cfg[RC_LEVEL][30:0]);
+    reg_write(REG_EPOCH, rx_cfg[RC_EPOCH][30:0]);
+    for (int k = 0; k < rounds; k++) begin
+      for (int slot = 0; slot < TAPS; slot++) begin
+        reg_write(REG_LTAP + 8'(slot), sweep_taps[k][32*slot +: 31]);
+        reg_write(REG_TXTAP + 8'(slot), sweep_taps[k][32*(SLOTS_MAX+slot) +: 31]);
+      end
+      rx_base = k * rx_words;
+      tx_base = k * tx_words;
+      start_rx();
+      tx_mode = TX_SET_A;
+      reg_write(REG_CTRL, CTRL_RX | CTRL_TX);
+      wait_rx_word(rx_words - 8);
+      wait_tx_word(tx_words - 8);
+      rx_mode = RX_FREE;
+      tx_mode = TX_FREE;
+      reg_write(REG_CTRL, '0);
+      wait_rx_down();
+      wait_tx_down();
+      rx_mode = RX_OFF;
+      tx_mode = TX_OFF;
+      check_rx_hold();
+    end
+    if (rx_compared - rx_before < rounds * (rx_words - 8 - RX_LATENCY - REFILL)
+        || tx_compared - tx_before < rounds * (tx_words - 8 - TX_LATENCY)) begin
+      fail($sformatf("sweep compared only %0d receive and %0d transmit words", rx_compared - rx_before,
+                     tx_compared - tx_before));
+    end
+  endtask
+
+  // R4: a tap at 611 after a history filled with a wrong level, every residue
+  // of d mod 50 in every slot, and a slicer level above 128
   task automatic test_r4();
     load_rx("r4");
     power_up();
@@ -1320,6 +1428,16 @@ module fte_tb;
       rx_mode = RX_OFF;
       wait_rx_down();
     end
+    sweep_delays();
+
+    load_rx("high");
+    configure_rx();
+    start_rx();
+    reg_write(REG_CTRL, CTRL_RX);
+    wait_rx_word(rx_words - 40);
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
   endtask
 
   // Data outputs that a valid qualifies may stay unknown while the valid is low.
@@ -1595,6 +1713,7 @@ module fte_tb;
         wait_rx_down();
         tx_mode = TX_OFF;
         rx_mode = RX_OFF;
+        check_rx_hold();
         #($urandom_range(0, 3000) * 1.0e-3);
       end
     end
@@ -1801,6 +1920,14 @@ module fte_tb;
     wait_rx_word(REFILL + 1);
     observe(rx_words - RX_TAIL, 0, rx_epoch_words);
     if (room_for_slots()) check_slots();
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+    settle(100.0);
+
+    // slots kept by their own bins, and moves down with other slots held
+    receive_pass("untracked", 0);
+    receive_pass("crowded", 0);
   endtask
 
   // PACKETS: good and broken packets with the lane down

@@ -7,13 +7,14 @@ package fte_tb_pkg;
   localparam int REFILL = 13;             // words after an enable with every tap masked
 
   // CASE FILES
-  localparam int RX_WORDS_MAX = 2048;
-  localparam int TX_WORDS_MAX = 2048;
+  localparam int RX_WORDS_MAX = 5120;
+  localparam int TX_WORDS_MAX = 4096;
   localparam int BIN_EPOCHS_MAX = 16;
   localparam int PKT_WORDS_MAX = 1024;
   localparam int SLOTS_MAX = 5;
   localparam int BIN_COUNT = 512;
   localparam int RX_TAIL = 200;           // case words kept beyond the last check
+  localparam int ROUNDS_MAX = 64;         // enables of a sweep case
 
   localparam logic [31:0] RX_MAGIC = 32'hF7E0_0001;
   localparam logic [31:0] TX_MAGIC = 32'hF7E0_0002;
@@ -31,6 +32,7 @@ package fte_tb_pkg;
   localparam int RC_EPOCH_WORDS = 13;
   localparam int RC_BIN_COUNT = 14;
   localparam int RC_BINS = 15;
+  localparam int RC_ROUNDS = 30;
   localparam int RC_STATE = 31;
 
   // transmit case configuration words
@@ -40,6 +42,7 @@ package fte_tb_pkg;
   localparam int TC_SET_A = 4;
   localparam int TC_SET_B = 9;
   localparam int TC_HAS_B = 14;
+  localparam int TC_ROUNDS = 15;
 
   // packet case configuration words
   localparam int PC_TAPS = 1;

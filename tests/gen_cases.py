@@ -28,7 +28,9 @@ TX_PREFIX = 3               # transmit prefix symbol, never a zero output
 PARTNER_DELAY = 64          # words from a partner slot change to its effect on the channel
 BIN_LIST_MAX = 16
 TAIL = 200                  # words beyond the last check, see RX_TAIL in the testbench
-OWN_SUFFIXES = {".cfg", ".rx", ".dec", ".bins", ".state", ".tx", ".outa", ".outb", ".pin", ".pout"}
+SWEEP_ROUNDS = 50           # one enable per residue of d mod 50
+SWEEP_WORDS = 52
+OWN_SUFFIXES = {".cfg", ".rx", ".dec", ".bins", ".state", ".tx", ".outa", ".outb", ".pin", ".pout", ".taps"}
 
 
 def rtl_taps():
@@ -64,10 +66,15 @@ class Echo:
         return self.ramp(w) if self.ramp else self.h
 
 
-def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
-                 echoes=(), noise=0.0, seed=1, partner_loop=False, bins=(), state=False):
-    """Run the receive model over a generated channel and write its files."""
+def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(), echoes=(),
+                   noise=0.0, seed=1, partner_loop=False, amplitude=None):
+    """Run the receive model over a generated channel.
+
+    amplitude is the channel's level unit, which may differ from the LEVEL
+    register that the slicer uses.
+    """
     rng = random.Random(seed)
+    amplitude = level if amplitude is None else amplitude
     s, thr_mult, margin, pshift = fm.epoch_fields(epoch)
     ltap_words = [fm.ltap_word(*t) for t in ltaps] + [0] * (TAPS - len(ltaps))
     lane = fm.RxLane(taps=TAPS, level=level, s=s, thr_mult=thr_mult, margin=margin,
@@ -91,13 +98,13 @@ def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps
         samples = []
         for j in range(fm.SYMBOLS):
             i = base + j
-            x = level * symbols[i]
+            x = amplitude * symbols[i]
             for echo in echoes:
                 h = echo.at(max(w, RX_START))
                 if h:
                     x += h * (symbols[i - echo.d] if i >= echo.d else RX_PREFIX)
             for _, d, t in partner:
-                x += t * level / 32 * (symbols[i - d] if i >= d else RX_PREFIX)
+                x += t * amplitude / 32 * (symbols[i - d] if i >= d else RX_PREFIX)
             if varying and noise:
                 x += rng.gauss(0.0, noise)
             samples.append(max(-128, min(127, int(round(x)))))
@@ -114,6 +121,14 @@ def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps
         state_out.append(sum(value << (32 * k) for k, value in enumerate(row)))
 
     assert samples_out[0] == samples_out[RX_START - 1], "prefix words differ"
+    return lane, ltap_words, samples_out, decisions_out, state_out
+
+
+def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
+                 echoes=(), noise=0.0, seed=1, partner_loop=False, bins=(), state=False, amplitude=None):
+    """Run the receive model over a generated channel and write its files."""
+    lane, ltap_words, samples_out, decisions_out, state_out = receive_stream(
+        words, level, epoch, ctrl, ltaps, echoes, noise, seed, partner_loop, amplitude)
     epochs = list(range(max(0, (words - fm.REFILL) // lane.epoch_words)))
     bins_out = []
     for e in epochs:
@@ -149,6 +164,24 @@ def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps
 
 
 # TRANSMIT CASES
+def tap_words(taps):
+    return [fm.tap_word(*t) for t in taps] + [0] * (TAPS - len(taps))
+
+
+def transmit_stream(words, tap_sets, seed=1):
+    """One symbol stream, and the output words of each tap set for it."""
+    rng = random.Random(seed)
+    lanes = [fm.TxLane(taps=TAPS, tx_taps=taps) for taps in tap_sets]
+    symbols_out = []
+    outputs = [[] for _ in tap_sets]
+    for v in range(words):
+        levels = [rng.choice((-3, -1, 1, 3)) if v >= TX_START else TX_PREFIX for _ in range(fm.SYMBOLS)]
+        symbols_out.append(fm.pack_symbols(levels))
+        for lane, out in zip(lanes, outputs):
+            out.append(fm.pack_tx_word(lane.word(levels)))
+    return symbols_out, outputs
+
+
 def transmit_case(name, words, taps_a, taps_b=None, seed=1):
     """Outputs for tap set A and for set B, which differs from A in slot 0 only.
 
@@ -158,17 +191,9 @@ def transmit_case(name, words, taps_a, taps_b=None, seed=1):
     has_b = taps_b is not None
     taps_b = taps_b if has_b else taps_a
     assert taps_a[1:] == taps_b[1:]
-    rng = random.Random(seed)
-    words_a = [fm.tap_word(*t) for t in taps_a] + [0] * (TAPS - len(taps_a))
-    words_b = [fm.tap_word(*t) for t in taps_b] + [0] * (TAPS - len(taps_b))
-    lane_a = fm.TxLane(taps=TAPS, tx_taps=words_a)
-    lane_b = fm.TxLane(taps=TAPS, tx_taps=words_b)
-    symbols_out, out_a, out_b = [], [], []
-    for v in range(words):
-        levels = [rng.choice((-3, -1, 1, 3)) if v >= TX_START else TX_PREFIX for _ in range(fm.SYMBOLS)]
-        symbols_out.append(fm.pack_symbols(levels))
-        out_a.append(fm.pack_tx_word(lane_a.word(levels)))
-        out_b.append(fm.pack_tx_word(lane_b.word(levels)))
+    words_a = tap_words(taps_a)
+    words_b = tap_words(taps_b)
+    symbols_out, (out_a, out_b) = transmit_stream(words, [words_a, words_b], seed)
 
     config = [0] * 16
     config[0] = TX_MAGIC
@@ -184,6 +209,71 @@ def transmit_case(name, words, taps_a, taps_b=None, seed=1):
     write_hex(f"{name}.outa", out_a, 100)
     if has_b:
         write_hex(f"{name}.outb", out_b, 100)
+
+
+# TAP SWEEP
+def sweep_delay(k, slot, offset):
+    residue = (k + 17 * slot + offset) % fm.SYMBOLS
+    quotient = 2 + (k + 4 * slot + offset) % 11
+    d = fm.SYMBOLS * quotient + residue
+    return d if d <= fm.DELAY_MAX else d - fm.SYMBOLS
+
+
+def sweep_case(name, rounds, words, level, magnitudes, tx_coefficients, seed=1):
+    """Short enables of both paths, each with every slot at a new delay.
+
+    The rounds are stored one after the other, each as a receive and a
+    transmit stream of the given length. The .taps row of a round holds its
+    LTAP words, then its TXTAP words, SLOTS_MAX of each.
+    """
+    pad = [0] * (SLOTS_MAX - TAPS)
+    rows, rx_out, dec_out, tx_out, outa = [], [], [], [], []
+    for k in range(rounds):
+        # the sign alternates and the fraction bits vary, so c = cfull >>> 4 is +-magnitude
+        ltaps = [(1, sweep_delay(k, slot, 0), (-1) ** (k + slot) * 16 * magnitude + (3 * k + 5 * slot) % 16)
+                 for slot, magnitude in enumerate(magnitudes[:TAPS])]
+        echoes = [Echo(d, cfull >> 4) for _, d, cfull in ltaps]
+        _, ltap_words, samples, decisions, _ = receive_stream(words, level, ltaps=ltaps, echoes=echoes,
+                                                              noise=1.0, seed=seed + k)
+        tx_taps = tap_words([(1, sweep_delay(k, slot, 9), tx_coefficients[(k + 3 * slot) % len(tx_coefficients)])
+                             for slot in range(TAPS)])
+        symbols, (out,) = transmit_stream(words, [tx_taps], seed + rounds + k)
+        rows.append(sum(value << (32 * n) for n, value in enumerate(ltap_words + pad + tx_taps + pad)))
+        rx_out += samples
+        dec_out += decisions
+        tx_out += symbols
+        outa += out
+
+    for slot in range(TAPS):
+        for offset in (0, 9):
+            residues = {sweep_delay(k, slot, offset) % fm.SYMBOLS for k in range(rounds)}
+            assert len(residues) == fm.SYMBOLS, (slot, offset, residues)
+
+    config = [0] * 32
+    config[0] = RX_MAGIC
+    config[1] = TAPS
+    config[2] = words
+    config[3] = RX_START
+    config[4] = level
+    config[5] = epoch_register(2)
+    config[6] = 0x1
+    config[13] = 32 * 4
+    config[30] = rounds
+    write_hex(f"{name}.cfg", config, 8)
+    write_hex(f"{name}.rx", rx_out, 100)
+    write_hex(f"{name}.dec", dec_out, 25)
+    write_hex(f"{name}.bins", [0], 12)
+    write_hex(f"{name}.taps", rows, 80)
+
+    config = [0] * 16
+    config[0] = TX_MAGIC
+    config[1] = TAPS
+    config[2] = words
+    config[3] = TX_START
+    config[15] = rounds
+    write_hex(f"{name}_tx.cfg", config, 8)
+    write_hex(f"{name}_tx.tx", tx_out, 25)
+    write_hex(f"{name}_tx.outa", outa, 100)
 
 
 # PACKET CASES
@@ -315,6 +405,40 @@ def build():
     assert any(e[3] == "place" and e[4][1] == 450 for e in lane.events), lane.events
     assert not any(e[4][1] == 301 for e in lane.events), lane.events
 
+    # R2: one epoch of 128 sweeps, with M saturated because the slicer level is far
+    # above the signal. TH then has bit 31 set and no bin reaches it, but the
+    # strongest bin would pass what is left of TH without that bit.
+    threshold_epoch = epoch_register(7, thr_mult=184)
+    lane = receive_case("threshold", fm.REFILL + 32 * 128 + 3 * 32 + 200 + TAIL, level=255, amplitude=32,
+                        epoch=threshold_epoch, ctrl=search_track, echoes=[Echo(333, 20.0)], noise=2.0,
+                        seed=111, bins=(233,), state=True)
+    s, thr_mult, _, _ = fm.epoch_fields(threshold_epoch)
+    threshold = thr_mult * fm.NOISE[s] * lane.mean
+    strongest = max(abs(acc_dec) for acc_dec, _ in lane.final_bins(0))
+    assert lane.mean == 65535 and lane.epochs_ranked == 1, (lane.mean, lane.epochs_ranked)
+    assert threshold >> 31 == 1 and not placed_delays(lane), threshold
+    assert strongest * lane.mean > threshold - (1 << 31), strongest
+
+    # R2: the strongest bin of epoch 0 passes TH by only four counts of C_dec
+    # (4 M in Uc, as C_dec is always even), so the placement needs both
+    # products exact
+    edge_epoch = epoch_register(2, thr_mult=11)
+    lane = receive_case("edge", fm.REFILL + 2 * 128 + 3 * 32 + 100 + TAIL, ctrl=0x1 | 0x4, epoch=edge_epoch,
+                        echoes=[Echo(240, 1.0)], noise=0.4, seed=305, state=True)
+    s, thr_mult, _, _ = fm.epoch_fields(edge_epoch)
+    strongest = max(abs(acc_dec) for acc_dec, _ in lane.final_bins(0))
+    assert strongest - thr_mult * fm.NOISE[s] == 4, strongest
+    assert lane.events and lane.events[0][0] == lane.apply_word(0) and lane.events[0][4][1] == 240, lane.events
+
+    # R2: the two strongest bins of epoch 0 lie in one row of the banks, in
+    # banks 0 and 3, and differ by two counts, the smallest step of C_dec
+    lane = receive_case("close", fm.REFILL + 2 * 128 + 3 * 32 + 100 + TAIL, ctrl=0x1 | 0x4,
+                        epoch=epoch_register(2, thr_mult=4), echoes=[Echo(260, 3.0), Echo(263, -3.5)],
+                        noise=1.0, seed=26, state=True)
+    strength = sorted((abs(acc_dec), 100 + n) for n, (acc_dec, _) in enumerate(lane.final_bins(0)))
+    assert [d for _, d in strength[-2:]] == [260, 263] and strength[-1][0] - strength[-2][0] == 2, strength[-2:]
+    assert lane.events and lane.events[0][0] == lane.apply_word(0) and lane.events[0][4][1] == 263, lane.events
+
     # R3: bins over several epochs of 8 sweeps
     r3_echoes = [Echo(222, 4.0), Echo(505, -3.0)]
     lane = receive_case("r3", fm.REFILL + 6 * 256 + 40 + TAIL, epoch=epoch_register(3), ctrl=search_track,
@@ -324,6 +448,16 @@ def build():
     # R4: manual tap at 611 against a stale history; d = 1023 is used as 611
     receive_case("r4", 240, ctrl=0x1, ltaps=[(1, 611, 16 * 16), (1, 100, -5 * 16), (1, 1023, 16)],
                  echoes=[Echo(611, 17.0), Echo(100, -5.0)], noise=1.0, seed=61)
+
+    # R4: every slot of both paths through every residue of d mod 50, one enable a
+    # round. Against A = 10, a decision that a tap picks one level off moves y by
+    # more than A, so a wrong pick shows in the output.
+    sweep_case("sweep", SWEEP_ROUNDS, SWEEP_WORDS, level=10, magnitudes=[8, 7, 6, 5, 4],
+               tx_coefficients=[3, -4, 2, -1, 4, -3, 1, -2], seed=63)
+
+    # R4: manual taps under a slicer level above 128, where -2A has bit 8 clear
+    receive_case("high", 160, level=200, amplitude=32, ltaps=[(1, 250, 5 * 16), (1, 130, -3 * 16)],
+                 echoes=[Echo(250, 5.0), Echo(130, -3.0)], noise=1.0, seed=65)
 
     # manual taps for the reset and toggle runs, at a level other than the default;
     # d = 50 is used as 100
@@ -347,6 +481,35 @@ def build():
                         noise=2.0, seed=81, state=True)
     moves = [e for e in lane.events if e[3] == "move"]
     assert any(e[4][1] == 301 for e in moves), lane.events
+
+    # review: without tracking, local slot 1 is kept by its own bin alone for
+    # three passes, then moves down from 400 to 399
+    def fall(w):
+        epoch = (w - fm.REFILL) // 128 if w >= fm.REFILL else 0
+        return {4: 0.35, 5: 0.7}.get(epoch, 1.0 if epoch > 5 else 0.0)
+    untracked_echoes = [Echo(160, 4.0), Echo(400, 0, ramp=lambda w: -4.0 * (1 - fall(w))),
+                        Echo(399, 0, ramp=lambda w: -4.0 * fall(w))]
+    lane = receive_case("untracked", fm.REFILL + 8 * 128 + 200, level=34, ctrl=0x1 | 0x4,
+                        epoch=epoch_register(2, thr_mult=4, pshift=0), echoes=untracked_echoes, noise=2.0,
+                        seed=80, state=True)
+    slot1 = [(e[0], e[3], e[4][1]) for e in lane.events if e[1] == "local" and e[2] == 1]
+    assert slot1 == [(lane.apply_word(1), "place", 400), (lane.apply_word(5), "move", 399)], slot1
+
+    # review: the same on the partner side, where all three slots are held when
+    # the one at 400 moves down
+    def arrive(k):
+        return fm.REFILL + 128 * k
+    def shift(w):
+        epoch = (w - fm.REFILL) // 128 if w >= fm.REFILL else 0
+        return {3: 0.35, 4: 0.7}.get(epoch, 1.0 if epoch > 4 else 0.0)
+    crowded_echoes = [Echo(160, 4.0), Echo(400, 0, first=arrive(1), ramp=lambda w: -4.0 * (1 - shift(w))),
+                      Echo(399, 0, first=arrive(1), ramp=lambda w: -4.0 * shift(w)), Echo(280, 4.0, first=arrive(2))]
+    lane = receive_case("crowded", fm.REFILL + 8 * 128 + 200, level=34, ctrl=0x1 | 0x4,
+                        epoch=epoch_register(2, thr_mult=4, pshift=15), echoes=crowded_echoes, noise=2.0,
+                        seed=83, state=True)
+    partner = [(e[0], e[2], e[3], e[4][1]) for e in lane.events if e[1] == "partner" and e[3] != "track"]
+    assert partner == [(lane.apply_word(0), 0, "place", 160), (lane.apply_word(1), 1, "place", 400),
+                       (lane.apply_word(2), 2, "place", 280), (lane.apply_word(5), 1, "move", 399)], partner
 
     # review: a clean stream after stale bins
     lane = receive_case("clean", fm.REFILL + 3 * 128 + 60 + TAIL, ctrl=search_track, noise=2.0, seed=91, state=True)
