@@ -438,3 +438,26 @@ Controller interface
 ``lslot_load`` (load the coefficient, per slot) stable from the end of its
 computation until ``slot_apply``. The partner slots, the epoch count, M and
 the bin reply go to the status image.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 93c5d49 with ``TAPS`` = 3. Synthesis of the
+frozen RTL gives 86,956 cells (13,808 registers) and 12,329 um2 of standard
+cells, and the outline that 50% utilization gives for it, with the 16
+macros, is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 373.14 x 76.14 um (die_area_um2 = 28,410.9)
+   * - Core
+     - 372.06 x 75.06 um, 278 rows of 6,890 sites
+   * - Macros
+     - 16 ``fakeregfile_32x46`` in 8 back-to-back pairs on the north edge
+
+From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test.
