@@ -70,3 +70,9 @@ scheme = "qualified"
 from = ["u_config_handshake.held", "u_transmit_handshake.held", "u_status_handshake.held"]
 to = ["u_config_handshake.dst_data", "u_transmit_handshake.dst_data", "u_status_handshake.dst_data"]
 reason = "held images, taken only after the synchronized toggle request shows that they have stopped changing"
+
+[[crossing]]
+scheme = "other"
+from = ["rrst_n", "trst_n", "mrst_n"]
+modes = ["func"]
+reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises"
