@@ -87,6 +87,8 @@ Symbol j is bits [8j+7:8j] of the SerDes buses and [2j+1:2j] of the PCS
 buses, symbol 0 first in time, Gray coded (00 = -3, 01 = -1, 11 = +1,
 10 = +3). The receive samples and transmit words are two's complement.
 ``scan_out`` is driven low in the RTL; the chains are stitched in the layout.
+In the stitched netlist each ``scan_out`` bit is the last register of its
+chain, which has no reset, so outside shift it has no defined value.
 
 Packet streams
 --------------

@@ -1441,6 +1441,8 @@ module fte_tb;
   endtask
 
   // Data outputs that a valid qualifies may stay unknown while the valid is low.
+  // scan_out is not checked: in the stitched netlist it is the last register
+  // of its chain, which has no reset (interface, Ports).
   task automatic check_outputs_known(string when);
     string unknown = "";
     string qualified = "";
@@ -1448,7 +1450,6 @@ module fte_tb;
     if ($isunknown(serdes_tx_data)) unknown = {unknown, " serdes_tx_data"};
     if ($isunknown(pkt_in_ready)) unknown = {unknown, " pkt_in_ready"};
     if ($isunknown(pkt_out_valid)) unknown = {unknown, " pkt_out_valid"};
-    if ($isunknown(scan_out)) unknown = {unknown, " scan_out"};
     if ($isunknown(pcs_rx_data)) qualified = {qualified, " pcs_rx_data"};
     if ($isunknown(pkt_out_last)) qualified = {qualified, " pkt_out_last"};
     if ($isunknown(pkt_out_data)) qualified = {qualified, " pkt_out_data"};
@@ -1467,9 +1468,6 @@ module fte_tb;
     end
     if (serdes_tx_data !== '0) begin
       fail($sformatf("serdes_tx_data is not 0 %s", when));
-    end
-    if (scan_out !== '0) begin
-      fail($sformatf("scan_out is not 0 %s", when));
     end
   endtask
 
