@@ -6,7 +6,7 @@ CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-.PHONY: cts route final gds
+.PHONY: cts route final eco gds
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(BACKEND)/cts/fte.odb
@@ -44,18 +44,36 @@ $(BACKEND)/final/fte.def: $(BACKEND)/final/inputs.sha256
 	  $(call pnr_run,flow/finish.tcl,$(@D)/finish.log)
 	@cat $(@D)/summary.txt
 
-# GDS
-gds: $(BACKEND)/final/fte.gds
+# ECO: THRESHOLD-VOLTAGE SWAPS ON THE ROUTED DATABASE
+# Setup is aimed past zero by the gap seen between the router's extraction
+# and the sign-off extraction; hold is kept at the repair margin.
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 5
 
-$(BACKEND)/gds/inputs.sha256: $(BACKEND)/final/fte.def flow/gds.py FORCE
+eco: $(BACKEND)/eco/fte.def
+
+$(BACKEND)/eco/inputs.sha256: $(BACKEND)/final/fte.def $(MODES) constraints/common.sdc flow/corners.tcl \
+    flow/eco.tcl $(PNR_HOOKS) FORCE
+	$(call stage_hash,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(BACKEND)/eco/fte.def: $(BACKEND)/eco/inputs.sha256
+	IN_DIR=$(BACKEND)/final OUT_DIR=$(@D) SDC='$(MODES)' PNR_HOOKS=$(PNR_HOOKS) \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(call pnr_run,flow/eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/summary.txt
+
+# GDS
+gds: $(BACKEND)/eco/fte.gds
+
+$(BACKEND)/gds/inputs.sha256: $(BACKEND)/eco/fte.def flow/gds.py FORCE
 	$(call stage_hash)
 
-$(BACKEND)/final/fte.gds: $(BACKEND)/gds/inputs.sha256
-	python3 flow/gds.py --def $(BACKEND)/final/fte.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(BACKEND)/eco/fte.gds: $(BACKEND)/gds/inputs.sha256
+	python3 flow/gds.py --def $(BACKEND)/eco/fte.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach file,$(CELL_LEF),--lef $(file)) $(foreach file,$(CELL_GDS),--gds $(file)) \
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # PICTURE OF THE ROUTED BLOCK
-doc/layout.png: $(BACKEND)/final/fte.def flow/layout_picture.tcl
+doc/layout.png: $(BACKEND)/eco/fte.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 \
 	  $(PICTURE) flow/layout_picture.tcl > $(BACKEND)/layout_picture.log 2>&1
