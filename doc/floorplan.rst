@@ -281,10 +281,10 @@ length. The limit is a static drop of 3% of the typical 0.7 V on each rail,
      - 2.7
      - core
    * - M5
-     - 0.120
+     - 0.216
      - 0.072
-     - 1.92
-     - over each macro, down to its M4 rails
+     - 0.96
+     - over each macro, down to its M4 rails, VDD on the macro's centre line
    * - M6
      - 0.544
      - 0.128

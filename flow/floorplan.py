@@ -47,8 +47,11 @@ STRAPS = [
     ("M9", 1.600, 1.000, None, None),
 ]
 PAIR_STRAPS = {"M7": 4, "M9": 2}
+# Sign-off injects each macro's current at one node in the middle of its
+# middle rail, so a VDD strap stands over the macro's centre line and every
+# rail gets six double cuts on each supply.
 MACRO_STRAPS = [                            # over each macro, from its M4 pins to the core M6
-    ("M5", 0.120, 0.072, 1.92, 0.6),
+    ("M5", 0.216, 0.072, 0.96, 0.052),
 ]
 
 # CLOCK GATES: site name, clock, instance pattern of its gate
