@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 synth = "build/flow/synth/fte.v"
-layout = "build/be/final"
+layout = "build/be/eco"
 
 [files]
 synth = "$synth"
@@ -73,6 +73,6 @@ reason = "held images, taken only after the synchronized toggle request shows th
 
 [[crossing]]
 scheme = "other"
-from = ["rrst_n", "trst_n", "mrst_n"]
+from = ["rrst_n", "mrst_n"]
 modes = ["func"]
 reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises"
