@@ -1,8 +1,8 @@
 # INPUTS
 CHECK_WORK ?= build/checks
-CHECK_NETLIST ?= build/be/final/fte.v
-CHECK_DEF ?= build/be/final/fte.def
-CHECK_SPEF ?= build/be/final/fte.spef
+CHECK_NETLIST ?= build/be/eco/fte.v
+CHECK_DEF ?= build/be/eco/fte.def
+CHECK_SPEF ?= build/be/eco/fte.spef
 CHECK_CTS_DEF ?= build/be/cts/fte.def
 CHECK_SDC ?= constraints/func.sdc
 CHECK_POWER_NETLIST ?= $(CHECK_NETLIST)
