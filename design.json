@@ -44,7 +44,7 @@
     },
     {
       "port": "sclk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],

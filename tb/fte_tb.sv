@@ -25,7 +25,10 @@ module fte_tb;
   real tclk_phase;
   real mclk_phase;
   bit clocks_go = 0;
+  bit clocks_held = 0;                    // functional clocks stopped low
   real mclk_period = 3.2;
+  real sclk_period = 5.0;
+  bit sclk_on = 0;
   logic rclk = 1'b0;
   logic tclk = 1'b0;
   logic mclk = 1'b0;
@@ -124,7 +127,7 @@ module fte_tb;
     #(rclk_phase);
     forever begin
       #(rclk_period / 2.0);
-      rclk = ~rclk;
+      rclk = clocks_held ? 1'b0 : ~rclk;
     end
   end
 
@@ -133,7 +136,7 @@ module fte_tb;
     #(tclk_phase);
     forever begin
       #(tclk_period() / 2.0);
-      tclk = ~tclk;
+      tclk = clocks_held ? 1'b0 : ~tclk;
     end
   end
 
@@ -142,7 +145,15 @@ module fte_tb;
     #(mclk_phase);
     forever begin
       #(mclk_period / 2.0);
-      mclk = ~mclk;
+      mclk = clocks_held ? 1'b0 : ~mclk;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (sclk_on);
+      #(sclk_period / 2.0);
+      sclk = sclk_on ? ~sclk : 1'b0;
     end
   end
 
@@ -1308,13 +1319,21 @@ module fte_tb;
     if (bin_index != int'(rx_cfg[RC_BIN_COUNT])) begin
       fail($sformatf("only %0d of %0d bins were read", bin_index, rx_cfg[RC_BIN_COUNT]));
     end
+
+    // search is off here, and EPOCHS and MEAN must still follow the passes
+    if (room_for_slots()) begin
+      check_slots();
+    end else begin
+      fail("no room left in case r1 for the slot and status reads");
+    end
     if (tx_compared < 1000) begin
       fail($sformatf("only %0d transmit words were compared", tx_compared));
     end
   endtask
 
   // R2: a stable tap set, a third echo placed at epoch 4, the coefficient scale,
-  // close calls in the placement, and a threshold above 2^31
+  // close calls in the placement, a threshold above 2^31, and a partner
+  // estimate equal to the threshold
   task automatic test_r2();
     power_up();
     bring_up("r2", "", 1, 0);
@@ -1340,9 +1359,11 @@ module fte_tb;
     receive_pass("edge", 0);
     receive_pass("close", 0);
     receive_pass("threshold", 1);
+    receive_pass("tie", 0);
   endtask
 
-  // R3: bins by packet over several epochs of eight sweeps
+  // R3: bins by packet over several epochs of eight sweeps, then a local slot
+  // kept by a bin above 2^13 in epochs of 128 sweeps
   task automatic test_r3();
     int tag;
     power_up();
@@ -1355,6 +1376,11 @@ module fte_tb;
     if (bin_index != int'(rx_cfg[RC_BIN_COUNT])) begin
       fail($sformatf("only %0d of %0d bins were read", bin_index, rx_cfg[RC_BIN_COUNT]));
     end
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+    settle(100.0);
+    receive_pass("long", 0);
   endtask
 
   // Each round is one enable of both paths with a new delay in every slot.
@@ -1471,7 +1497,93 @@ module fte_tb;
     end
   endtask
 
-  // R5: each reset alone at its minimum length with the lane down
+  // TEST MODE
+  // The packet process waits on mclk, which is held, so a write under sclk
+  // drives the input stream here.
+  task automatic sclk_write(logic [7:0] addr, logic [30:0] data);
+    logic [31:0] words [2];
+    words[0] = header(TYPE_WRITE, 4'd1, 8'h7E, addr);
+    words[1] = {1'b0, data};
+    for (int k = 0; k < 2; k++) begin
+      @(negedge sclk);
+      pkt_in_valid <= 1'b1;
+      pkt_in_data <= words[k];
+      pkt_in_last <= k == 1;
+      do @(posedge sclk); while (pkt_in_ready !== 1'b1);
+    end
+    @(negedge sclk);
+    pkt_in_valid <= 1'b0;
+    pkt_in_last <= 1'b0;
+  endtask
+
+  // Edges of sclk from now until each path shows its first word, and the
+  // difference between the two.
+  task automatic sclk_rise_offset(string when, output int offset);
+    int rx_edges = -1;
+    int tx_edges = -1;
+    for (int edges = 1; edges <= 400 && (rx_edges < 0 || tx_edges < 0); edges++) begin
+      @(negedge sclk);
+      if (rx_edges < 0 && pcs_rx_valid === 1'b1) rx_edges = edges;
+      if (tx_edges < 0 && serdes_tx_data !== '0) tx_edges = edges;
+    end
+    if (rx_edges < 0 || tx_edges < 0) begin
+      fail($sformatf("test mode, %s: receive up after %0d and transmit after %0d sclk edges", when, rx_edges, tx_edges));
+    end
+    offset = rx_edges - tx_edges;
+  endtask
+
+  // In test mode every root takes sclk and the reset synchronizers are
+  // bypassed. A release of rrst_n and trst_n together then sends the
+  // configuration and transmit images on the same edge, just as a CTRL write
+  // does, so both bring the paths up with the same offset between them.
+  task automatic check_test_mode_resets();
+    int offset [2];
+    rx_checking = 0;
+    tx_checking = 0;
+    rrst_n = 1'b0;
+    trst_n = 1'b0;
+    reg_write(REG_CTRL, CTRL_RX | CTRL_TX);
+    #(RESET_NS);
+
+    // stop the functional clocks low, then switch the roots
+    @(negedge mclk);
+    clocks_held = 1;
+    #(mclk_period);
+    pkt_out_ready <= 1'b0;
+    test_mode = 1'b1;
+    sclk_on = 1;
+    repeat (4) @(posedge sclk);
+    @(negedge sclk);
+    #(sclk_period / 4.0);
+    rrst_n = 1'b1;
+    trst_n = 1'b1;
+    sclk_rise_offset("after rrst_n and trst_n", offset[0]);
+
+    sclk_write(REG_CTRL, '0);
+    repeat (40) @(negedge sclk);
+    if (pcs_rx_valid !== 1'b0 || serdes_tx_data !== '0) begin
+      fail("test mode: the paths did not go down after a CTRL write");
+    end
+    sclk_write(REG_CTRL, CTRL_RX | CTRL_TX);
+    sclk_rise_offset("after a CTRL write", offset[1]);
+    if (offset[0] != offset[1]) begin
+      fail($sformatf("test mode: receive comes up %0d sclk edges after transmit from the reset release, %0d from a CTRL write",
+                     offset[0], offset[1]));
+    end
+
+    // back to functional mode with the lane down
+    sclk_write(REG_CTRL, '0);
+    repeat (40) @(negedge sclk);
+    sclk_on = 0;
+    #(sclk_period);
+    test_mode = 1'b0;
+    clocks_held = 0;
+    repeat (4) @(negedge mclk);
+    check_reset_state("after test mode");
+  endtask
+
+  // R5: each reset alone at its minimum length with the lane down, and the
+  // resets in test mode
   task automatic test_r5();
     logic [31:0] data;
     power_up(RESET_NS);
@@ -1507,6 +1619,7 @@ module fte_tb;
         fail($sformatf("STATUS shows %03b with the lane down", data[18:16]));
       end
     end
+    check_test_mode_resets();
   endtask
 
   // R6: rrst_n alone and trst_n alone in traffic, recovered without a rewrite

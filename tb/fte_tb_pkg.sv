@@ -7,7 +7,7 @@ package fte_tb_pkg;
   localparam int REFILL = 13;             // words after an enable with every tap masked
 
   // CASE FILES
-  localparam int RX_WORDS_MAX = 5120;
+  localparam int RX_WORDS_MAX = 13312;
   localparam int TX_WORDS_MAX = 4096;
   localparam int BIN_EPOCHS_MAX = 16;
   localparam int PKT_WORDS_MAX = 1024;

@@ -67,8 +67,8 @@ class Echo:
 
 
 def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(), echoes=(),
-                   noise=0.0, seed=1, partner_loop=False, amplitude=None):
-    """Run the receive model over a generated channel.
+                   noise=0.0, seed=1, partner_loop=False, amplitude=None, given=None):
+    """Run the receive model over a generated channel, or over the given sample words.
 
     amplitude is the channel's level unit, which may differ from the LEVEL
     register that the slicer uses.
@@ -85,29 +85,32 @@ def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
     partner_history = []
     samples_out, decisions_out, state_out = [], [], []
     for w in range(words):
-        varying = w >= RX_START
-        word_symbols = [rng.choice((-3, -1, 1, 3)) if varying else RX_PREFIX for _ in range(fm.SYMBOLS)]
-        base = len(symbols)
-        symbols.extend(word_symbols)
+        if given is not None:
+            samples = given[w]
+        else:
+            varying = w >= RX_START
+            word_symbols = [rng.choice((-3, -1, 1, 3)) if varying else RX_PREFIX for _ in range(fm.SYMBOLS)]
+            base = len(symbols)
+            symbols.extend(word_symbols)
 
-        # The partner's taps reach the channel PARTNER_DELAY words after they are published.
-        partner = []
-        if partner_loop and w >= PARTNER_DELAY:
-            partner = [p for p in partner_history[w - PARTNER_DELAY] if p[0]]
+            # The partner's taps reach the channel PARTNER_DELAY words after they are published.
+            partner = []
+            if partner_loop and w >= PARTNER_DELAY:
+                partner = [p for p in partner_history[w - PARTNER_DELAY] if p[0]]
 
-        samples = []
-        for j in range(fm.SYMBOLS):
-            i = base + j
-            x = amplitude * symbols[i]
-            for echo in echoes:
-                h = echo.at(max(w, RX_START))
-                if h:
-                    x += h * (symbols[i - echo.d] if i >= echo.d else RX_PREFIX)
-            for _, d, t in partner:
-                x += t * amplitude / 32 * (symbols[i - d] if i >= d else RX_PREFIX)
-            if varying and noise:
-                x += rng.gauss(0.0, noise)
-            samples.append(max(-128, min(127, int(round(x)))))
+            samples = []
+            for j in range(fm.SYMBOLS):
+                i = base + j
+                x = amplitude * symbols[i]
+                for echo in echoes:
+                    h = echo.at(max(w, RX_START))
+                    if h:
+                        x += h * (symbols[i - echo.d] if i >= echo.d else RX_PREFIX)
+                for _, d, t in partner:
+                    x += t * amplitude / 32 * (symbols[i - d] if i >= d else RX_PREFIX)
+                if varying and noise:
+                    x += rng.gauss(0.0, noise)
+                samples.append(max(-128, min(127, int(round(x)))))
 
         decisions, _ = lane.word(samples)
         partner_history.append(list(lane.partner_slots))
@@ -125,10 +128,11 @@ def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
 
 
 def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
-                 echoes=(), noise=0.0, seed=1, partner_loop=False, bins=(), state=False, amplitude=None):
-    """Run the receive model over a generated channel and write its files."""
+                 echoes=(), noise=0.0, seed=1, partner_loop=False, bins=(), state=False, amplitude=None,
+                 given=None):
+    """Run the receive model over a generated channel, or given samples, and write its files."""
     lane, ltap_words, samples_out, decisions_out, state_out = receive_stream(
-        words, level, epoch, ctrl, ltaps, echoes, noise, seed, partner_loop, amplitude)
+        words, level, epoch, ctrl, ltaps, echoes, noise, seed, partner_loop, amplitude, given)
     epochs = list(range(max(0, (words - fm.REFILL) // lane.epoch_words)))
     bins_out = []
     for e in epochs:
@@ -161,6 +165,57 @@ def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps
     if state:
         write_hex(f"{name}.state", state_out, 96)
     return lane
+
+
+def tie_samples(words, level, d, epoch, target_c, target_m, seed=1):
+    """Samples with no echo, in which the error signs alone make bin d and M.
+
+    Every word carries random symbols at the exact levels plus an error of 1 to
+    3, so the slicer decides the symbols as sent. In the words that feed bin d
+    the error signs follow the decisions d back, which makes C_dec[d] large and
+    positive, except in the given epoch of four sweeps, where C_dec[d] is
+    target_c and M is target_m exactly. Other bins stay near the noise.
+    """
+    rng = random.Random(seed)
+    phase = (d - fm.DELAY_MIN) // fm.BANKS
+    first = fm.REFILL + 128 * epoch
+    symbols, signs, sizes = [], [], []
+    for w in range(words):
+        if w < RX_START:
+            symbols += [RX_PREFIX] * fm.SYMBOLS
+            signs += [1] * fm.SYMBOLS
+            sizes += [0] * fm.SYMBOLS
+            continue
+        base = len(symbols)
+        symbols += [rng.choice((-3, -1, 1, 3)) for _ in range(fm.SYMBOLS)]
+        sizes += [rng.choice((1, 2, 3)) for _ in range(fm.SYMBOLS)]
+        if w >= fm.REFILL and (w - fm.REFILL) % fm.PHASES == phase:
+            sign = -1 if first <= w < first + 128 else 1
+            signs += [sign * fm.sgn(symbols[base + j - d]) for j in range(fm.SYMBOLS)]
+        else:
+            signs += [rng.choice((-1, 1)) for _ in range(fm.SYMBOLS)]
+
+    # M of the epoch: errors of 1 and 3 only, with the threes placed at random
+    span = range(fm.SYMBOLS * first, fm.SYMBOLS * (first + 128))
+    threes = set(rng.sample(span, (4 * target_m - len(span)) // 2))
+    for i in span:
+        sizes[i] = 3 if i in threes else 1
+
+    # C_dec[d] of the epoch: flip signs until the sum reaches target_c
+    terms = [i for w in range(first, first + 128) if (w - fm.REFILL) % fm.PHASES == phase
+             for i in range(fm.SYMBOLS * w, fm.SYMBOLS * (w + 1))]
+    total = -sum(abs(symbols[i - d]) for i in terms)
+    rng.shuffle(terms)
+    for size in (3, 1):
+        for i in terms:
+            wanted = fm.sgn(symbols[i - d])
+            if abs(symbols[i - d]) == size and signs[i] != wanted and target_c - total >= 2 * size:
+                signs[i] = wanted
+                total += 2 * size
+    assert total == target_c, total
+
+    samples = [level * a + s * m for a, s, m in zip(symbols, signs, sizes)]
+    return [samples[fm.SYMBOLS * w:fm.SYMBOLS * (w + 1)] for w in range(words)]
 
 
 # TRANSMIT CASES
@@ -439,11 +494,49 @@ def build():
     assert [d for _, d in strength[-2:]] == [260, 263] and strength[-1][0] - strength[-2][0] == 2, strength[-2:]
     assert lane.events and lane.events[0][0] == lane.apply_word(0) and lane.events[0][4][1] == 263, lane.events
 
+    # R2: a partner slot whose estimate equals TH in the pass of epoch 2. The
+    # slot is placed from epoch 0 and tracked to t = -1 from epoch 1, so U has
+    # the term 31832 A with A odd, and a C_dec[d] of -90 at M = 3036 brings U
+    # to TH, which keeps the slot.
+    tie_level, tie_delay, tie_c, tie_m = 33, 300, -90, 3036
+    tie_words = fm.REFILL + 5 * 128 + 100 + TAIL
+    tie_epoch = epoch_register(2, thr_mult=8, pshift=15)
+    given = tie_samples(tie_words, tie_level, tie_delay, 2, tie_c, tie_m, seed=131)
+    lane = receive_case("tie", tie_words, level=tie_level, epoch=tie_epoch, ctrl=0x1 | 0x4, given=given, state=True)
+    s, thr_mult, _, _ = fm.epoch_fields(tie_epoch)
+    assert lane.means[2] == tie_m and lane.final_bins(2)[tie_delay - fm.DELAY_MIN][0] == tie_c
+    assert tie_level * fm.PARTNER_SCALE * (1 << s) + tie_c * tie_m == thr_mult * fm.NOISE[s] * tie_m
+    partner = [(e[0], e[3], e[4]) for e in lane.events if e[1] == "partner" and e[2] == 0]
+    assert partner[:3] == [(lane.apply_word(0), "place", (1, tie_delay, 0)),
+                           (lane.apply_word(1), "track", (1, tie_delay, -1)),
+                           (lane.apply_word(2), "track", (1, tie_delay, 0))], partner
+    assert not any(e[1] == "local" for e in lane.events), lane.events
+
     # R3: bins over several epochs of 8 sweeps
     r3_echoes = [Echo(222, 4.0), Echo(505, -3.0)]
     lane = receive_case("r3", fm.REFILL + 6 * 256 + 40 + TAIL, epoch=epoch_register(3), ctrl=search_track,
                         echoes=r3_echoes, noise=2.0, seed=51,
                         bins=(122, 405, 121, 511), state=True)
+
+    # R3: epochs of 128 sweeps, where a bin passes 2^13. Local slot 0 holds the
+    # echo at 200 for two epochs, so the echo at 450 that joins in epoch 1 is
+    # placed in local slot 1. Without tracking, slot 1 is kept in the pass of
+    # epoch 2 by its own bin alone, which reaches TH only with bit 13. Bin 442,
+    # eight banks away in the same row, has that bit clear.
+    long_sweeps = 128
+    long_epoch = epoch_register(7, thr_mult=35, pshift=0)
+    def first_two(w):
+        return 4.0 if w < fm.REFILL + 2 * 32 * long_sweeps else 0.0
+    long_echoes = [Echo(200, 0, ramp=first_two), Echo(450, -4.0, first=fm.REFILL + 32 * long_sweeps)]
+    lane = receive_case("long", fm.REFILL + 3 * 32 * long_sweeps + 3 * 32 + 200 + TAIL, ctrl=0x1 | 0x4,
+                        epoch=long_epoch, echoes=long_echoes, noise=2.0, seed=121, state=True)
+    s, thr_mult, _, _ = fm.epoch_fields(long_epoch)
+    own = abs(lane.final_bins(2)[450 - fm.DELAY_MIN][0])
+    assert own >> 13 == 1 and own - (1 << 13) < thr_mult * fm.NOISE[s] <= own, own
+    assert abs(lane.final_bins(2)[442 - fm.DELAY_MIN][0]) >> 13 == 0
+    local = [(e[0], e[2], e[3], e[4][1]) for e in lane.events if e[1] == "local"]
+    assert local == [(lane.apply_word(0), 0, "place", 200), (lane.apply_word(1), 1, "place", 450),
+                     (lane.apply_word(2), 0, "free", 0)], local
 
     # R4: manual tap at 611 against a stale history; d = 1023 is used as 611
     receive_case("r4", 240, ctrl=0x1, ltaps=[(1, 611, 16 * 16), (1, 100, -5 * 16), (1, 1023, 16)],
