@@ -341,7 +341,10 @@ Modes
 ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1;
 ``sclk`` then clocks every register through a clock multiplexer at each root,
 and the scan chains shift between ``scan_in`` and ``scan_out``. Reset
-synchronizers are bypassed in test mode and kept off the chains.
+synchronizers are bypassed in test mode and kept off the chains. With
+``test_mode`` at 1 and ``scan_en`` at 0 (capture), the registers take their
+functional inputs on ``sclk``, and a reset input reaches its registers
+without the synchronizer's two edges.
 
 Units
 -----
