@@ -339,6 +339,7 @@ module fte
   logic                                       refill;
   logic                                       cfull_snapshot;
   logic                                       slot_apply;
+  logic                                       pass_apply;
   logic [TAPS-1:0]                            lslot_en;
   logic [TAPS-1:0][DELAY_BITS-1:0]            lslot_d;
   logic [TAPS-1:0][CFULL_BITS-1:0]            lslot_cfull;
@@ -421,6 +422,7 @@ module fte
     .refill,
     .cfull_snapshot,
     .slot_apply,
+    .pass_apply,
     .corr_read,
     .corr_phase,
     .corr_write,
@@ -502,6 +504,7 @@ module fte
     .rank_bins,
     .rank_cfull,
     .slot_apply,
+    .pass_apply,
     .lslot_en,
     .lslot_d,
     .lslot_cfull,

@@ -36,6 +36,7 @@ module place_ctrl
   input  logic [BANKS*2*ACC_BITS-1:0]   rank_bins,
   input  logic [TAPS-1:0][CFULL_BITS-1:0] rank_cfull,
   input  logic                          slot_apply,
+  input  logic                          pass_apply,
 
   // LOCAL SLOTS
   output logic [TAPS-1:0]               lslot_en,
@@ -810,11 +811,11 @@ module place_ctrl
         pslot_en <= work_en[SLOTS-1:TAPS];
         pslot_d  <= work_d[SLOTS-1:TAPS];
         pslot_t  <= work_t;
-        if (ranked) begin
-          ranked      <= 1'b0;
-          stat_epochs <= stat_epochs + 1'b1;
-          stat_mean   <= mean_q;
-        end
+      end
+      if (pass_apply && ranked) begin
+        ranked      <= 1'b0;
+        stat_epochs <= stat_epochs + 1'b1;
+        stat_mean   <= mean_q;
       end
       if (search_edge) begin
         pslot_en <= '0;

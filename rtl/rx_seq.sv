@@ -16,6 +16,7 @@ module rx_seq
   output logic                               refill,
   output logic                               cfull_snapshot,
   output logic                               slot_apply,
+  output logic                               pass_apply,     // apply word of every pass, search or not
 
   // CORRELATOR
   output logic                               corr_read,
@@ -214,21 +215,24 @@ module rx_seq
   // controller is answered two edges after it is seen, so that the delays
   // reach the select codes first.
   logic request_seen;
+  logic pass_due;
+
+  assign pass_due = rx_enable && running && corr_active && sweep == SWEEP_BITS'(APPLY_SWEEP)
+                    && corr_phase == PHASE_BITS'(APPLY_PHASE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfull_snapshot <= 1'b0;
       slot_apply <= 1'b0;
+      pass_apply <= 1'b0;
       request_seen <= 1'b0;
     end else begin
       cfull_snapshot <= rx_enable && running
                         && ((!corr_active && word == WORD_BITS'(REFILL_WORDS - 1))
                             || (corr_active && last_sweep && corr_phase == PHASE_BITS'(SNAPSHOT_PHASE)));
       request_seen <= rx_enable && running && lslot_req && !request_seen && !slot_apply;
-      slot_apply <= rx_enable && running
-                    && (request_seen
-                        || (search && corr_active && sweep == SWEEP_BITS'(APPLY_SWEEP)
-                            && corr_phase == PHASE_BITS'(APPLY_PHASE)));
+      slot_apply <= (rx_enable && running && request_seen) || (search && pass_due);
+      pass_apply <= pass_due;
     end
   end
 
