@@ -18,6 +18,9 @@ M4_PITCH = 0.048                            # macro pins sit on M4 tracks
 
 # OUTLINE
 UTILIZATION = 0.50
+# The outline that 50% utilization gave at RTL freeze (rows, sites). Later
+# netlists keep it.
+FROZEN_OUTLINE = (278, 6890)
 ASPECT = 5.0                                # width over height
 MARGIN = 0.54                               # die edge to core edge, both ways
 UTILIZATION_BAND = (0.45, 0.65)             # placed cells, taps and macros over the core
@@ -101,6 +104,9 @@ def outline(area):
         rows += 1
     core_height = rows * ROW_HEIGHT
     sites = math.ceil(core_area / core_height / SITE_WIDTH)
+    if FROZEN_OUTLINE:
+        rows, sites = FROZEN_OUTLINE
+        core_height = rows * ROW_HEIGHT
     core = [MARGIN, MARGIN, MARGIN + sites * SITE_WIDTH, MARGIN + core_height]
     die = [0.0, 0.0, core[2] + MARGIN, core[3] + MARGIN]
     assert abs(core[3] / M4_PITCH - round(core[3] / M4_PITCH)) < 1e-6
