@@ -66,11 +66,13 @@ check-scan:
 
 # CLOCK INSERTION AND SKEW
 check-clock:
+	@mkdir -p $(CHECK_WORK)
 	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion.txt \
 	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
 
 check-clock-cts:
+	@mkdir -p $(CHECK_WORK)
 	CHECK_DEF=$(CHECK_CTS_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF= \
 	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion_cts.txt \
 	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
