@@ -1,11 +1,16 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup and hold at the
-slow corner in functional mode with ideal clocks, after placement.
-Overflow is global-route overflow in tracks. Area is the placed cell area
-without the macros (1,634 um2). No run has reached detailed routing, so no
-DRC count exists yet.
+One row per run that decided something. Up to run 010, timing is setup and
+hold at the slow corner in functional mode with ideal clocks, after
+placement. Run 020 is at placement after the clock tree, with estimated
+wires. From run 021 on, it is the sign-off command's worst setup and hold
+slack over both modes and both corners, on its own extraction. Overflow is
+global-route overflow in tracks: after repair in the routing stage for runs
+021 to 023, and at the placement stage from run 024 on. Area is the cell
+area that the flow reports: without the macros (1,634 um2) up to run 010,
+and the design area with them from run 020 on. The DRC column is the
+router's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +125,73 @@ DRC count exists yet.
      - not run
      - 14,171
      - repair barred from the cells synthesis bars; reference placement
+   * - 020
+     - 3
+     - clock tree and repair
+     - +1.6
+     - 0
+     - +1.0
+     -
+     - not run
+     - 16,431
+     - register files get a clock buffer of their own
+   * - 021
+     - 3
+     - detailed route, sign-off timing
+     - +3.8
+     - 0
+     - +9.1
+     - 2,018
+     - 0
+     - 16,486
+     - repair again on global routes
+   * - 022
+     - 3
+     - detailed route, GDS, sign-off timing
+     - +18.9
+     - 0
+     - -60.7 (shift)
+     - 1,021
+     - 0
+     - 16,412
+     - SLVT clock tree; MCLK delayed to match in shift
+   * - 023
+     - 3
+     - detailed route, GDS, sign-off timing
+     - +11.2
+     - 0
+     - +8.6
+     - 697
+     - 0
+     - 16,452
+     - shift mode in the repairs; port buffers; trunk spacing rule
+   * - 024
+     - 3
+     - GDS, full sign-off
+     - -5.4
+     - -5.4
+     - +3.4
+     - 2,524
+     - 0
+     - 16,551
+     - ECO stage; macro grid; no scan_out value in the bench
+   * - 025
+     - 3
+     - ECO, GDS, full sign-off
+     - +25.9
+     - 0
+     - +8.5
+     - 2,440
+     - 0
+     - 16,420
+     - SIGNOFF PASS on commit 36bbf1c
+   * - 026
+     - 3
+     - ECO, GDS, full sign-off
+     - +22.9
+     - 0
+     - +5.4
+     - 1,000
+     - 0
+     - 16,483
+     - SIGNOFF PASS on commit 2ceeaed (RTL 58685b5)
