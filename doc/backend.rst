@@ -2,8 +2,9 @@ Ubrique-FTE back end
 ====================
 
 The back end takes the placed database of the flow through the clock tree,
-timing repair, routing, fill and GDS. Each stage reads the database of the
-stage before it and writes its own database and DEF under ``build/be/``:
+timing repair, routing, fill, an ECO stage and GDS. Each stage reads the
+database of the stage before it and writes its own database and DEF under
+``build/be/``:
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +22,13 @@ stage before it and writes its own database and DEF under ``build/be/``:
    * - ``final``
      - ``flow/finish.tcl``
      - ``final/fte.odb``, ``fte.def``, ``fte.v`` and ``fte.spef``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``eco/fte.odb``, ``fte.def``, ``fte.v``, ``fte.spef`` and
+       ``eco_cells.txt``
    * - ``gds``
      - ``flow/gds.py``
-     - ``final/fte.gds``
+     - ``eco/fte.gds``
 
 Every stage loads the SS and FF libraries as two corners
 (``flow/corners.tcl``), with the register file's typical view in both, and
@@ -131,10 +136,28 @@ router has finished without markers in every run so far.
 Fill is plain filler cells in every gap. Decap cells carry metal that can
 come too close to wires that are already routed.
 
+ECO
+---
+
+The last setup misses are closed on the routed database by swapping the
+threshold voltage of cells on the late paths. A regular or low-Vt logic
+cell or register on a path with less than 15 ps of setup slack at a slow
+scene takes the SLVT cell of the same name, which has the same outline
+and pins, so no cell moves and no wire changes. The router's extraction
+stands for the new netlist. Clock gates, register files and cells that
+drive a clock net stay as they are. After each swap the hold slack of
+every path through the cell's outputs and into its inputs is timed at the
+fast scenes, and a swap that takes it under 5 ps is taken back. The stage
+runs up to eight rounds and lists every swap in ``eco_cells.txt``.
+
+The 15 ps margin covers the gap between the router's extraction and the
+sign-off command's. In run 024 the router read +0.3 ps of setup where
+sign-off read -5.4 ps on one input path.
+
 GDS
 ---
 
-``flow/gds.py`` streams the final DEF with KLayout and the platform's
+``flow/gds.py`` streams the DEF of the ECO stage with KLayout and the platform's
 ``asap7.lyt``, which maps pins to datatype 251 and labels to datatype 2.
 The technology's LEF paths are relative and would drop every via, so the
 script gives them in full. Every standard cell stays an instance of the
@@ -144,35 +167,35 @@ cells of their own name.
 Results
 -------
 
-Run 023 is the current layout. Slacks are those of the sign-off timing run
-(extracted, each mode and corner in a session of its own), and the clock
-figures those of the trunk report at SS.
+Run 026 is the current layout. Slacks are those of the sign-off command
+(its own extraction, each mode and corner in a session of its own), and
+the clock figures those of the trunk report at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Setup WNS, functional SS / FF
-     - +11.2 / +198.6 ps
-   * - Hold WNS, functional SS / FF
-     - +20.2 / +8.6 ps
-   * - Hold WNS, shift SS / FF
-     - +20.2 / +8.6 ps
+   * - Setup WNS, worst of both modes and corners
+     - +22.9 ps (func SS)
+   * - Hold WNS, worst of both modes and corners
+     - +5.4 ps
    * - RCLK insertion / skew
-     - 329.1 / 65.4 ps
+     - 346.7 / 78.2 ps
    * - TCLK insertion / skew
-     - 344.4 / 49.9 ps
-   * - Global-route overflow
-     - 697 tracks, every edge with free tracks
+     - 334.8 / 43.5 ps
+   * - Global-route overflow after placement
+     - 1,000 tracks
    * - Router markers
      - 0
    * - Wire length
-     - 916,586 um
+     - 904,599 um
    * - Cell area, utilization
-     - 16,452 um2, 59%
+     - 16,483 um2, 59%
    * - Hold buffers
-     - 3,741 (49 ahead of register-file inputs)
+     - 4,072 (62 ahead of register-file inputs)
+   * - ECO swaps
+     - 54
 
-The router's own extraction in the final stage reads setup 20 ps worse
-than sign-off (-8.5 ps on one register-file write path, see run 023).
+The router's own extraction in the final stage read +5.9 ps of setup and
++7.4 ps of hold, and +12.0 ps and +5.5 ps after the ECO stage.

@@ -10,8 +10,9 @@ cited by section.
 A finding is blocking when it stops the lane or the packet port, serious when
 it gives wrong results in normal use, and minor when it shows only at an
 edge case. Tests are runs of ``tb/fte_tb.sv`` selected by ``+test=NAME``.
-Flow reports are those of the run records in ``runs/``. None of these tests
-or runs had been run when this table was written.
+Flow reports are those of the run records in ``runs/``. Every test named
+here ran, and passed, in the bench group of the sign-off run 026, on the
+RTL and, in the gatesim group, on the final netlist.
 
 Review of the architecture plan
 -------------------------------
@@ -34,7 +35,7 @@ Review of the architecture plan
      - Histories of 16 decision words, 15 error-sign words and 14 transmit
        words, derived from 611 UI and all lags. An elaboration assertion in
        ``corr_shift`` checks the receive depths (Correlator).
-     - ``r1_long_delays``
+     - ``r1``
    * - R2
      - Bins hold the residual, so once LMS cancels a placed echo its bin
        drops to noise and leaves the top set, while noise bins are placed in
@@ -43,7 +44,7 @@ Review of the architecture plan
      - Slots are ranked by the echo estimate U_k, which adds the
        coefficient in bin units to the residual. Placement needs Uc > TH,
        and a slot is replaced only by a larger estimate (Ranking pass).
-     - ``r2_stable_set``
+     - ``r2``
    * - R3
      - Separate read-only ranking sweeps left 256 cycles an epoch at
        ``TAPS`` = 4 in which no bank adds.
@@ -51,14 +52,14 @@ Review of the architecture plan
      - One ranking pass on the reads of the clearing sweep, which return the
        previous epoch's final bins. All banks add in each cycle
        (Correlator, Ranking pass).
-     - ``r3_bins``, ``workload``
+     - ``r3``, ``workload``
    * - R4
      - With a 12-word refill, a tap at 611 UI reaches a decision from before
        the enable in word 12, which left as valid.
      - minor
      - Refill of 13 words with all taps masked, and ``pcs_rx_valid`` from
        word 13 (Canceler, Loop timing).
-     - ``r4_refill``
+     - ``r4``
    * - R5
      - Lane down and all gates off, ``rrst_n`` pulses. The synchronous
        resets do not reach the gated registers, and ``serdes_tx_data`` is not
@@ -67,7 +68,7 @@ Review of the architecture plan
      - Each gate-enable register is forced on while its domain's reset is
        asserted, and the 16 ns reset minimum counts the two edges this takes
        (Resets).
-     - ``r5_lane_down_reset`` (four-state), ``resets``
+     - ``r5`` (four-state), ``resets``
    * - R6
      - ``rrst_n`` alone clears the RCLK copy of lane-up. MCLK keeps its copy
        and does not send it again, so ``pcs_rx_valid`` stays 0 while a read
@@ -75,7 +76,7 @@ Review of the architecture plan
      - serious
      - When a far end leaves reset, the MCLK source sends its whole image
        again. A tap request lost to a reset is sent again (Resets).
-     - ``r6_single_resets``
+     - ``r6``
    * - R7
      - An MCLK reset in mid-packet, with ``pkt_in_ready`` still 1, takes a
        word and loses it. A payload word is later decoded as a header and
@@ -84,7 +85,7 @@ Review of the architecture plan
      - ``pkt_in_ready`` is 0 from the assertion of ``mrst_n``. A packet acts
        only when ``last`` comes at its header's length, and headers carry
        bit 31 and a start code (interface, Packet streams and Parsing).
-     - ``r7_packet_reset``
+     - ``r7``
    * - R8
      - The transmit gate enables crossed from RCLK with no synchronizer. At
        100 ppm about 2% of lane toggles broke setup or hold at the TCLK
@@ -93,7 +94,7 @@ Review of the architecture plan
      - The transmit enable travels in the transmit image, which now crosses
        from MCLK (see X1). One TCLK register feeds both gate-enable
        registers (Crossings, and *Ubrique-FTE clocking*, TCLK).
-     - ``r8_lane_toggle``, sign-off crossing check
+     - ``r8``, sign-off crossing check
    * - R9
      - A six-level rotator put 196 wires a tap across the middle of the
        strip, about 2,270 with the correlator, against 922 M6 tracks.
@@ -102,8 +103,8 @@ Review of the architecture plan
        rotates once by d mod 50, so at most 100 wires a tap cross any cut
        (Units). Lengthwise wires run on M4 and M6 under the track budget of
        *Ubrique-FTE floorplan*.
-     - global-route report of the first placement, M4 and M6 overflow at
-       the middle cut
+     - global-route report at the middle cut, runs 001 to 026 (M4 + M6 at
+       69.1% of free tracks in run 026)
    * - R10
      - The select cycle was budgeted without skew or derate. Launch in one
        receive half and capture in the other left about 697 ps, and a
@@ -113,8 +114,8 @@ Review of the architecture plan
        share root, trunk and gate. The cycle is budgeted at 700 ps with one
        lengthwise crossing of at most 300 um (*Ubrique-FTE clocking*,
        Receive loop cycle).
-     - placed timing at SS, history to select to register paths, with skew
-       and removed pessimism per path
+     - placed timing at SS, loop select cycle with skew and removed
+       pessimism per path (+180.8 ps in run 026), and sign-off timing
    * - R11
      - The cell estimate left out hold padding and the deeper histories.
        56,500 cells at ``TAPS`` = 4, plus 600 flops and 1,900 to 3,700 hold
@@ -124,8 +125,8 @@ Review of the architecture plan
        set from the first synthesis. Macro clock pins are clocked early
        before hold buffers are added (*Ubrique-FTE clocking*, Macro clock
        pins).
-     - first synthesis cell count, hold-repair cell count at the fast corner
-       after the clock tree
+     - run 000 (first synthesis counts), hold-repair count of run 026
+       (4,072 hold buffers, 62 ahead of macro inputs)
 
 The budget review also noted that each back-to-back macro pair draws about
 3.8 mA a rail, so the grid from the supply pins to the macros' M4 pins must
@@ -151,7 +152,7 @@ Review of the revised architecture
      - The transmit image (``tx_enable`` and the ``TXTAP`` set) crosses
        straight from MCLK to TCLK. An RCLK reset or a lost RCLK leaves the
        transmit path running (Crossings).
-     - ``review_cases``, ``r6_single_resets``
+     - ``review``, ``r6``
    * - X2
      - A bin read while the lane is down got no answer, and
        ``pkt_in_ready`` stayed 0 while it was outstanding, so the packet
@@ -160,7 +161,7 @@ Review of the revised architecture
      - Response code 1 at once from MCLK when ``CTRL.rx_enable`` is 0, code
        2 after 2^20 MCLK cycles without a reply, and a later reply is
        discarded by its tag (interface, Parsing).
-     - ``review_cases``
+     - ``review``
    * - X3
      - The first ranking pass after an enable or a reset read power-up
        contents or a partial epoch from the macros, and could place taps on
@@ -168,7 +169,7 @@ Review of the revised architecture
      - serious
      - The clearing sweep of epoch 0 is never ranked (``rank_ok`` is 0)
        (Ranking pass).
-     - ``review_cases``, ``r3_bins``
+     - ``review``, ``r3``
    * - X4
      - A coefficient was converted to bin units from the epoch length alone.
        A bin scales with the error magnitude too, so a placed tap and a free
@@ -177,7 +178,7 @@ Review of the revised architecture
      - serious
      - M, from the mean abs(e) of the epoch, scales all comparisons: U_k,
        TH and MG (Ranking pass).
-     - ``review_cases``, ``r2_stable_set``
+     - ``review``, ``r2``
    * - X5
      - After an MCLK reset the parser dropped words up to the next ``last``,
        so the first complete packet after each reset was discarded.
@@ -185,7 +186,7 @@ Review of the revised architecture
      - Header bit 31 and a start code that no payload word can contain.
        After ``mrst_n`` the parser only hunts for the next header
        (interface, Parsing).
-     - ``r7_packet_reset``
+     - ``r7``
    * - X6
      - An echo one UI from a placed tap could not be placed, since bins
        next to a slot are excluded and the slot kept its delay.
@@ -193,4 +194,4 @@ Review of the revised architecture
      - The Move step moves a slot to its free neighbour when that bin is
        larger by the margin MG, and the Free step frees slots below TH
        (Ranking pass).
-     - ``review_cases``
+     - ``review``

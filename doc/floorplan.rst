@@ -371,20 +371,27 @@ M5 of 0.12 um at 10.8 um and M6 of 0.288 um, gives 2.9 + 3.5 + 7.9 mV on the
 first three levels alone, and its macro grid, which also had M6 straps, cut
 the core M6 round every macro pair. That grid measured 73.5 mV (10.5%) in
 run 006, on the TAPS = 4 netlist. The flow's own drop analysis of the
-present grid, at the load above, reads 12.0 mV (1.71%) on VDD and 12.4 mV
-(1.77%) on VSS in run 009.
-The difference from the sum above is the via arrays between M5 and M8 and
-the hottest spots. The derivation counts no clock tree, which will add to
-the load, and the sign-off check will use the workload's activity.
+present grid, at the load above, reads 13.3 mV (1.89%) on VDD and 12.3 mV
+(1.76%) on VSS in run 026. The difference from the sum above is the via
+arrays between M5 and M8 and the hottest spots.
 
-Macro pair. A pair draws 2 x 1.2 mW / 0.7 V = 3.43 mA on each rail. Three
-macro M5 straps cross the 11 M4 rails of each macro (33 single cuts of
-11.8 ohm, 0.36 ohm together). One or two core M6 straps cross each macro
-and carry its current at most 6 um to the M7 pair over the middle of the
-pair (0.70 ohm/um). The M7 pair reaches an M8 strap within 2.7 um, and the
-M9 pair stands right above it. This path stays near 2 ohm, against about
-5 ohm allowed, and the worst macro pin in run 009 sits 9.3 mV below the
-supply.
+Macro pair. A pair draws 2 x 1.2 mW / 0.7 V = 3.43 mA on each rail at the
+plan's figure. One or two core M6 straps cross each macro and carry its
+current at most 6 um to the M7 pair over the middle of the pair
+(0.70 ohm/um). The M7 pair reaches an M8 strap within 2.7 um, and the M9
+pair stands right above it.
+
+The sign-off check loads each macro with its Liberty power plus the 1.2 mW
+of the limits, 4.46 mW at the workload (6.4 mA a rail), and injects it at
+one node in the middle of the macro's middle M4 rail. The rail is 0.096 um
+wide (5.1 ohm/um), and a V4 cut is 11.8 ohm, so the path from that node to
+the nearest straps decides the drop. Three 0.12 um macro straps left the
+node 0.4 um of rail from a single cut, and sign-off read 29.8 mV (4.25%)
+in run 024. The macro straps are now 0.216 um at 0.96 um, six pairs a
+macro with two cuts at every rail, and a VDD strap stands on the macro's
+centre line. Sign-off then read 19.2 mV (2.75%) on VDD in run 025. The
+straps take 45% of M5 over the macros, where the PCS signals cross on M5
+and M7.
 
 Scan chains
 -----------

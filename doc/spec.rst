@@ -463,4 +463,7 @@ macros, is fixed from then on:
      - 16 ``fakeregfile_32x46`` in 8 back-to-back pairs on the north edge
 
 From the freeze on, an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. One change has been made since, for a failing test:
+commit 58685b5 counts every ranking pass into ``EPOCHS`` and ``MEAN`` with
+or without ``search``. Synthesis of that RTL gives 87,017 cells (13,809
+registers, 12,310 um2), and the outline above is kept.
