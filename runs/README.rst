@@ -195,3 +195,13 @@ router's marker count.
      - 0
      - 16,483
      - SIGNOFF PASS on commit 2ceeaed (RTL 58685b5)
+   * - 027
+     - 3
+     - global route, placed timing with ideal clocks (scratch RTL)
+     - -208.9
+     - -69,880
+     - +19.1
+     - 3,382
+     - not run
+     - 14,371 (placed, no macros)
+     - broadcast register stage not adopted
