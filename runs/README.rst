@@ -205,3 +205,13 @@ router's marker count.
      - not run
      - 14,371 (placed, no macros)
      - broadcast register stage not adopted
+   * - 028
+     - 3
+     - global route (A), GDS (B), placed timing with ideal clocks (scratch)
+     - -61.5 (B)
+     - -489 (B)
+     - +19.0
+     - 3,373 (B)
+     - 0 (B)
+     - 14,511 (B, placed, no macros)
+     - reset paths relax the synthesis clock; fixes not adopted (middle cut 81%)
