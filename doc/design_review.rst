@@ -152,7 +152,8 @@ Review of the revised architecture
      - The transmit image (``tx_enable`` and the ``TXTAP`` set) crosses
        straight from MCLK to TCLK. An RCLK reset or a lost RCLK leaves the
        transmit path running (Crossings).
-     - ``review``, ``r6``
+     - ``review`` (transmit comes up with RCLK stopped, and runs through
+       ``rrst_n``), ``r6``
    * - X2
      - A bin read while the lane is down got no answer, and
        ``pkt_in_ready`` stayed 0 while it was outstanding, so the packet

@@ -26,6 +26,7 @@ module fte_tb;
   real mclk_phase;
   bit clocks_go = 0;
   bit clocks_held = 0;                    // functional clocks stopped low
+  bit rclk_held = 0;                      // no receive clock, as before the partner sends
   real mclk_period = 3.2;
   real sclk_period = 5.0;
   bit sclk_on = 0;
@@ -127,7 +128,7 @@ module fte_tb;
     #(rclk_phase);
     forever begin
       #(rclk_period / 2.0);
-      rclk = clocks_held ? 1'b0 : ~rclk;
+      rclk = clocks_held || rclk_held ? 1'b0 : ~rclk;
     end
   end
 
@@ -1977,6 +1978,7 @@ module fte_tb;
     int tag;
     int tx_before;
     int rx_before;
+    longint rclk_edges;
     power_up();
 
     // a bin read with the lane down gets code 1, and a write after it proceeds
@@ -2015,6 +2017,25 @@ module fte_tb;
     wait_rx_down();
     wait_tx_down();
     tx_mode = TX_OFF;
+
+    // transmit comes up with no receive clock at all
+    rclk_held = 1;
+    tx_before = tx_compared;
+    settle(10.0);
+    rclk_edges = rclk_count;
+    bring_up("", "basic_tx", 0, 1);
+    wait_tx_word(80);
+    if (tx_compared - tx_before < 40) begin
+      fail($sformatf("only %0d transmit words were compared with RCLK stopped", tx_compared - tx_before));
+    end
+    if (rclk_count != rclk_edges) begin
+      fail("rclk ran while it was held");
+    end
+    reg_write(REG_CTRL, '0);
+    wait_tx_down();
+    tx_mode = TX_OFF;
+    rclk_held = 0;
+    settle(100.0);
 
     // a neighbour move from 300 to 301
     bring_up("move", "", 1, 0);
