@@ -435,12 +435,19 @@ Controller interface
      - 1
      - from ``rx_seq``, at least 56 cycles after the last ``rank_valid``;
        the canceler takes the controller's slot outputs for the word of
-       sweep 3, phase 0
+       sweep 3, phase 0. With ``search`` at 0 only a request of the
+       controller raises it.
+   * - ``pass_apply``
+     - 1
+     - from ``rx_seq``, at the apply word of every pass, with or without
+       ``search``; the controller counts a ranked pass into ``EPOCHS`` and
+       takes its M on it
 
 ``place_ctrl`` holds ``lslot_en``, ``lslot_d``, ``lslot_cfull`` and
 ``lslot_load`` (load the coefficient, per slot) stable from the end of its
-computation until ``slot_apply``. The partner slots, the epoch count, M and
-the bin reply go to the status image.
+computation until ``slot_apply``. The partner slots and the bin reply go
+to the status image on ``slot_apply``, and the epoch count and M on
+``pass_apply``.
 
 RTL freeze
 ----------
