@@ -6,7 +6,7 @@ CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-.PHONY: cts route final eco gds
+.PHONY: cts route final eco gds handoff
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(BACKEND)/cts/fte.odb
@@ -77,3 +77,23 @@ $(BACKEND)/eco/fte.gds: $(BACKEND)/gds/inputs.sha256
 doc/layout.png: $(BACKEND)/eco/fte.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 \
 	  $(PICTURE) flow/layout_picture.tcl > $(BACKEND)/layout_picture.log 2>&1
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: $(HANDOFF)/fte.gds
+
+$(HANDOFF)/inputs.sha256: $(BACKEND)/eco/fte.gds $(BACKEND)/eco/fte.def constraints/func.sdc \
+    constraints/shift.sdc constraints/common.sdc flow/handoff.tcl FORCE
+	$(call stage_hash)
+
+$(HANDOFF)/fte.gds: $(HANDOFF)/inputs.sha256
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "timing view $$corner"; \
+	  IN_DIR=$(BACKEND)/eco OUT_DIR=$(@D) CORNER=$$corner \
+	    $(call pnr_run,flow/handoff.tcl,$(@D)/handoff_$$corner.log) || exit 1; \
+	done
+	cp $(BACKEND)/eco/fte.v $(BACKEND)/eco/fte.spef $(@D)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(@D)/
+	cp $(BACKEND)/eco/fte.gds $@
