@@ -215,3 +215,13 @@ router's marker count.
      - 0 (B)
      - 14,511 (B, placed, no macros)
      - reset paths relax the synthesis clock; fixes not adopted (middle cut 81%)
+   * - 029
+     - 3
+     - full sign-off of the layout of run 026
+     - +22.9
+     - 0
+     - +5.4
+     - 1,000
+     - 0
+     - 16,483
+     - SIGNOFF PASS on commit 8153f69 with the last bench
