@@ -36,6 +36,13 @@ if {$mode eq "units"} {
 }
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# RESET PATHS
+# gatesyn times the reset inputs against the packet port's budget, misses
+# it by about 140 ps and then relaxes the whole clock to that miss
+# (FLOW-042). Layout repair and sign-off time these inputs under their own
+# bound of one cycle, so synthesis leaves them out.
+set_false_path -from [get_ports {rrst_n trst_n mrst_n}]
+
 # The stages of the flat netlist guide the equivalence proof. They do not
 # change the netlist.
 if {$mode eq "flat"} {
