@@ -79,9 +79,11 @@ Pins
 ----
 
 Pins are placed by script in each neighbour's bit order: symbol 0 at the
-west end of the core, rising to the east, every symbol in its own slice of
-the edge. Pins sit on the vertical layers M5 and M7, on free tracks at
-least one track away from the straps of those layers.
+west end of its bus, rising to the east, every symbol in its own slice of
+the edge. The receive buses take the west half of both long edges and the
+transmit buses the east half, so that each path has its ports at its own
+end of the strip (see below). Pins sit on the vertical layers M5 and M7, on
+free tracks at least one track away from the straps of those layers.
 
 .. list-table::
    :header-rows: 1
@@ -93,11 +95,11 @@ least one track away from the straps of those layers.
    * - South
      - ``serdes_rx_data`` (400)
      - M5
-     - 8 bits in each of 50 symbol slices
+     - 8 bits in each of 50 symbol slices of the west half
    * - South
      - ``serdes_tx_data`` (400)
-     - M7
-     - 8 bits in each of 50 symbol slices
+     - M5
+     - 8 bits in each of 50 symbol slices of the east half
    * - South
      - ``rrst_n``, ``rclk``, ``tclk``, ``trst_n``
      - M7
@@ -105,11 +107,11 @@ least one track away from the straps of those layers.
    * - North
      - ``pcs_rx_data`` (100)
      - M5
-     - 2 bits in each of 50 symbol slices
+     - 2 bits in each of 50 symbol slices of the west half
    * - North
      - ``pcs_tx_data`` (100)
      - M7
-     - 2 bits in each of 50 symbol slices
+     - 2 bits in each of 50 symbol slices of the east half
    * - North
      - ``pkt_in_*``, ``pkt_out_*``
      - M5, M7
@@ -141,10 +143,15 @@ since the placer closes every region to cells outside its group (run 002).
 Placement is therefore free and timing driven. The placer gives the
 receive path one end of the strip and the transmit path the other, each at
 full height, with the controller and the packet side between them and the
-banks along their macros. Which end each path takes changes from one
-netlist to the next. Port paths still meet their budgets, and the receive
-loop spans about half of the strip, so its select cycle keeps one
-lengthwise crossing well under the 300 um of its budget.
+banks along their macros. With the SerDes and PCS buses spread over the
+whole length, which end each path took changed from one netlist to the
+next, and in run 028 the receive loop landed across the middle, which then
+needed 81% of its tracks. Since run 030 the receive buses stand on the west
+half of both edges and the transmit buses on the east half. The receive
+path then keeps the west end and the transmit path the east end, and no
+SerDes or PCS bit crosses the middle. The receive loop spans about half of
+the strip, so its select cycle keeps one lengthwise crossing well under the
+300 um of its budget.
 
 Clock trunks and gate sites
 ---------------------------

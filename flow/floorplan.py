@@ -180,16 +180,13 @@ def place_row(names, layer, low, high, y, core, taken, above=-1.0):
     return places
 
 
-def symbol_bits(port, width, bits_per_symbol, low, high, gap_low, gap_high):
+def symbol_bits(port, width, bits_per_symbol, low, high):
     """Bits of a symbol bus in symbol order, each symbol in its own slice."""
     symbols = width // bits_per_symbol
-    span = (gap_low - low) + (high - gap_high)
-    slice_width = span / symbols
+    slice_width = (high - low) / symbols
     groups = []
     for symbol in range(symbols):
         start = low + symbol * slice_width
-        if start + slice_width > gap_low + 1e-9:
-            start += gap_high - gap_low
         names = [f"{port}[{symbol * bits_per_symbol + bit}]" for bit in range(bits_per_symbol)]
         groups.append((names, start, start + slice_width))
     return groups
@@ -208,18 +205,20 @@ def pins(ports, die, core):
 
     # SERDES EDGE
     gap = (middle - SERDES_GAP / 2, middle + SERDES_GAP / 2)
-    for port, layer in (("serdes_rx_data", "M5"), ("serdes_tx_data", "M7")):
+    halves = {"rx": (low, gap[0]), "tx": (gap[1], high)}
+    for port, layer, half in (("serdes_rx_data", "M5", "rx"), ("serdes_tx_data", "M5", "tx")):
         above = -1.0
-        for names, a, b in symbol_bits(port, ports[port], 8, low, high, *gap):
+        for names, a, b in symbol_bits(port, ports[port], 8, *halves[half]):
             places += place_row(names, layer, a, b, south, core, taken, above)
             above = places[-1]["x"]
     places += place_row(["rrst_n", "rclk", "tclk", "trst_n"], "M7", gap[0], gap[1], south, core, taken)
 
     # PCS EDGE
     gap = (middle - PCS_GAP / 2, middle + PCS_GAP / 2)
-    for port, layer in (("pcs_rx_data", "M5"), ("pcs_tx_data", "M7")):
+    halves = {"rx": (low, gap[0]), "tx": (gap[1], high)}
+    for port, layer, half in (("pcs_rx_data", "M5", "rx"), ("pcs_tx_data", "M7", "tx")):
         above = -1.0
-        for names, a, b in symbol_bits(port, ports[port], 2, low, high, *gap):
+        for names, a, b in symbol_bits(port, ports[port], 2, *halves[half]):
             places += place_row(names, layer, a, b, north, core, taken, above)
             above = places[-1]["x"]
     inputs = bus("pkt_in_data", 32) + ["pkt_in_valid", "pkt_in_last", "pkt_in_ready"]
