@@ -21,7 +21,11 @@ place_gates $gate_sites $::env(OUT_DIR)/clock_gates.txt 1
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # DESIGN RULES AND LEGAL PLACES
-repair_design
+# Full adders and flops of the smallest drive reach their far loads at up to
+# 220 ps of slew, under the library's limit of 320 ps, and then lose 150 ps
+# on the wire and the setup time behind it. Repair keeps half the limit in
+# hand, which buffers those nets.
+repair_design -slew_margin 50
 detailed_placement
 check_placement
 global_connect
