@@ -60,9 +60,10 @@ removes the derate on that common part, and only the local branches below the
 gate are derated. The loop spans the full length of the strip, so its gate is
 at the middle where its tree can reach both ends in the same time.
 
-``corr_shift`` feeds both halves of the correlator from the middle of the
-band. It takes the west gate, which is safe because both correlator enables
-are loaded from the same ``rx_seq`` signal on the same edge.
+``corr_shift`` feeds both halves of the correlator. It takes the west gate,
+and the copy of its window registers that serves banks 8 to 15 takes the
+east gate. That is safe because both correlator enables are loaded from the
+same ``rx_seq`` signal on the same edge.
 
 Ungated loads
 ~~~~~~~~~~~~~

@@ -377,7 +377,8 @@ the units can be built and tested apart.
        rank and apply strobes
    * - ``corr_shift``
      - rclk (correlator gates)
-     - shared coarse shift of both histories by 16k for the 16 banks
+     - shared coarse shift of both histories by 16k for the 16 banks, with
+       one copy of the window registers for each half
    * - ``corr_bank`` (x 16)
      - rclk (west or east gate)
      - the two correlations of one word, accumulate, macro behind
@@ -474,3 +475,12 @@ or a failing test. One change has been made since, for a failing test:
 commit 58685b5 counts every ranking pass into ``EPOCHS`` and ``MEAN`` with
 or without ``search``. Synthesis of that RTL gives 87,017 cells (13,809
 registers, 12,310 um2), and the outline above is kept.
+
+A second change came from the placed paths of run 030, which missed by up
+to 48 ps where one register drove a wire across half the strip. Each group
+of ten symbols in ``rx_canceler`` now has its own copy of the tap products,
+the slicer thresholds and the error offsets, and ``corr_shift`` has a copy
+of its window registers for the east banks, under the east gate. No
+function changes. With the reset inputs also left out of synthesis timing
+(run 030), synthesis gives 90,599 cells (14,538 registers, 14,096 um2), and
+the outline above is kept.

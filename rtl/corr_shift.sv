@@ -2,7 +2,8 @@
 module corr_shift
   import fte_pkg::*;
 (
-  input  logic                                 clk,          // correlator gate of rclk
+  input  logic                                 clk,          // west correlator gate of rclk
+  input  logic                                 clk_east,     // east correlator gate of rclk
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                 rst,          // the window registers are refilled every word
   /* verilator lint_on UNUSEDSIGNAL */
@@ -10,9 +11,10 @@ module corr_shift
   input  logic [PHASE_BITS-1:0]                phase,        // corr_phase of rx_seq, k
   input  logic [DEC_WORDS-1:0][2*SYMBOLS-1:0]  dec_history,
   input  logic [ERR_WORDS-1:0][SYMBOLS-1:0]    err_history,
-  output logic [2*WINDOW-1:0]                  dec_window,   // a(50w - 115 - 16k + m) at [2m +: 2]
-  output logic [WINDOW-1:0]                    err_window,   // error signs of the same symbols
-  output logic [SYMBOLS-1:0]                   err_word      // error signs of word w
+  // Copy 0 serves the west banks and copy 1 the east banks.
+  output logic [1:0][2*WINDOW-1:0]             dec_window,   // a(50w - 115 - 16k + m) at [2m +: 2]
+  output logic [1:0][WINDOW-1:0]               err_window,   // error signs of the same symbols
+  output logic [1:0][SYMBOLS-1:0]              err_word      // error signs of word w
 );
 
   // In this stage the decision history starts at word w + 1 + CORR_LAG and
@@ -70,12 +72,22 @@ module corr_shift
   end
 
   // WINDOW REGISTERS
+  // Each half of the strip reads its own copy under its own gate, so that
+  // no register drives all 16 banks.
   always_ff @(posedge clk) begin
     for (int m = 0; m < WINDOW; m++) begin
-      dec_window[2*m +: 2] <= line[3*m +: 2];
-      err_window[m] <= line[3*m + 2];
+      dec_window[0][2*m +: 2] <= line[3*m +: 2];
+      err_window[0][m] <= line[3*m + 2];
     end
-    err_word <= err_history[CORR_LAG];
+    err_word[0] <= err_history[CORR_LAG];
+  end
+
+  always_ff @(posedge clk_east) begin
+    for (int m = 0; m < WINDOW; m++) begin
+      dec_window[1][2*m +: 2] <= line[3*m +: 2];
+      err_window[1][m] <= line[3*m + 2];
+    end
+    err_word[1] <= err_history[CORR_LAG];
   end
 
 endmodule

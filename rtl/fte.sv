@@ -438,15 +438,17 @@ module fte
   );
 
   // CORRELATOR
-  // The shared shift sits under the west gate. Both correlator gates open
-  // and close on the same edges.
-  logic [2*WINDOW-1:0]               dec_window;
-  logic [WINDOW-1:0]                 err_window;
-  logic [SYMBOLS-1:0]                err_word;
+  // The shared shift sits under the west gate, with a copy of its window
+  // registers under the east gate. Both correlator gates open and close on
+  // the same edges.
+  logic [1:0][2*WINDOW-1:0]          dec_window;
+  logic [1:0][WINDOW-1:0]            err_window;
+  logic [1:0][SYMBOLS-1:0]           err_word;
   logic [BANKS*2*ACC_BITS-1:0]       rank_bins;
 
   corr_shift u_corr_shift (
     .clk         (rclk_corr_west),
+    .clk_east    (rclk_corr_east),
     .rst         (rclk_rst),
     .phase       (corr_phase),
     .dec_history (dec_history),
@@ -462,9 +464,9 @@ module fte
     ) u_corr_bank (
       .clk         (b < BANKS / 2 ? rclk_corr_west : rclk_corr_east),
       .rst         (rclk_rst),
-      .dec_window,
-      .err_window,
-      .err_word,
+      .dec_window  (dec_window[b / (BANKS / 2)]),
+      .err_window  (err_window[b / (BANKS / 2)]),
+      .err_word    (err_word[b / (BANKS / 2)]),
       .read        (corr_read),
       .read_phase  (corr_phase),
       .write       (corr_write),

@@ -136,53 +136,60 @@ module rx_canceler
   // Each tap subtracts c a: abs(a) picks c or 3c, and a > 0 takes the one's
   // complement with its +1 added in the carry-save chain. A masked tap holds
   // zeros and no sign, so an unknown decision cannot reach the sum.
-  logic signed [PRODUCT_BITS-1:0] single [TAPS];
-  logic signed [PRODUCT_BITS-1:0] triple [TAPS];
-  logic [TAPS-1:0]                active;
+  // Each group of ten symbols has its own copy, because one register for
+  // all 50 symbols drives wires across half the strip in the decision cycle.
+  logic signed [PRODUCT_BITS-1:0] single [GROUPS][TAPS];
+  logic signed [PRODUCT_BITS-1:0] triple [GROUPS][TAPS];
+  logic [TAPS-1:0]                active [GROUPS];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < TAPS; k++) begin
-      logic signed [PRODUCT_BITS-1:0] coefficient;
-      coefficient = PRODUCT_BITS'(signed'(tap_cfull[k][CFULL_BITS-1:COEF_FRAC]));
-      if (rst || refill || !tap_en[k]) begin
-        single[k] <= '0;
-        triple[k] <= '0;
-        active[k] <= 1'b0;
-      end else begin
-        single[k] <= coefficient;
-        triple[k] <= coefficient + (coefficient <<< 1);
-        active[k] <= 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < TAPS; k++) begin
+        logic signed [PRODUCT_BITS-1:0] coefficient;
+        coefficient = PRODUCT_BITS'(signed'(tap_cfull[k][CFULL_BITS-1:COEF_FRAC]));
+        if (rst || refill || !tap_en[k]) begin
+          single[g][k] <= '0;
+          triple[g][k] <= '0;
+          active[g][k] <= 1'b0;
+        end else begin
+          single[g][k] <= coefficient;
+          triple[g][k] <= coefficient + (coefficient <<< 1);
+          active[g][k] <= 1'b1;
+        end
       end
     end
   end
 
   // LEVELS
   // A a is subtracted from y, so the offsets are held negated: -3A for
-  // a = +3 up to +3A for a = -3.
-  logic signed [OFFSET_BITS-1:0] offset_triple_neg;
-  logic signed [OFFSET_BITS-1:0] offset_single_neg;
-  logic signed [OFFSET_BITS-1:0] offset_single_pos;
-  logic signed [OFFSET_BITS-1:0] offset_triple_pos;
-  logic [E_BITS-1:0]             threshold_pos;              // 2A
-  logic [E_BITS-1:0]             threshold_neg;              // -2A
+  // a = +3 up to +3A for a = -3. Each group of ten symbols has its own copy,
+  // like the products.
+  logic signed [OFFSET_BITS-1:0] offset_triple_neg [GROUPS];
+  logic signed [OFFSET_BITS-1:0] offset_single_neg [GROUPS];
+  logic signed [OFFSET_BITS-1:0] offset_single_pos [GROUPS];
+  logic signed [OFFSET_BITS-1:0] offset_triple_pos [GROUPS];
+  logic [E_BITS-1:0]             threshold_pos [GROUPS];     // 2A
+  logic [E_BITS-1:0]             threshold_neg [GROUPS];     // -2A
 
   always_ff @(posedge clk) begin
     logic signed [OFFSET_BITS-1:0] single_level;
     single_level = signed'(OFFSET_BITS'(level));
-    if (rst) begin
-      offset_triple_neg <= '0;
-      offset_single_neg <= '0;
-      offset_single_pos <= '0;
-      offset_triple_pos <= '0;
-      threshold_pos <= '0;
-      threshold_neg <= '0;
-    end else begin
-      offset_triple_neg <= -single_level - (single_level <<< 1);
-      offset_single_neg <= -single_level;
-      offset_single_pos <= single_level;
-      offset_triple_pos <= single_level + (single_level <<< 1);
-      threshold_pos <= E_BITS'({level, 1'b0});
-      threshold_neg <= -E_BITS'({level, 1'b0});
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        offset_triple_neg[g] <= '0;
+        offset_single_neg[g] <= '0;
+        offset_single_pos[g] <= '0;
+        offset_triple_pos[g] <= '0;
+        threshold_pos[g] <= '0;
+        threshold_neg[g] <= '0;
+      end else begin
+        offset_triple_neg[g] <= -single_level - (single_level <<< 1);
+        offset_single_neg[g] <= -single_level;
+        offset_single_pos[g] <= single_level;
+        offset_triple_pos[g] <= single_level + (single_level <<< 1);
+        threshold_pos[g] <= E_BITS'({level, 1'b0});
+        threshold_neg[g] <= -E_BITS'({level, 1'b0});
+      end
     end
   end
 
@@ -206,6 +213,8 @@ module rx_canceler
   logic signed [Y_BITS-1:0] y_held [SYMBOLS];
 
   for (genvar j = 0; j < SYMBOLS; j++) begin : g_cancel
+    localparam int G = j / GROUP;
+
     logic [E_BITS-1:0]      rows [ROWS];
     logic [TAPS-1:0]        negate;
     logic [1:0][E_BITS-1:0] pair;
@@ -219,8 +228,8 @@ module rx_canceler
       rows[0] = E_BITS'(signed'(sample[SAMPLE_BITS*j +: SAMPLE_BITS]));
       for (int k = 0; k < TAPS; k++) begin
         logic [PRODUCT_BITS-1:0] magnitude;
-        magnitude = selected[k][2*j] ? single[k] : triple[k];
-        negate[k] = selected[k][2*j+1] && active[k];
+        magnitude = selected[k][2*j] ? single[G][k] : triple[G][k];
+        negate[k] = selected[k][2*j+1] && active[G][k];
         rows[k+1] = E_BITS'(signed'(magnitude)) ^ {E_BITS{negate[k]}};
       end
     end
@@ -232,8 +241,8 @@ module rx_canceler
       end
     end
 
-    assign upper_pair = compress(pair[0], pair[1], threshold_neg, negate[TAPS-1]);
-    assign lower_pair = compress(pair[0], pair[1], threshold_pos, negate[TAPS-1]);
+    assign upper_pair = compress(pair[0], pair[1], threshold_neg[G], negate[TAPS-1]);
+    assign lower_pair = compress(pair[0], pair[1], threshold_pos[G], negate[TAPS-1]);
     assign y = pair[0] + pair[1] + E_BITS'(negate[TAPS-1]);
     assign above_upper = upper_pair[0] + upper_pair[1];
     assign above_lower = lower_pair[0] + lower_pair[1];
@@ -251,15 +260,17 @@ module rx_canceler
   logic [SYMBOLS-1:0]  error_negative;
 
   for (genvar j = 0; j < SYMBOLS; j++) begin : g_error
+    localparam int G = j / GROUP;
+
     logic [1:0]                    symbol;
     logic [OFFSET_BITS-1:0]        offset;
     logic signed [E_BITS-1:0]      error;
 
     assign symbol = decision[2*j +: 2];
-    assign offset = ({OFFSET_BITS{symbol == 2'b10}} & offset_triple_neg)
-                  | ({OFFSET_BITS{symbol == 2'b11}} & offset_single_neg)
-                  | ({OFFSET_BITS{symbol == 2'b01}} & offset_single_pos)
-                  | ({OFFSET_BITS{symbol == 2'b00}} & offset_triple_pos);
+    assign offset = ({OFFSET_BITS{symbol == 2'b10}} & offset_triple_neg[G])
+                  | ({OFFSET_BITS{symbol == 2'b11}} & offset_single_neg[G])
+                  | ({OFFSET_BITS{symbol == 2'b01}} & offset_single_pos[G])
+                  | ({OFFSET_BITS{symbol == 2'b00}} & offset_triple_pos[G]);
     assign error = E_BITS'(y_held[j]) + E_BITS'(signed'(offset));
     assign error_negative[j] = error[E_BITS-1];
     assign error_flipped[j] = error[ABS_BITS-1:0] ^ {ABS_BITS{error[E_BITS-1]}};
