@@ -50,3 +50,6 @@ status=0; (cd "$$(realpath $(BUILD))" && eqcheck --config equiv/job.yaml) > $(BU
   [ $$status -eq 0 ] || echo "equivalence not proved: exit $$status, see $(BUILD)/equiv/eqcheck.out"; \
   exit $$status
 endef
+
+# equiv_verdict OUT: the verdict line of a proof
+equiv_verdict = grep -h "Verdict: EQUIVALENT" $(BUILD)/equiv/eqcheck.out | sed "s/^.*\] //" > $(1)
