@@ -1,4 +1,5 @@
 include tools/tools.mk tools/equiv.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -154,7 +155,7 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 	$(call equiv_reference,$(@D)/ref.v,$(@D)/reference.log)
 	python3 scripts/drop_outputs.py $(BUILD)/netlist/placed.v $(@D)/net.v --top fte --port scan_out
 	$(call equiv_run)
-	@grep -h "Verdict: EQUIVALENT" $(@D)/eqcheck.out | sed "s/^.*\] //" > $@
+	@$(call equiv_verdict,$@)
 
 # CHECKS
 # The sign-off command empties its output folder, so every run gets one of

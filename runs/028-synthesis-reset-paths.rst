@@ -2,13 +2,12 @@
 ===========================================================
 
 After run 027 we read the synthesis estimate of the netlist of run 026
-instead of the placed paths. It explains most of the placed misses:
+instead of the placed paths. It explains most of the placed misses. The
+estimate missed the clock by 143 ps, and synthesis then aimed every path at
+what was in reach (the log lines are in ``tools/log_excerpts.rst``):
 
 .. code-block:: text
 
-   [FLOW-040] ... the clock of 941 ps is missed by 143 ps, by an estimate of the layout
-   [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach ...
-              other paths may miss by as much as the worst
    Path from mrst_n to pkt_in_ready: ... slack -142.984
    Path from g_bank[5].u_corr_bank.agreements_held[0]$_DFF_P_/QN to
         g_bank[5].u_corr_bank.u_bins.u_macro/wdata_in[24]: ... slack -128.871
