@@ -103,8 +103,9 @@ Review of the architecture plan
        rotates once by d mod 50, so at most 100 wires a tap cross any cut
        (Units). Lengthwise wires run on M4 and M6 under the track budget of
        *Ubrique-FTE floorplan*.
-     - global-route report at the middle cut, runs 001 to 026 (M4 + M6 at
-       69.1% of free tracks in run 026)
+     - global-route report at the middle cut, runs 001 to 030 (M4 + M6 at
+       62.1% of free tracks in run 030, with the receive and transmit buses
+       on their own halves of the edges)
    * - R10
      - The select cycle was budgeted without skew or derate. Launch in one
        receive half and capture in the other left about 697 ps, and a
@@ -115,7 +116,8 @@ Review of the architecture plan
        lengthwise crossing of at most 300 um (*Ubrique-FTE clocking*,
        Receive loop cycle).
      - placed timing at SS, loop select cycle with skew and removed
-       pessimism per path (+180.8 ps in run 026), and sign-off timing
+       pessimism per path (+94.9 ps in run 030; the decision cycle placed
+       at -8.9 ps before repair), and sign-off timing
    * - R11
      - The cell estimate left out hold padding and the deeper histories.
        56,500 cells at ``TAPS`` = 4, plus 600 flops and 1,900 to 3,700 hold

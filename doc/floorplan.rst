@@ -12,6 +12,7 @@ places, the grid pitches and the first clock gate sites, and the Tcl stages
 apply them by query.
 
 Figures below come from run 009 (TAPS = 3) unless another run is named.
+The pins, gate sites and middle cut are from run 030.
 
 .. image:: placement.png
 
@@ -165,7 +166,7 @@ quarters of the length. After it, each gate with its enable register moves
 along its trunk to the median x of the registers and macros that it clocks,
 which is where its local tree starts. Both stay fixed from then on.
 
-.. list-table:: Gate sites (run 009)
+.. list-table:: Gate sites (run 030)
    :header-rows: 1
 
    * - Gate
@@ -175,41 +176,41 @@ which is where its local tree starts. Both stay fixed from then on.
      - Middle of the sinks (um)
    * - ``u_loop_gate`` (receive loop)
      - rclk
-     - 82.94, 38.07
-     - 5564
-     - 82.99, 33.59
-   * - ``u_corr_west_gate`` (banks 0 to 7 and the window)
+     - 89.26, 38.07
+     - 6096
+     - 89.28, 27.87
+   * - ``u_corr_west_gate`` (banks 0 to 7, the shift and its window)
      - rclk
-     - 128.41, 38.07
-     - 741
-     - 128.46, 58.80
-   * - ``u_corr_east_gate`` (banks 8 to 15)
+     - 141.26, 38.07
+     - 717
+     - 141.28, 58.38
+   * - ``u_corr_east_gate`` (banks 8 to 15 and their copy of the window)
      - rclk
-     - 251.48, 38.07
-     - 496
-     - 248.10, 61.96
+     - 202.07, 38.07
+     - 717
+     - 202.10, 57.66
    * - ``u_control_gate`` (controller)
      - rclk
-     - 247.86, 38.07
+     - 250.13, 38.07
      - 2296
-     - 247.91, 31.14
+     - 250.09, 31.72
    * - ``u_tx_west_gate`` (symbols 0 to 24)
      - tclk
-     - 314.23, 38.07
+     - 309.47, 38.07
      - 1590
-     - 314.25, 50.61
+     - 309.49, 49.22
    * - ``u_tx_east_gate`` (symbols 25 to 49)
      - tclk
-     - 354.19, 38.07
+     - 351.97, 38.07
      - 1590
-     - 354.22, 35.23
+     - 352.01, 37.77
 
-The east correlator gate stands 3.4 um east of its sinks' middle because
-the controller's gate holds that spot. The RCLK trunk thus runs from
-x = 82.9 um to x = 251.5 um and the TCLK trunk from the middle of the strip
-to x = 354.2 um. The insertion budget of the plan (root mux 25 ps, trunk
-90 ps, gate 45 ps, local tree 140 ps) has not been measured yet, since no
-tree is built before placement ends.
+The east correlator gate stands well west of its macros because the east
+copy of the window sits next to the shift, just west of the middle. The
+RCLK trunk thus runs from x = 89.3 um to x = 250.1 um and the TCLK trunk
+from the middle of the strip to x = 352.0 um. The insertion budget of the
+plan (root mux 25 ps, trunk 90 ps, gate 45 ps, local tree 140 ps) is
+checked on the routed block by the clock check (see the README).
 
 Track budget at the middle cut
 ------------------------------
@@ -220,7 +221,7 @@ no macro blocks M4. The counts below come from the track grid and from the
 supply shapes that cross the cut; the demand is the number of global-route
 guides that span it.
 
-.. list-table:: Middle cut (run 009)
+.. list-table:: Middle cut (run 030)
    :header-rows: 1
 
    * - Layer
@@ -233,34 +234,37 @@ guides that span it.
      - 1947
      - 279
      - 1668
-     - 1222
-     - 73.3%
+     - 1577
+     - 94.5%
    * - M4
      - 1564
      - 0
      - 1564
-     - 1089
-     - 69.6%
+     - 1129
+     - 72.2%
    * - M6
      - 1173
      - 133
      - 1040
-     - 582
-     - 56.0%
+     - 489
+     - 47.0%
    * - M4 + M6
      -
      -
      - 2604
-     - 1671
-     - 64.2%
+     - 1618
+     - 62.1%
 
 The budget keeps the M4 and M6 demand under 70% of the free tracks, which
 leaves 1823. The two clock trunks, routed at double width and spacing,
-take about six M6 tracks more along the middle row. The whole design
-overflowed by 2224 tracks in global route, in 2087 gcell edges that all
-have free tracks beside them (the router's own note). The tightest spot
-lies at the mouth of the channel west of pair 3, at 112% of what detailed
-routing can fill.
+take about six M6 tracks more along the middle row. Most of the demand is
+the correlator window on its way to the east banks and the bins on their
+way back to the controller. The whole design overflowed by 519 tracks in
+global route, in 512 gcell edges that all have free tracks beside them
+(the router's own note). The tightest spot lies in the channel just west
+of pair 2, beside the macro pins, at 116% of what detailed routing can
+fill. Runs 009 and 026 read 64.2% and 69.1% at this cut, with the buses
+spread over the whole length.
 
 Power grid
 ----------
