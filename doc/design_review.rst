@@ -11,7 +11,7 @@ A finding is blocking when it stops the lane or the packet port, serious when
 it gives wrong results in normal use, and minor when it shows only at an
 edge case. Tests are runs of ``tb/fte_tb.sv`` selected by ``+test=NAME``.
 Flow reports are those of the run records in ``runs/``. Every test named
-here ran, and passed, in the bench group of the sign-off run 026, on the
+here ran, and passed, in the bench group of the sign-off run 030, on the
 RTL and, in the gatesim group, on the final netlist.
 
 Review of the architecture plan
@@ -68,7 +68,8 @@ Review of the architecture plan
      - Each gate-enable register is forced on while its domain's reset is
        asserted, and the 16 ns reset minimum counts the two edges this takes
        (Resets).
-     - ``r5`` (four-state), ``resets``
+     - ``r5`` (four-state, and ``pcs_rx_data`` after ``rrst_n`` free of the
+       level that the closed gates kept), ``resets``
    * - R6
      - ``rrst_n`` alone clears the RCLK copy of lane-up. MCLK keeps its copy
        and does not send it again, so ``pcs_rx_valid`` stays 0 while a read
@@ -127,8 +128,8 @@ Review of the architecture plan
        set from the first synthesis. Macro clock pins are clocked early
        before hold buffers are added (*Ubrique-FTE clocking*, Macro clock
        pins).
-     - run 000 (first synthesis counts), hold-repair count of run 026
-       (4,072 hold buffers, 62 ahead of macro inputs)
+     - run 000 (first synthesis counts), hold-repair count of run 030
+       (3,677 hold buffers, 47 ahead of macro inputs)
 
 The budget review also noted that each back-to-back macro pair draws about
 3.8 mA a rail, so the grid from the supply pins to the macros' M4 pins must

@@ -335,6 +335,13 @@ every gate-enable register is forced on while its domain's reset is asserted,
 so the synchronous resets reach the registers behind closed gates. No port
 accepts a transfer while the logic behind it is in reset.
 
+Once ``rrst_n`` has been held for its minimum length, ``pcs_rx_data`` in every
+later cycle depends only on ``serdes_rx_data`` since the assertion and on the
+MCLK registers, never on the state before the reset. With the lane down, the
+loop gate passes one edge after the release and then closes again, so
+``pcs_rx_data`` holds a word sliced during the reset, with ``pcs_rx_valid``
+at 0.
+
 Modes
 -----
 

@@ -1430,8 +1430,11 @@ module fte_tb;
   endtask
 
   // R4: a tap at 611 after a history filled with a wrong level, every residue
-  // of d mod 50 in every slot, and a slicer level above 128
+  // of d mod 50 in every slot, a slicer level above 128, and disabled slots
+  // that keep a delay and a coefficient
   task automatic test_r4();
+    int disabled = 0;
+    int rx_before;
     load_rx("r4");
     power_up();
     configure_rx();
@@ -1465,6 +1468,27 @@ module fte_tb;
     reg_write(REG_CTRL, '0);
     rx_mode = RX_OFF;
     wait_rx_down();
+
+    // only enabled taps cancel, so the same words come out again
+    for (int k = 0; k < TAPS; k++) begin
+      if (!rx_cfg[RC_LTAP + k][30]) begin
+        reg_write(REG_LTAP + 8'(k), 31'h0096_0500);    // d = 150, c = 80, enable 0
+        disabled++;
+      end
+    end
+    if (disabled == 0) begin
+      fail("case high has no disabled slot");
+    end
+    rx_before = rx_compared;
+    start_rx();
+    reg_write(REG_CTRL, CTRL_RX);
+    wait_rx_word(rx_words - 40);
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+    if (rx_compared - rx_before < rx_words / 2) begin
+      fail($sformatf("only %0d words compared with disabled slots holding a coefficient", rx_compared - rx_before));
+    end
   endtask
 
   // Data outputs that a valid qualifies may stay unknown while the valid is low.
@@ -1583,8 +1607,46 @@ module fte_tb;
     check_reset_state("after test mode");
   endtask
 
-  // R5: each reset alone at its minimum length with the lane down, and the
-  // resets in test mode
+  // RRST_N BEHIND CLOSED GATES
+  // rrst_n clears the receive path, the registers behind the closed gates
+  // included (Ubrique-FTE specification, Resets). Each trace runs the lane at
+  // its own level, takes it down, puts LEVEL back to its default and pulses
+  // rrst_n on a fixed sample word, so that two traces differ only in the level
+  // that the gates kept.
+  localparam int RRST_TRACE = 40;         // rclk cycles from the assertion
+
+  logic [99:0] rrst_traces [2][RRST_TRACE];
+
+  task automatic trace_rrst(int index, logic [30:0] level);
+    int release_cycle = int'($ceil(RESET_NS / rclk_period)) + 1;
+    for (int j = 0; j < SYMBOLS; j++) begin
+      rx_junk_word[8*j +: 8] = 8'(37 * j);
+    end
+    rx_junk = 1;
+    reg_write(REG_LEVEL, level);
+    rx_mode = RX_FREE;
+    reg_write(REG_CTRL, CTRL_RX);
+    wait_rx_word(REFILL + 2);
+    reg_write(REG_CTRL, '0);
+    wait_rx_down();
+    rx_mode = RX_OFF;
+    reg_write(REG_LEVEL, LEVEL_DEFAULT);
+    settle(30.0);
+
+    @(negedge rclk);
+    rrst_n = 1'b0;
+    for (int k = 0; k < RRST_TRACE; k++) begin
+      @(negedge rclk);
+      rrst_traces[index][k] = pcs_rx_data;
+      if (k == release_cycle - 1) begin
+        rrst_n = 1'b1;
+      end
+    end
+    rx_junk = 0;
+  endtask
+
+  // R5: each reset alone at its minimum length with the lane down, rrst_n over
+  // a level kept behind the closed gates, and the resets in test mode
   task automatic test_r5();
     logic [31:0] data;
     power_up(RESET_NS);
@@ -1620,6 +1682,19 @@ module fte_tb;
         fail($sformatf("STATUS shows %03b with the lane down", data[18:16]));
       end
     end
+
+    // The gates pass the second rclk edge of the reset, so the traces are
+    // compared from the third falling edge on.
+    trace_rrst(0, 31'd100);
+    trace_rrst(1, 31'd20);
+    for (int k = 2; k < RRST_TRACE; k++) begin
+      if (rrst_traces[0][k] !== rrst_traces[1][k]) begin
+        fail($sformatf("pcs_rx_data %0d rclk cycles after rrst_n fell depends on the level before the reset: %025h after LEVEL 100, %025h after LEVEL 20",
+                       k + 1, rrst_traces[0][k], rrst_traces[1][k]));
+        break;
+      end
+    end
+
     check_test_mode_resets();
   endtask
 
