@@ -167,7 +167,7 @@ cells of their own name.
 Results
 -------
 
-Run 026 is the current layout. Slacks are those of the sign-off command
+Run 030 is the current layout. Slacks are those of the sign-off command
 (its own extraction, each mode and corner in a session of its own), and
 the clock figures those of the trunk report at SS.
 
@@ -177,25 +177,25 @@ the clock figures those of the trunk report at SS.
    * - Figure
      - Value
    * - Setup WNS, worst of both modes and corners
-     - +22.9 ps (func SS)
+     - +27.1 ps (func SS)
    * - Hold WNS, worst of both modes and corners
-     - +5.4 ps
+     - +10.6 ps (FF)
    * - RCLK insertion / skew
-     - 346.7 / 78.2 ps
+     - 322.3 / 53.4 ps
    * - TCLK insertion / skew
-     - 334.8 / 43.5 ps
+     - 268.7 / 22.4 ps
    * - Global-route overflow after placement
-     - 1,000 tracks
+     - 519 tracks
    * - Router markers
      - 0
    * - Wire length
-     - 904,599 um
+     - 829,024 um
    * - Cell area, utilization
-     - 16,483 um2, 59%
+     - 16,758 um2, 60%
    * - Hold buffers
-     - 4,072 (62 ahead of register-file inputs)
+     - 3,677 (47 ahead of register-file inputs)
    * - ECO swaps
-     - 54
+     - 45
 
-The router's own extraction in the final stage read +5.9 ps of setup and
-+7.4 ps of hold, and +12.0 ps and +5.5 ps after the ECO stage.
+The router's own extraction in the final stage read +7.6 ps of setup and
++10.7 ps of hold, and +15.4 ps and +10.7 ps after the ECO stage.

@@ -100,7 +100,8 @@ We use the SS corner (0.63 V, 100 C). Leakage is a larger part of the power
 there and switching power is lower, so the idle share is higher than at TT.
 On a synthesized netlist of the RTL at ``TAPS`` = 3, without parasitics or
 clock tree, it came to 6.2% at SS and 5.0% at TT. On the routed design of
-run 026, with its parasitics and clock tree, it is 7.78% at SS.
+run 030, with its parasitics and clock tree, it is 6.29% at SS (7.78% in
+run 026).
 The check also fails when the workload does not pass on the netlist, or when
 fewer than 95% of the pins get activity from the VCD. With ``--spef`` the
 clocks are propagated. Without it the figure has neither wire load nor clock

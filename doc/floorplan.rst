@@ -382,9 +382,12 @@ M5 of 0.12 um at 10.8 um and M6 of 0.288 um, gives 2.9 + 3.5 + 7.9 mV on the
 first three levels alone, and its macro grid, which also had M6 straps, cut
 the core M6 round every macro pair. That grid measured 73.5 mV (10.5%) in
 run 006, on the TAPS = 4 netlist. The flow's own drop analysis of the
-present grid, at the load above, reads 13.3 mV (1.89%) on VDD and 12.3 mV
-(1.76%) on VSS in run 026. The difference from the sum above is the via
-arrays between M5 and M8 and the hottest spots.
+present grid read 13.3 mV (1.89%) on VDD and 12.3 mV (1.76%) on VSS in
+run 026. The difference from the sum above is the via arrays between M5 and
+M8 and the hottest spots. In run 030 it reads 21.4 mV (3.06%) and 20.8 mV
+(2.97%). Its cells then draw 74 mW, above the load taken here, and the worst
+spot is the top row at x = 183 um, where the correlator's shifter and the
+east copy of its window stand.
 
 Macro pair. A pair draws 2 x 1.2 mW / 0.7 V = 3.43 mA on each rail at the
 plan's figure. One or two core M6 straps cross each macro and carry its

@@ -113,7 +113,7 @@ block's M8 and M9 straps down to its cells. As the requirements note, the drop
 limit of a hierarchy is shared out between its levels, because the drops add.
 The drop of the chip's grid from its bumps to these pins must fit into what
 the chip's limit leaves after the block's measured drop. The sign-off run of
-the block (run 026) measured 19.2 mV (2.74%) on VDD and 18.0 mV (2.56%) on
+the block (run 030) measured 19.2 mV (2.74%) on VDD and 18.1 mV (2.59%) on
 VSS, with each macro at its Liberty power plus 1.2 mW (4.46 mW at the
 workload), so the chip's grid has about 0.26% of the supply left on VDD
 under that load.

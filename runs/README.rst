@@ -225,3 +225,24 @@ router's marker count.
      - 0
      - 16,483
      - SIGNOFF PASS on commit 8153f69 with the last bench
+   * - 030
+     - 3
+     - placed timing (four scratch copies), GDS, full sign-off
+     - +27.1
+     - 0
+     - +10.6
+     - 519
+     - 0
+     - 16,758
+     - placed WNS -25.7 ps with pins by direction, slew margin and register
+       copies; SIGNOFF PASS on commit 6166eff (RTL e3052d2)
+   * - 031
+     - 3
+     - full sign-off of the layout of run 030
+     - +27.1
+     - 0
+     - +10.6
+     - 519
+     - 0
+     - 16,758
+     - SIGNOFF PASS on commit 459ff1c with the checks for mutants 104 and 107
