@@ -386,8 +386,9 @@ present grid read 13.3 mV (1.89%) on VDD and 12.3 mV (1.76%) on VSS in
 run 026. The difference from the sum above is the via arrays between M5 and
 M8 and the hottest spots. In run 030 it reads 21.4 mV (3.06%) and 20.8 mV
 (2.97%). Its cells then draw 74 mW, above the load taken here, and the worst
-spot is the top row at x = 183 um, where the correlator's shifter and the
-east copy of its window stand.
+spot is the top row at x = 183 um, a cluster of full adders and XOR gates
+whose activity the estimate inflates as it propagates through them. The sign-off
+check, at the workload, reads 3.3 mV of drop at the same spot.
 
 Macro pair. A pair draws 2 x 1.2 mW / 0.7 V = 3.43 mA on each rail at the
 plan's figure. One or two core M6 straps cross each macro and carry its

@@ -183,9 +183,11 @@ All four-state seeds and the eight random starts passed.
 The flow's own drop estimate at placement, with each macro at 1.2 mW and
 every input toggling once in five cycles, rose from 1.89% (run 026) to
 3.06% on VDD and 2.97% on VSS. Its cells draw 74 mW in that estimate, and
-its worst spot is the top row at x = 183 um, where the shifter and the east
-copy of the window stand. The sign-off check, with the workload's activity
-and heavier macros, reads 2.74% and places its worst drop at a macro. We
+its worst spot is the top row at x = 176 to 192 um, which holds about 80
+full adders and 50 XOR and XNOR gates beside registers of banks 10 and 11
+and of the controller. Elsewhere along the top rows the estimate reads 1 to 3
+mV. The sign-off check, with the workload's activity and heavier macros,
+reads 2.74%, with its worst drop at a macro and 3.3 mV at this spot. We
 have not changed the grid for the estimate.
 
 CI from a clean clone of commit 6166eff, with an empty home folder and 4
