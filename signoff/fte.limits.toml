@@ -88,3 +88,9 @@ min = 1.0
 [[goal]]
 figure = "bench_tx_words_per_cycle"
 min = 1.0
+
+# OUTLINE AT RTL FREEZE
+# 373.14 x 76.14 um, 50% utilization of the frozen netlist with its macros
+[[goal]]
+figure = "die_area_um2"
+max = 28411.0
