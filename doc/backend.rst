@@ -164,6 +164,92 @@ script gives them in full. Every standard cell stays an instance of the
 kit's GDS. The register files have no layout in the kit and stay empty
 cells of their own name.
 
+Closure by violation class
+--------------------------
+
+Run 024 (*First complete sign-off run*) was the first to put the whole
+sign-off command, both modes and every group, on a routed layout. Of the
+layout classes it failed setup at one input path, one entry of the
+crossing list and the IR drop at the register files. All three were fixed
+in run 025 (*Macro grid, ECO stage and second sign-off run*), and every
+full sign-off since has passed, up to run 030 (*Placed timing within 5% of
+the period*) and its re-run 031 (*Sign-off of the final commit*) on the
+same layout. Gate-level simulation and the record row failed in run 024 as
+well. They concern the bench and the figures file rather than the layout,
+and are left to that run's record.
+
+The table gives each class as run 024 left it, its cause and fix, and the
+figure of runs 030 and 031. Figures marked (031) are not in the run
+records and are read from the report that the sign-off command wrote in
+run 031.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 20 20
+
+   * - Class
+     - Run 024
+     - Cause
+     - Fix
+     - Runs 030 and 031
+   * - Setup
+     - 1 of 28,485 endpoints, -5.4 ps (func SS)
+     - Sign-off extraction reads about 6 ps below the router's (+0.3 ps)
+     - ECO stage, SLVT swaps on paths under 15 ps (run 025)
+     - None, +27.1 ps (func SS)
+   * - Hold
+     - None, +3.4 ps
+     - Not violated from run 024 on
+     - None needed
+     - None, +10.6 ps (FF)
+   * - Port budgets
+     - The setup miss is an input path (``pcs_tx_data[41]``), no other
+       port item failed, figures not recorded
+     - As for setup
+     - As for setup (run 025)
+     - Outputs +184.4 ps setup and +39.7 ps hold, port registers within
+       4.6 ps of the mean arrival, limit 47.05 ps (031)
+   * - Slew
+     - None, figure not recorded
+     - Not violated from run 024 on
+     - None needed
+     - None, 218.5 of 320 ps (SS), clock pins 25.9 of 60 ps (TT) (031)
+   * - Capacitance and fanout
+     - None, figure not recorded
+     - Not violated from run 024 on
+     - None needed
+     - None, 10.3 of 23.0 fF (FF), no fanout limit is set (031)
+   * - Crossings
+     - 1 of 8 items, ``trst_n`` in ``other/rrst_n`` matched no crossing
+     - The entry named ``trst_n`` too, and no TCLK register is left to it
+     - ``trst_n`` taken out of the entry (run 025)
+     - 8 of 8 items, 3,284 crossings, none unlisted (031)
+   * - IR drop
+     - 2 of 2 rails, VDD 4.25% (29.8 mV), VSS 3.94% (27.6 mV)
+     - Each macro's 4.46 mW enters one node of its middle M4 rail, behind
+       single V4 cuts
+     - Six pairs of 0.216 um M5 straps a macro, double cuts (run 025)
+     - VDD 2.74% (19.2 mV), VSS 2.59% (18.1 mV)
+   * - DRC and LVS
+     - None, 0 router markers, both groups passed
+     - Not violated from run 024 on
+     - None needed
+     - 0 router markers, 0 judged DRC markers, no LVS short or open in
+       113,013 nets (031)
+   * - Clock insertion and skew
+     - Own check not run, clocks group passed
+     - Not violated from run 025 on, closest in run 026 (RCLK 346.7 /
+       78.2 ps)
+     - None needed
+     - RCLK 322.3 / 53.4 ps, TCLK 268.7 / 22.4 ps, limits 350 / 80 ps
+
+The clean DRC and LVS rows cover less than the whole die. The DRC deck ran
+on 61 of the die's 304 windows and does not judge 87,530 markers in 15
+rules that stock blocks break too. The kit has no LVS deck, so metal and
+vias were traced to the cells' pins and no device was extracted, and the
+register files, which have no layout, count as their LEF pins. The
+crossing search covers functional mode only.
+
 Results
 -------
 
