@@ -50,8 +50,9 @@ We set the following:
 * A skew bound of 40 ps. The limit is 80 ps across every register of a
   clock. The builder's own estimate of skew runs well below the extracted
   one: in run 022 it reported 14.9 ps for RCLK where the extracted tree
-  spread by 62.6 ps. Half the limit for the builder has left 17 ps in
-  hand on RCLK.
+  spread by 62.6 ps. Half the limit for the builder left 17 ps in hand
+  on RCLK in run 022, 1.8 ps in run 026 (78.2 ps) and 26.6 ps in run 030
+  (53.4 ps).
 * Clock wires estimated with the M5 values of the kit's RC table
   (19.3 ohm/um) in place of the platform's clock default (51.4 ohm/um).
   The nets above the leaf level are routed on M6 and M7 (11.9 and
@@ -96,8 +97,9 @@ sign-off timing of shift mode failed hold by 168 ps on the transmit
 crossing, removal on the ``mrst_n`` synchronizers and output hold on the
 packet port. The script adds buffers at the MCLK root, one at a time, until
 its mean register arrival is within 10 ps of the mean of RCLK and TCLK. In
-run 022 that took 7 buffers and left 67 shift hold misses of up to 61 ps,
-all on inputs into the TCLK tree, which ``sclk`` reaches last.
+run 022 that took 7 buffers and left 67 shift hold misses of up to 61 ps
+at SS and 95 of up to 49 ps at FF, all on inputs into the TCLK tree, which
+``sclk`` reaches last, and 8 removal misses on ``trst_n``.
 
 From run 023 on, the repairs time shift mode as well, on scenes of its own
 at SS and FF. ``scan_en`` is left free in both modes: the timer passes no
@@ -112,8 +114,9 @@ After the tree the constraints of both modes are read again with
 clock arrival. Repair runs for design rules, then setup, then hold with a
 margin of 10 ps. The hold
 uncertainty of 8 ps is in the constraints already. The margin covers the
-step from estimated to extracted wires, which took 3.9 ps off the worst
-hold slack in run 022 (10.0 ps at global route, 6.1 ps extracted).
+step from estimated to extracted wires. In run 021 the worst hold slack
+was +10.0 ps on the repaired global routes and +9.8 ps extracted, and the
+router's extraction read +6.1 ps in run 022.
 
 Placement estimates read the long reset and broadcast nets too short. In
 run 021 the worst setup slack went from +7.6 ps on the placement to
@@ -226,8 +229,9 @@ run 031.
      - 8 of 8 items, 3,284 crossings, none unlisted (031)
    * - IR drop
      - 2 of 2 rails, VDD 4.25% (29.8 mV), VSS 3.94% (27.6 mV)
-     - Each macro's 4.46 mW enters one node of its middle M4 rail, behind
-       single V4 cuts
+     - Each macro's 5.66 mW (4.46 mW of Liberty power and the 1.2 mW of
+       the limits) enters one node of its middle M4 rail, behind single V4
+       cuts
      - Six pairs of 0.216 um M5 straps a macro, double cuts (run 025)
      - VDD 2.74% (19.2 mV), VSS 2.59% (18.1 mV)
    * - DRC and LVS
@@ -262,9 +266,9 @@ the clock figures those of the trunk report at SS.
 
    * - Figure
      - Value
-   * - Setup WNS, worst of both modes and corners
+   * - Setup WNS, worst of both modes and the SS, TT and FF corners
      - +27.1 ps (func SS)
-   * - Hold WNS, worst of both modes and corners
+   * - Hold WNS, worst of both modes and the SS, TT and FF corners
      - +10.6 ps (FF)
    * - RCLK insertion / skew
      - 322.3 / 53.4 ps
@@ -274,10 +278,13 @@ the clock figures those of the trunk report at SS.
      - 519 tracks
    * - Router markers
      - 0
-   * - Wire length
-     - 829,024 um
-   * - Cell area, utilization
-     - 16,758 um2, 60%
+   * - Wire length, router / sign-off
+     - 829,024 / 827,897 um
+   * - Cell area, router's design area / sign-off
+     - 16,758 um2 / 15,025 um2 (sign-off counts no macro, fill, decap or
+       tap)
+   * - Utilization, sign-off
+     - 60.0%
    * - Hold buffers
      - 3,677 (47 ahead of register-file inputs)
    * - ECO swaps

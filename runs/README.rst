@@ -5,7 +5,8 @@ One row per run that decided something. Up to run 010, timing is setup and
 hold at the slow corner in functional mode with ideal clocks, after
 placement. Run 020 is at placement after the clock tree, with estimated
 wires. From run 021 on, it is the sign-off command's worst setup and hold
-slack over both modes and both corners, on its own extraction. Overflow is
+slack over both modes and the corners that it times (SS, TT and FF), on its
+own extraction. Overflow is
 global-route overflow in tracks: after repair in the routing stage for runs
 021 to 023, and at the placement stage from run 024 on. Area is the cell
 area that the flow reports: without the macros (1,634 um2) up to run 010,
