@@ -232,7 +232,7 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 # OWN CHECKS
 # The targets of tools/checks.mk are written for the plain shell, without
 # -e and pipefail, so they run in a make of their own.
-CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock \
+CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
   check-clock-cts check-cases
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
