@@ -7,6 +7,12 @@ CHECK_CTS_DEF ?= build/be/cts/fte.def
 CHECK_SDC ?= constraints/func.sdc
 CHECK_POWER_NETLIST ?= $(CHECK_NETLIST)
 CHECK_DESIGN ?= design.json
+CHECK_SPEF_SS ?= build/signoff/parasitics/SS.spef
+CHECK_SPEF_FF ?= build/signoff/parasitics/FF.spef
+CHECK_PLAN ?= build/flow/floorplan/plan.json
+CHECK_GATES ?= build/flow/place/clock_gates.txt
+CHECK_GATES_PLANNED ?= build/flow/place/clock_gates_planned.txt
+CHECK_TRUNK_THREADS ?= 3
 
 # SIMULATOR
 CHECK_THREADS ?= 2
@@ -18,9 +24,10 @@ CHECK_SEQ_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 XCHECK_SEEDS ?= 1 2 3 4
 XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
-.PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-cases
+.PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
+  check-cases
 
-checks: check-xcheck check-slvt check-idle-power check-scan check-clock
+checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk
 
 # FOUR-STATE RESET CHECK
 # Four-state runs find registers that no reset reaches. A clock gate whose
@@ -77,6 +84,30 @@ check-clock-cts:
 	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion_cts.txt \
 	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
 
+# ROUTED CLOCK TRUNKS
+# One corner a timing session: with both loaded, a gate's clock pin could
+# take the slow corner's arrival at the fast one. SS gives the arrivals and
+# the setup of the enables, FF their hold.
+TRUNK_WORK = $(CHECK_WORK)/trunk
+
+# trunk_session CORNER SPEF
+define trunk_session
+log=$(TRUNK_WORK)/$(1).log; \
+CHECK_CORNER=$(1) CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(2) CHECK_OUT=$(TRUNK_WORK)/$(1).txt \
+  timeout 1800 laypnr -threads $(CHECK_TRUNK_THREADS) -no_splash -exit scripts/trunk_report.tcl > $$log 2>&1 || \
+  { code=$$?; grep -h 'TRUNK FAIL' $$log; echo "TRUNK FAIL: the $(1) session ended with code $$code, see $$log"; \
+  exit 1; }
+endef
+
+check-trunk:
+	@mkdir -p $(TRUNK_WORK)
+	@rm -f $(TRUNK_WORK)/SS.txt $(TRUNK_WORK)/FF.txt $(CHECK_WORK)/trunk_report.txt
+	@$(call trunk_session,SS,$(CHECK_SPEF_SS))
+	@$(call trunk_session,FF,$(CHECK_SPEF_FF))
+	python3 scripts/trunk_report.py --ss $(TRUNK_WORK)/SS.txt --ff $(TRUNK_WORK)/FF.txt --def $(CHECK_DEF) \
+	  --plan $(CHECK_PLAN) --gates $(CHECK_GATES) --planned $(CHECK_GATES_PLANNED) \
+	  --report $(CHECK_WORK)/trunk_report.txt
+
 # BAD INPUTS
 # Every case below must make its check fail, and the control cases must
 # pass, or this target fails.
@@ -100,6 +131,13 @@ CLOCK_CASE = CHECK_DEF=$(CASES)/clock_insertion/$(1) CHECK_SDC=$(CASES)/clock_in
   timeout 600 openroad -no_init -exit scripts/clock_insertion.tcl
 SCAN_CASE = python3 scripts/scan_shift.py $(CASES)/scan_shift/$(1) --work $(CASE_LOGS)/$(3) \
   --simulator '$(2)' --timeout 20
+TRUNK_CASE = python3 scripts/trunk_report.py --ss $(CASES)/trunk_report/$(1) --ff $(CASES)/trunk_report/$(2) \
+  --def $(CASES)/trunk_report/trunk.def --plan $(CASES)/trunk_report/plan.json \
+  --gates $(CASES)/trunk_report/$(3) --planned $(CASES)/trunk_report/gates_planned.txt \
+  --report $(CASE_LOGS)/trunk_$(4).txt
+TRUNK_RUN = $(MAKE) --no-print-directory -f tools/checks.mk check-trunk CHECK_WORK=$(CASE_LOGS)/trunk_$(1) $(2)
+TRUNK_INPUTS = CHECK_DEF=$(CASES)/clock_insertion/$(1) CHECK_SDC=$(CASES)/clock_insertion/small.sdc \
+  CHECK_SPEF_SS=$(CASES)/trunk_report/$(2) CHECK_SPEF_FF=$(CASES)/trunk_report/small.spef
 POWER_CASE = python3 scripts/idle_power.py --judge $(CASES)/idle_power/$(1)
 POWER_RUN = python3 scripts/idle_power.py $(CASES)/scan_shift/two_chains.v --verilate '$(1)' \
   --work $(CASE_LOGS)/$(2) --timeout 10
@@ -133,6 +171,13 @@ check-cases:
 	$(call expect,fail,clock_no_tclk,$(call CLOCK_CASE,small.def,no_tclk.sdc))
 	$(call expect,fail,clock_truncated,$(call CLOCK_CASE,truncated.def,small.sdc))
 	$(call expect,fail,clock_missing,$(call CLOCK_CASE,missing.def,small.sdc))
+	$(call expect,pass,trunk_as_planned,$(call TRUNK_CASE,ss.txt,ff.txt,gates.txt,as_planned))
+	$(call expect,fail,trunk_gate_moved,$(call TRUNK_CASE,ss_gate_moved.txt,ff.txt,gates_moved.txt,gate_moved))
+	$(call expect,fail,trunk_ff_truncated,$(call TRUNK_CASE,ss.txt,ff_truncated.txt,gates.txt,ff_truncated))
+	$(call expect,fail,trunk_no_enable,$(call TRUNK_CASE,ss_no_enable.txt,ff.txt,gates.txt,no_enable))
+	$(call expect,fail,trunk_missing_gates,$(call TRUNK_CASE,ss.txt,ff.txt,missing.txt,missing_gates))
+	$(call expect,fail,trunk_truncated_def,$(call TRUNK_RUN,truncated_def,$(call TRUNK_INPUTS,truncated.def,small.spef)))
+	$(call expect,fail,trunk_missing_spef,$(call TRUNK_RUN,missing_spef,$(call TRUNK_INPUTS,small.def,missing.spef)))
 	$(call expect,pass,power_within_limit,$(call POWER_CASE,within_limit))
 	$(call expect,fail,power_over_limit,$(call POWER_CASE,over_limit))
 	$(call expect,fail,power_missing_group,$(call POWER_CASE,missing_group))
