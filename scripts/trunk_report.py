@@ -350,7 +350,8 @@ def report(args):
                       number(port_x, args.ss), number(port_y, args.ss))
     insertion = {clock: number(value, args.ss) for clock, value in ss["insertion"]}
 
-    out.append("ARRIVALS AT SS (ps, rising edge, extracted, derates of the SDC removed)")
+    out.append("ARRIVALS AT SS (ps, rising edge, extracted, derates of the SDC removed; earliest from the early")
+    out.append("arrivals, mean and latest from the late ones)")
     out.append(f"  plan: root mux output {MUX_PS:.0f}, gate input {GATE_INPUT_PS:.0f}, "
                f"gate output {GATE_OUTPUT_PS:.0f}, registers {LEAF_PS:.0f}, insertion {INSERTION_PS:.0f}")
     skew = {}
