@@ -3,7 +3,8 @@ Project checks
 
 The sign-off command judges most of ``fte``. Five targets of the
 specification are outside what it measures, and we check them with short
-scripts of our own. Each one prints a table, ends with a ``PASS`` or ``FAIL``
+scripts of our own. A sixth script checks the routed clock trunks against
+*Ubrique-FTE clocking*. Each one prints a table, ends with a ``PASS`` or ``FAIL``
 line and exits non-zero on a failure. A missing or unreadable input, a line
 that a script cannot read, a crash or a time-out is a failure, never a pass.
 
@@ -40,6 +41,13 @@ that a script cannot read, a crash or a time-out is a failure, never a pass.
      - 350 ps insertion, 80 ps skew, RCLK and TCLK
      - DEF after the clock tree, or the final DEF and SPEF
      - ``check-clock-cts``, ``check-clock``
+   * - Clock trunks
+     - gate sites, stage arrivals, trunk routing and enable slack against
+       the clocking plan, at SS and FF
+     - as for the clock check, at least 4 gated RCLK regions, enables met,
+       gates within 31 um of their sites
+     - final DEF, sign-off SPEF of SS and FF, plan and gate lists
+     - ``check-trunk``
 
 The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
 includes. Inputs are taken from ``build/flow/`` and can be given on the
@@ -140,3 +148,23 @@ derates removed, because the timing sign-off already applies OCV to every
 path between two branches. Without ``CHECK_SPEF`` the
 parasitics are estimated from placement, which suits the database after the
 clock tree.
+
+Clock trunks
+------------
+
+``scripts/trunk_report.tcl`` runs in the router once at SS and once at FF,
+each session with that corner's Liberty and sign-off parasitics alone
+(``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``). Each writes a record of the gates,
+the trunk nets, the taps, the arrivals by region and the timing of every
+enable at its gate's clock pin, and ends it with an ``end`` line.
+``scripts/trunk_report.py`` joins the two records with the routed lengths
+and rules of the trunk nets from the DEF, the floorplan's ``plan.json``
+(``CHECK_PLAN``) and the planned and placed gate lists (``CHECK_GATES_PLANNED``,
+``CHECK_GATES``). Insertion and skew are taken as in the clock check. A
+record without its end line or one of its sections, a line it cannot read,
+a die that differs from the plan's, or a placed gate list that disagrees
+with the DEF fails the check. The sign-off parasitics exist only after a
+sign-off run into ``build/signoff``, so ``make checks`` fails without one.
+The cases in ``tests/cases/trunk_report`` hold hand-written records of a
+layout that meets the plan, with a moved gate, a truncated record and a
+missing section beside it.

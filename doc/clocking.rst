@@ -7,8 +7,10 @@ ordinary ungated tree near the PCS edge, and SCLK only replaces the other
 three clocks at their roots in scan shift. Positions below are given as
 fractions of the strip length L, counted from the west end, and of the strip
 height H, counted from the SerDes (south) edge. The coordinates that the flow
-uses are in *Ubrique-FTE floorplan*. At the plan size of about 295 x 59 um,
-0.25 L is about 74 um.
+uses are in *Ubrique-FTE floorplan*. The plan was drawn for a strip of about
+295 x 59 um, where 0.25 L is about 74 um. The die as built is 373.14 x
+76.14 um, where 0.25 L is 93.3 um. Figures marked as built come from the
+trunk report of run 034 on the routed layout of run 030 (see Trunk report).
 
 RCLK trunk
 ----------
@@ -28,6 +30,15 @@ ungated loads sit near the middle or beside a gate. At the middle cut the
 trunk takes a few M6 tracks, which the track budget in *Ubrique-FTE floorplan*
 counts together with the TCLK trunk.
 
+As built, the root multiplexer is placed by the placer, on the middle row
+above the pin at 185.22, 37.80 um, with a root buffer of the tree builder
+ahead of it. The feed from the pin to the multiplexer is the M7 riser
+(36.9 um). From the multiplexer output the trunk runs on M6 along the
+middle row (y = 38.07 um), from the loop gate at x = 89.3 um to the
+controller gate at x = 250.1 um. Its six nets hold 212.8 um of wire, 205.8
+um of it on M6. The non-default rule is double spacing alone, because the
+router wrote wider trunk wires at the least width (run 023).
+
 Regions and gate sites
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -40,19 +51,47 @@ test enable on ``scan_en``.
    * - Gate
      - Registers behind it
      - Site (x / L, y / H)
+     - As built, x, y (um)
+     - Distance from the site (um)
    * - Receive loop
      - ``rx_front``, ``rx_history``, ``rx_tap_select``, ``rx_canceler``,
        from the sample input registers to the ``pcs_rx`` output registers
      - 0.50, 0.50 (south side of the trunk)
+     - 89.26, 38.07
+     - 97.3
    * - Correlator west
      - ``corr_bank`` 0 to 7 with their macros, and ``corr_shift``
      - 0.25, 0.50 (north side)
+     - 141.26, 38.07
+     - 48.0
    * - Correlator east
      - ``corr_bank`` 8 to 15 with their macros
      - 0.75, 0.50 (north side)
+     - 202.07, 38.07
+     - 77.8
    * - Controller
      - ``place_ctrl``
      - 0.50, 0.50 (north side)
+     - 250.13, 38.07
+     - 63.6
+
+A gate must stand within 31 um of its site, counted as the sum of the x and y distances from the
+site to the gate's origin. A gate that stands d um from its site receives
+its clock earlier or later than planned by about 0.81 ps per um, since the
+trunk takes about 60 ps over the 74 um between the junction and a
+correlator site (see Latency and skew). Its local tree is budgeted from the
+planned arrival at the gate, so that difference falls on its registers
+against all others, as skew. The plan leaves 25 ps of the 80 ps skew limit
+for the build, and 25 ps at 0.81 ps per um is 31 um.
+
+As built, the flow moves each gate with its enable register along the
+middle row to the median x of the cells that it clocks (run 003), and
+every gate now stands 48 to 97 um from its site. Since run 030 the receive
+path keeps the west half of the strip, so the loop gate stands near a
+quarter of the length. The east correlator gate
+stands west of its macros because the east copy of the window sits next to
+the shift, just west of the middle. The gates are therefore outside the
+tolerance, while insertion and skew meet their limits (run 034).
 
 The whole receive loop is under one gate so that the launch and capture
 clocks of each loop path share the root, the trunk and the gate. Timing then
@@ -81,6 +120,12 @@ They must keep running with the lane down, because they are what turns the
 lane on again. Their local trees are built to the same leaf arrival as the
 gated regions, so the skew limit below holds across them too.
 
+As built, each trunk has one ungated tap. The RCLK tap is a buffer on the
+net of the west correlator gate, which the clock reaches at 136.4 ps, and it
+feeds 524 registers at 255.9 to 274.1 ps. The TCLK tap is on the net of
+both transmit gates, at 121.2 ps, and feeds 64 registers at 241.9 to
+254.2 ps (run 034).
+
 Gate enables
 ------------
 
@@ -91,6 +136,13 @@ gate would lose that much of its cycle. With the register beside the gate, the
 path is a clock-to-output and a short wire, and the early arrival costs
 nothing. The path from ``rx_seq`` to each enable register is an ordinary
 one-cycle path between registers on the common leaf arrival.
+
+As built, each enable register stands 1.35 um from its gate and is clocked
+from the ungated tree, at the leaf arrival. The gate clock pins see the
+clock 131 to 182 ps before the mean arrival at their registers. Timed at the gate's own clock
+pin with propagated clocks, the worst setup slack at SS is +458.9 ps (loop
+gate) and the worst hold slack at FF is +121.3 ps (transmit west gate), in
+run 034.
 
 ``rx_seq`` computes the next state of all four RCLK enables. The enable
 register adds one edge between that decision and the first edge the gate
@@ -121,21 +173,39 @@ budget.
    * - Stage
      - Allowance (ps)
      - Arrival at its end (ps)
+     - As built, RCLK (ps)
+     - As built, TCLK (ps)
    * - Root multiplexer
      - 25
      - 25
+     - 59.2
+     - 95.4
    * - Trunk to the gate input
      - 90
      - 115
+     - 93.8 to 136.4
+     - 122.1 to 122.3
    * - Clock gate
      - 45
      - 160
+     - 128.1 to 162.5
+     - 156.9
    * - Local tree to the registers
      - 140
      - 300
+     - 253.2 to 305.9
+     - 234.6 to 256.4
    * - Kept back
      - 50
      - 350
+     - 321.2
+     - 269.2
+
+The as-built arrivals are taken at SS without derates, except the last row,
+which is the latest register arrival with the derates of the SDC. The
+ungated taps see the clock at 136.4 ps (RCLK) and 121.2 ps (TCLK). The
+stage allowances are the plan's split and are not limits. The 350 ps
+insertion and the 80 ps skew are.
 
 The 50 ps kept back covers the difference between the tree as built and as
 extracted after routing, and the delay that hold repair and legalization add
@@ -154,6 +224,9 @@ the macro clock pins are counted as sinks of RCLK. We plan the register
 leaves of all regions at 300 ps with a spread of about 40 ps, and the macro
 pins about 35 ps ahead of them (see Macro clock pins). That keeps all sinks
 within about 55 ps, with the rest of the 80 ps left for the build.
+
+As built, the skew is 52.7 ps on RCLK and 21.8 ps on TCLK, over registers
+and macro pins, gated and ungated (run 034).
 
 Receive loop cycle
 ~~~~~~~~~~~~~~~~~~
@@ -175,6 +248,16 @@ and below each ungated tap. It does not balance gated branches against each
 other, so the flow adds delay on the early leaf nets afterwards until all
 regions meet the common arrival.
 
+As built, the flow places only the gates and their enable registers by
+script, at the first sites before global placement and at the middle of
+their sinks after it. The root multiplexers and the trunk buffers are
+placed by the placer and the tree builder. Placing the multiplexers at
+their pins made the tree builder repeat the trunk (run 023). The tree
+builder builds the whole tree below each multiplexer, trunk and gates
+included, with a skew bound of 40 ps, and the nets from each clock pin
+through its multiplexer to every gate input then get the double-spacing
+rule. No delay is added on leaf nets afterwards.
+
 Macro clock pins
 ~~~~~~~~~~~~~~~~
 
@@ -194,6 +277,13 @@ beside the macro. Hold buffers are added only for what remains. This follows
 review finding R11 in *Ubrique-FTE design review*. The 35 ps is an estimate,
 since the macro has a typical view only.
 
+As built, the macro pins are not ahead of their registers. In run 034 the
+west correlator macros see the clock at 275.4 to 304.4 ps (mean 299.3)
+against 273.8 to 305.7 ps (mean 295.4) for the registers of that region,
+and the east ones at 258.1 to 303.9 ps (mean 291.2) against 265.6 to 305.9
+ps (mean 290.9). Sign-off hold passes at FF with 47 hold buffers ahead of
+macro inputs (run 030).
+
 TCLK
 ----
 
@@ -209,13 +299,19 @@ crosses this trunk on M7.
    * - Gate
      - Registers behind it
      - Site (x / L, y / H)
+     - As built, x, y (um)
+     - Distance from the site (um)
    * - Transmit west
      - symbols 0 to 24 of ``tx_front``, ``tx_history``, ``tx_tap_select``
        and ``tx_fir``
      - 0.25, 0.20
+     - 309.47, 38.07
+     - 239.0
    * - Transmit east
      - symbols 25 to 49 of the same units
      - 0.75, 0.20
+     - 351.97, 38.07
+     - 95.0
 
 The ungated TCLK loads are the ``trst_n`` synchronizer and reset copies, the
 TCLK end of the transmit crossing from MCLK, one enable register loaded from
@@ -231,6 +327,15 @@ along the trunk and is an ordinary one-cycle path.
 The latency budget, the skew limit and the rules for the enables are the same
 as for RCLK. The ``serdes_tx_data`` output registers lie under both gates,
 and both halves are built to the same leaf arrival.
+
+As built, the TCLK trunk runs on the middle row, not at 0.20 H, because the
+gates moved to their sinks (run 003), and both gates stand at the east end,
+where the transmit path has been placed since run 030. The multiplexer stands at 329.67, 38.07 um,
+between the two gates and 180.5 um from the pin. The feed from the pin to
+the multiplexer therefore runs 178.9 um (140.7 um on M6 and 37.9 um on M7),
+and the trunk from the multiplexer output only 46.4 um (40.9 um on M6).
+The multiplexer output sees the clock at 95.4 ps and the gate inputs at
+about 122 ps (run 034).
 
 MCLK and SCLK
 -------------
@@ -256,20 +361,65 @@ With the lane down, ``rx_enable`` and ``tx_enable`` are 0 and all six gates
 are off. What still toggles is the two trunks, the gate-enable registers and
 the other ungated loads, the crossings (the status image runs continuously)
 and the MCLK logic. The target is idle standard-cell power of at most 15% of
-the standard-cell power in full search. We will measure it with activity from
+the standard-cell power in full search. It is measured with activity from
 a lane-down simulation and from the testbench's ``workload`` run, on the
-routed design. No figure exists yet.
+routed design, and read 6.29% in run 030.
 
 Trunk report
 ------------
 
-Once the design is routed, a script of the project reports RCLK and TCLK at
-SS against this plan, on the extracted layout. For each region it gives the
-arrival at the gate input, the earliest, mean and latest arrival at the
-register clock pins through the gate, and the arrival at the macro clock
-pins. For each clock it gives the worst insertion against 350 ps and the skew
-over all sinks, gated and ungated, against 80 ps. The skew is computed from
-the arrivals at the clock pins, not taken from the timer's skew report,
-which can read well above the actual spread. The gate sites as placed are
-listed beside the planned ones. The report is kept with the routed run in
-``runs/``. No routed run exists yet.
+``make check-trunk`` reports RCLK and TCLK against this plan on the routed
+layout: the final DEF, the sign-off parasitics of each corner and
+``constraints/func.sdc``. It times SS and FF in separate sessions, since
+with both corners loaded a gate's clock pin can take the slow corner's
+arrival at the fast one. The report gives:
+
+* each gate's site from the plan, in fractions and in um, beside the flow's
+  first site, the site as placed and the distance between them;
+* the arrival at the root multiplexer output, at each gate input and
+  output, and the earliest, mean and latest arrival at the registers and
+  macro clock pins of each region and each ungated tap;
+* each net from the clock pin to the multiplexer and from the multiplexer
+  to the gate inputs and taps, with its routed length on each layer and its
+  routing rule, taken from the DEF;
+* each gate's enable register, its distance from the gate, and the setup
+  slack at SS and the hold slack at FF at the gate's own clock pin.
+
+Its verdict covers the insertion (350 ps with the derates of the SDC), the
+skew (80 ps over all sinks of a clock, without derates), at least four
+gated RCLK regions, every enable met and every gate within 31 um of its
+site. The skew is computed from the arrivals at the clock pins, not taken
+from the timer's skew report, which can read well above the actual spread.
+The stage allowances, the trunk layers and the rule are reported but not
+judged. A missing or unreadable input, a session that ends early and a
+record without one of its sections fail the check.
+
+Run 034 ran it on the layout of run 030 and failed on the gate sites alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - RCLK
+     - TCLK
+   * - Insertion with derates (ps)
+     - 350
+     - 321.2
+     - 269.2
+   * - Skew (ps)
+     - 80
+     - 52.7
+     - 21.8
+   * - Gated regions
+     - 4 (RCLK)
+     - 4
+     - 2
+   * - Worst enable slack, setup SS / hold FF (ps)
+     - 0 / 0
+     - +458.9 / +123.6
+     - +607.1 / +121.3
+   * - Gates within 31 um of their site
+     - all
+     - 0 of 4
+     - 0 of 2

@@ -53,8 +53,10 @@ macros flush with it have their M4 pins on tracks.
 After placement the cells, taps and macros cover 56.6% of the core. The CI
 check holds the placed utilization to 45 to 65%.
 
-The outline follows the synthesis that the flow runs. It is to be frozen at
-RTL freeze.
+The outline was frozen at RTL freeze at 373.14 x 76.14 um (28,411 um2),
+which the sign-off limits keep as the goal for the die area. The layout of
+run 030 is built on it from 90,599 synthesized cells, with a design area of
+16,758 um2 (60% utilization).
 
 Macro row
 ---------
@@ -133,8 +135,8 @@ Placement and the bands of the plan
 -----------------------------------
 
 The plan drew bands from south to north: SerDes registers, transmit,
-receive and history, correlator, macros. At this size the strip is 372 um
-long, about a quarter more than the plan assumed, and a banded layout
+receive and history, correlator, macros, on a strip of about 295 x 59 um.
+The core as built is 372 um long, about a quarter more, and a banded layout
 stretches the histories, the tap selects and the correlator broadcast along
 all of it. Run 004 (TAPS = 4) started every unit's registers in its band:
 the middle cut then needed 123% of its lengthwise tracks and global routing
@@ -208,9 +210,44 @@ which is where its local tree starts. Both stay fixed from then on.
 The east correlator gate stands well west of its macros because the east
 copy of the window sits next to the shift, just west of the middle. The
 RCLK trunk thus runs from x = 89.3 um to x = 250.1 um and the TCLK trunk
-from the middle of the strip to x = 352.0 um. The insertion budget of the
-plan (root mux 25 ps, trunk 90 ps, gate 45 ps, local tree 140 ps) is
-checked on the routed block by the clock check (see the README).
+from the middle of the strip to x = 352.0 um.
+
+The root multiplexers are placed by the placer, not at their pins. The RCLK
+multiplexer stands on the middle row above its pin (185.22, 37.80 um), so
+its feed is a riser of 36.9 um on M7, and its trunk holds 212.8 um of wire,
+205.8 um of it on M6. The TCLK multiplexer stands at 329.67, 38.07 um,
+between its two gates, and its feed from the pin runs 178.9 um (140.7 um on
+M6, 37.9 um on M7), ahead of a trunk of 46.4 um. All these nets carry the
+trunk rule of double spacing at the default width.
+
+The trunk report of run 034, on the routed layout of run 030 at SS, reads:
+
+.. list-table:: Clock trunks (run 034)
+   :header-rows: 1
+
+   * - Figure
+     - RCLK
+     - TCLK
+   * - Root multiplexer output (ps)
+     - 59.2
+     - 95.4
+   * - Gate inputs (ps)
+     - 93.8 to 136.4
+     - 122.1 to 122.3
+   * - Registers and macro pins (ps)
+     - 253.2 to 305.9
+     - 234.6 to 256.4
+   * - Insertion with derates / skew (ps)
+     - 321.2 / 52.7
+     - 269.2 / 21.8
+   * - Gates from the clocking plan's site (um)
+     - 48.0 to 97.3
+     - 95.0 and 239.0
+
+Insertion and skew meet the 350 ps and 80 ps, and all six enables meet
+setup at SS and hold at FF. The report fails because no gate is within the
+31 um that *Ubrique-FTE clocking* allows around the plan's sites, which
+assumed the bands above.
 
 Track budget at the middle cut
 ------------------------------
@@ -256,7 +293,7 @@ guides that span it.
      - 62.1%
 
 The budget keeps the M4 and M6 demand under 70% of the free tracks, which
-leaves 1823. The two clock trunks, routed at double width and spacing,
+leaves 1823. The two clock trunks, routed at double spacing,
 take about six M6 tracks more along the middle row. Most of the demand is
 the correlator window on its way to the east banks and the bins on their
 way back to the controller. The whole design overflowed by 519 tracks in
