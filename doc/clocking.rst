@@ -75,8 +75,8 @@ test enable on ``scan_en``.
      - 250.13, 38.07
      - 63.6
 
-A gate must stand within 31 um of its site, counted as the sum of the x and y distances from the
-site to the gate's origin. A gate that stands d um from its site receives
+A gate must stand within 31 um of its site, counted as the sum of the x and
+y distances from the site to the gate's origin. A gate that stands d um from its site receives
 its clock earlier or later than planned by about 0.81 ps per um, since the
 trunk takes about 60 ps over the 74 um between the junction and a
 correlator site (see Latency and skew). Its local tree is budgeted from the
