@@ -169,7 +169,7 @@ Results
 
 Run 030 is the current layout. Slacks are those of the sign-off command
 (its own extraction, each mode and corner in a session of its own), and
-the clock figures those of the trunk report at SS.
+the clock figures those of the clock check at SS.
 
 .. list-table::
    :header-rows: 1
