@@ -6,7 +6,8 @@ trunks against *Ubrique-FTE clocking*. This run adds the trunk report
 (``make check-trunk``, scripts ``scripts/trunk_report.tcl`` and
 ``scripts/trunk_report.py``) and runs it on the layout of run 030, which
 did not change. The report is written by ``scripts/trunk_report.py`` and
-quoted in full below. It ran on commit 667f206 with:
+quoted in full below. It ran on commits 667f206 and 9a24fc5, with the same
+output, as:
 
 .. code-block:: text
 
@@ -108,13 +109,15 @@ least 121.3 ps.
 Checks of the check
 -------------------
 
-``make check-cases`` ran on the same commit and passed, with the seven new
+``make check-cases`` ran on commit 9a24fc5 and passed, with the seven new
 cases (``tests/cases/trunk_report``): the control case passes, and a gate
 moved 60 um from its site, a truncated FF record, a record without its
 enable section, a missing gate list, a truncated DEF and a missing SPEF
 fail. Since ``check-trunk`` is part of ``make checks``, that target and
 ``make signoff`` will fail on this layout until the plan's sites or the
-gates move. ``make checks`` as a whole was not run.
+gates move. ``make checks`` as a whole was not run. A SPEF of another
+design was also tried by hand and failed the SS session, because the trunk
+nets had no parasitics in it.
 
 Not checked: falling edges, shift mode, the TT corner, hold at SS and setup
 at FF of the enables, MCLK and SCLK, and the sessions at other thread
