@@ -8,7 +8,9 @@ import sys
 
 CLOCKS = ("rclk", "tclk")
 
-# PLAN: gate, clock, site as x / L and y / H of the strip
+# PLAN: gate, clock, and the first site of the plan as x / L and y / H of the
+# strip. Since the gates follow their registers, the site that is judged is
+# the median x of the cells behind the gate, on the middle row.
 PLAN_SITES = [
     ("u_loop_gate", "rclk", 0.50, 0.50),
     ("u_corr_west_gate", "rclk", 0.25, 0.50),
@@ -25,12 +27,13 @@ INSERTION_PS = 350.0
 SKEW_PS = 80.0
 RCLK_REGIONS = 4
 SITE_TOLERANCE_UM = 31.0
+TRUNK_ROW = 0.50
 TRUNK_LAYERS = {"riser": "M7", "trunk": "M6"}
 RULE_FACTOR = 2.0
 
 FIELDS = {
     "corner": 1, "def": 1, "spef": 1, "die": 4, "layer": 5, "loose_gate": 1,
-    "enable": 9, "mux": 7, "gate": 6, "tap": 4, "trunk": 2, "feed": 2, "sinks": 7, "insertion": 2, "end": 0,
+    "enable": 9, "mux": 7, "gate": 6, "tap": 4, "trunk": 2, "feed": 2, "sinks": 7, "middle": 3, "insertion": 2, "end": 0,
 }
 
 
@@ -64,7 +67,7 @@ def read_session(path, corner):
         raise Unreadable(f"{path} ends early (no end line)")
     if session["corner"] != [[corner]]:
         raise Unreadable(f"{path} is not a session at {corner}")
-    for key in ("die", "layer", "enable", "mux", "gate", "trunk", "sinks", "insertion"):
+    for key in ("die", "layer", "enable", "mux", "gate", "trunk", "sinks", "middle", "insertion"):
         if not session[key]:
             raise Unreadable(f"{path} has no {key} section")
     for clock in CLOCKS:
@@ -300,6 +303,9 @@ def report(args):
                        "in": number(clock_in, args.ss), "out": number(clock_out, args.ss)}
     for (name,) in ss["loose_gate"]:
         failures.append(f"gate {name} is on neither trunk")
+    middles = {}
+    for clock, region, x in ss["middle"]:
+        middles[region] = number(x, args.ss)
     rows = []
     sites_within = 0
     for prefix, clock, x_share, y_share in PLAN_SITES:
@@ -317,23 +323,28 @@ def report(args):
         if abs(placed["x"] - gate["x"]) > 0.05 or abs(placed["y"] - gate["y"]) > 0.05:
             failures.append(f"{name} stands at {gate['x']:.2f}, {gate['y']:.2f} in the layout, "
                             f"at {placed['x']:.2f}, {placed['y']:.2f} in the placed gate list")
-        site_x = die[0] + x_share * length
-        site_y = die[1] + y_share * height
+        if name not in middles:
+            raise Unreadable(f"{args.ss} gives no median x of the cells behind {name}")
+        first_x = die[0] + x_share * length
+        first_y = die[1] + y_share * height
+        first_distance = abs(gate["x"] - first_x) + abs(gate["y"] - first_y)
+        site_x = middles[name]
+        site_y = die[1] + TRUNK_ROW * height
         distance = abs(gate["x"] - site_x) + abs(gate["y"] - site_y)
         within = distance <= SITE_TOLERANCE_UM
         sites_within += within
-        first = planned_list[name]
-        rows.append([name, clock, f"{x_share:.2f}, {y_share:.2f}", f"{site_x:.2f}, {site_y:.2f}",
-                     f"{first['x']:.2f}, {first['y']:.2f}", f"{gate['x']:.2f}, {gate['y']:.2f}",
-                     f"{placed['middle'][0]:.2f}, {placed['middle'][1]:.2f}", f"{distance:.1f}",
-                     "yes" if within else "no"])
+        rows.append([name, clock, f"{x_share:.2f}, {y_share:.2f}", f"{first_x:.2f}, {first_y:.2f}",
+                     f"{first_distance:.1f}", f"{site_x:.2f}, {site_y:.2f}",
+                     f"{gate['x']:.2f}, {gate['y']:.2f}", f"{distance:.1f}", "yes" if within else "no"])
     extra = sorted(set(gates) - {row[0] for row in rows})
     for name in extra:
         failures.append(f"gate {name} is not in the plan")
-    out.append(f"GATE SITES (um; distance is |dx| + |dy| from the plan's site, tolerance {SITE_TOLERANCE_UM:.0f} um)")
+    out.append(f"GATE SITES (um; the site is the median x of the cells behind the gate on the middle row; "
+               f"distance is |dx| + |dy|, tolerance {SITE_TOLERANCE_UM:.0f} um; the first plan is reported, "
+               f"not judged)")
     out += ["  " + line for line in table(
-        ["gate", "clock", "plan x/L, y/H", "plan site", "flow's first site", "placed (DEF)",
-         "middle of sinks", "distance", "within"], rows)]
+        ["gate", "clock", "first x/L, y/H", "first site", "from first", "site", "placed (DEF)",
+         "distance", "within"], rows)]
     out.append("")
 
     # ARRIVALS

@@ -373,11 +373,27 @@ foreach clock $judged_clocks {
 
   # Sinks by region: registers and macro pins apart.
   array unset members
+  array unset sink_x
   foreach pin $sinks($clock) {
     set name [get_full_name $pin]
     set kind [expr {[info exists is_macro_pin($name)] ? "macro" : "register"}]
-    lappend members([region_of $pin],$kind) [list [arrival_ps $pin arrival_min_rise] \
+    set region [region_of $pin]
+    lappend members($region,$kind) [list [arrival_ps $pin arrival_min_rise] \
       [arrival_ps $pin arrival_max_rise]]
+    lappend sink_x($region) [lindex [location [get_full_name [get_cells -of_objects $pin]]] 2]
+  }
+
+  # Median x of the cells behind each region, which the plan puts its gate on
+  foreach region [lsort [array names sink_x]] {
+    set xs [lsort -real $sink_x($region)]
+    set count [llength $xs]
+    set half [expr {$count / 2}]
+    if {$count % 2} {
+      set median [lindex $xs $half]
+    } else {
+      set median [expr {([lindex $xs [expr {$half - 1}]] + [lindex $xs $half]) / 2.0}]
+    }
+    puts $out [format "middle %s %s %.3f" $clock $region $median]
   }
   foreach key [lsort [array names members]] {
     lassign [split $key ,] region kind
