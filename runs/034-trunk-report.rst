@@ -6,8 +6,8 @@ trunks against *Ubrique-FTE clocking*. This run adds the trunk report
 (``make check-trunk``, scripts ``scripts/trunk_report.tcl`` and
 ``scripts/trunk_report.py``) and runs it on the layout of run 030, which
 did not change. The report is written by ``scripts/trunk_report.py`` and
-quoted in full below. It ran on commits 667f206 and 9a24fc5, with the same
-output, as:
+quoted in full below. Its first version ran on commits 667f206 and
+9a24fc5, and the version that judges the rule on commit 0fcee65, as:
 
 .. code-block:: text
 
