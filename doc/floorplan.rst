@@ -437,7 +437,8 @@ current at most 6 um to the M7 pair over the middle of the pair
 pair stands right above it.
 
 The sign-off check loads each macro with its Liberty power plus the 1.2 mW
-of the limits, 4.46 mW at the workload (6.4 mA a rail), and injects it at
+of the limits, 5.66 mW at the workload (4.46 mW of it from the Liberty
+view, 8.1 mA a rail), and injects it at
 one node in the middle of the macro's middle M4 rail. The rail is 0.096 um
 wide (5.1 ohm/um), and a V4 cut is 11.8 ohm, so the path from that node to
 the nearest straps decides the drop. Three 0.12 um macro straps left the
