@@ -25,7 +25,7 @@ XCHECK_SEEDS ?= 1 2 3 4
 XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
-  check-cases
+  check-cases check-handoff test-check-handoff
 
 checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk
 
@@ -187,3 +187,39 @@ check-cases:
 	$(call expect,fail,power_garbled_annotation,$(call POWER_CASE,garbled_annotation))
 	$(call expect,fail,power_build_crash,$(call POWER_RUN,false,power_build_crash))
 	$(call expect,fail,power_build_hang,$(call POWER_RUN,sh -c "sleep 600",power_build_hang))
+
+# HAND-OFF VIEWS
+# Each corner's views are read back in a router session of its own, at a
+# top that instantiates fte once, and held against the routed DEF.
+CHECK_HANDOFF ?= build/handoff
+CHECK_HANDOFF_DEF ?= build/be/eco/fte.def
+CHECK_ROUTER = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(CHECK_HANDOFF_DEF) --router '$(CHECK_ROUTER)' \
+  $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR))
+
+check-handoff:
+	$(HANDOFF_CHECK) --views $(CHECK_HANDOFF) --work $(CHECK_WORK)/handoff
+
+# The bad cases take the views above: a LEF without scan_en and with
+# pcs_tx_data[5] on the south edge, and a folder without the typical view.
+# They need the routed views, so they stay out of check-cases.
+HANDOFF_CASES = $(CHECK_WORK)/handoff_cases
+HANDOFF_VIEWS = fte.gds fte.v fte.spef func.sdc shift.sdc common.sdc fte_SS.lib fte_FF.lib
+
+test-check-handoff:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/bad_lef $(HANDOFF_CASES)/no_typical
+	@for view in $(HANDOFF_VIEWS); do \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/bad_lef/$$view; \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/no_typical/$$view; \
+	done
+	@ln -s $(abspath $(CHECK_HANDOFF))/fte.lef $(HANDOFF_CASES)/no_typical/fte.lef
+	python3 $(CASES)/handoff/bad_lef.py $(CHECK_HANDOFF)/fte.lef $(HANDOFF_CASES)/bad_lef/fte.lef
+	$(call expect,fail,handoff_bad_lef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/bad_lef --corners SS \
+	  --no-block-timing --work $(HANDOFF_CASES)/bad_lef_work)
+	@for fault in "DEF pin scan_en is missing from the LEF" "pcs_tx_data\[5\] is on side \['south'\]" \
+	  "Liberty pin scan_en has no LEF pin"; do \
+	  grep -q "$$fault" $(CASE_LOGS)/handoff_bad_lef.log || { echo "not reported: $$fault"; exit 1; }; \
+	done
+	$(call expect,fail,handoff_no_typical,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/no_typical \
+	  --no-block-timing --work $(HANDOFF_CASES)/no_typical_work)
+	@grep -q "fte_TT.lib is missing" $(CASE_LOGS)/handoff_no_typical.log || { echo "not reported: fte_TT.lib"; exit 1; }
