@@ -495,11 +495,53 @@ def main():
                             f"see {work}/block_{corner}.log")
                 continue
             block_paths = read_paths(os.path.join(work, f"block_paths_{corner}.rpt"), "path")
+            check_annotation(checks, corner, os.path.join(work, f"annotation_{corner}.txt"),
+                             os.path.join(args.views, "fte.v"))
         port_table(checks, corner, library, view_paths, block_paths, args.no_block_timing)
 
     # GDS
     check_gds(checks, os.path.join(args.views, "fte.gds"))
     return finish(checks, work)
+
+
+def check_annotation(checks, corner, report, netlist):
+    """Every driver that the parasitics leave out must drive no load."""
+    try:
+        lines = open(report).read().splitlines()
+    except OSError as error:
+        checks.fail(f"{corner}: no annotation report ({error})")
+        return
+    counts = [re.match(r"Found (\d+) (unannotated|partially unannotated) drivers", line) for line in lines]
+    counts = {match.group(2): int(match.group(1)) for match in counts if match}
+    drivers = [line.strip() for line in lines if line.startswith(" ")]
+    if not checks.expect(set(counts) == {"unannotated", "partially unannotated"},
+                         f"{corner}: annotation report {report} not read"):
+        return
+    checks.expect(counts["partially unannotated"] == 0,
+                  f"{corner}: {counts['partially unannotated']} drivers are partly without parasitics")
+    checks.expect(len(drivers) == counts["unannotated"] + counts["partially unannotated"],
+                  f"{corner}: annotation report lists {len(drivers)} drivers, counts say otherwise")
+    text = open(netlist).read()
+    uses = {}
+    for net in re.findall(r"\.\w+\(([^()]*)\)", text):
+        uses[net.strip()] = uses.get(net.strip(), 0) + 1
+    instances = {match.group(1): match.group(2)
+                 for match in re.finditer(r"^\s*\S+ (\S+) \((.*?)\);", text, re.M | re.S)}
+    loaded = []
+    for driver in drivers:
+        if "/" not in driver:
+            loaded.append(driver)
+            continue
+        instance, pin = driver.rsplit("/", 1)
+        if instance not in instances:
+            loaded.append(driver)
+            continue
+        net = re.search(rf"\.{pin}\(([^()]*)\)", instances[instance])
+        if net is not None and uses.get(net.group(1).strip(), 0) != 1:
+            loaded.append(driver)
+    checks.say(f"{corner}: {counts['unannotated']} drivers without parasitics, "
+               f"{counts['unannotated'] - len(loaded)} of them unconnected or without load in the netlist")
+    checks.expect(not loaded, f"{corner}: drivers with loads but no parasitics, such as {loaded[:3]}")
 
 
 def write_block_constraints(work, corner):

@@ -21,6 +21,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 read_def $::env(BLOCK_DEF)
 read_sdc $work/func_$corner.sdc
 read_spef $::env(BLOCK_SPEF)
+report_parasitic_annotation -report_unannotated > $work/annotation_$corner.txt
 set_propagated_clock [all_clocks]
 
 # PORT PATHS
