@@ -201,18 +201,24 @@ check-handoff:
 	$(HANDOFF_CHECK) --views $(CHECK_HANDOFF) --work $(CHECK_WORK)/handoff
 
 # The bad cases take the views above: a LEF without scan_en and with
-# pcs_tx_data[5] on the south edge, and a folder without the typical view.
-# They need the routed views, so they stay out of check-cases.
+# pcs_tx_data[5] on the south edge, a folder without the typical view, and
+# parasitics cut off after 50,000 nets. They need the routed views, so they
+# stay out of check-cases.
 HANDOFF_CASES = $(CHECK_WORK)/handoff_cases
-HANDOFF_VIEWS = fte.gds fte.v fte.spef func.sdc shift.sdc common.sdc fte_SS.lib fte_FF.lib
+HANDOFF_VIEWS = fte.gds fte.v func.sdc shift.sdc common.sdc fte_SS.lib fte_FF.lib
 
 test-check-handoff:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/bad_lef $(HANDOFF_CASES)/no_typical
-	@for view in $(HANDOFF_VIEWS); do \
+	@for view in $(HANDOFF_VIEWS) fte.spef; do \
 	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/bad_lef/$$view; \
 	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/no_typical/$$view; \
 	done
 	@ln -s $(abspath $(CHECK_HANDOFF))/fte.lef $(HANDOFF_CASES)/no_typical/fte.lef
+	@mkdir -p $(HANDOFF_CASES)/short_spef
+	@for view in $(HANDOFF_VIEWS) fte_TT.lib fte.lef; do \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/short_spef/$$view; \
+	done
+	awk '/^\*D_NET/ { nets++ } nets < 50000' $(CHECK_HANDOFF)/fte.spef > $(HANDOFF_CASES)/short_spef/fte.spef
 	python3 $(CASES)/handoff/bad_lef.py $(CHECK_HANDOFF)/fte.lef $(HANDOFF_CASES)/bad_lef/fte.lef
 	$(call expect,fail,handoff_bad_lef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/bad_lef --corners SS \
 	  --no-block-timing --work $(HANDOFF_CASES)/bad_lef_work)
@@ -223,3 +229,7 @@ test-check-handoff:
 	$(call expect,fail,handoff_no_typical,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/no_typical \
 	  --no-block-timing --work $(HANDOFF_CASES)/no_typical_work)
 	@grep -q "fte_TT.lib is missing" $(CASE_LOGS)/handoff_no_typical.log || { echo "not reported: fte_TT.lib"; exit 1; }
+	$(call expect,fail,handoff_short_spef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/short_spef --corners TT \
+	  --work $(HANDOFF_CASES)/short_spef_work)
+	@grep -q "drivers with loads but no parasitics" $(CASE_LOGS)/handoff_short_spef.log || \
+	  { echo "not reported: drivers without parasitics"; exit 1; }
