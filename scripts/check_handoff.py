@@ -381,6 +381,32 @@ def port_figures(text, port):
     return figures
 
 
+def bus_figures(text):
+    """Worst setup and hold, and the range of clock-to-output, over each bus."""
+    groups = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)', text):
+        name = match.group(1)
+        base = name.split("[")[0]
+        figures = groups.setdefault(base, {"bits": 0})
+        figures["bits"] += 1
+        for related, kind, early, tables in liberty_arcs(liberty_pin(text, name) or ""):
+            if kind in ("setup_rising", "hold_rising"):
+                key = (kind.split("_")[0], related)
+                figures[key] = max(figures.get(key, -1e9), max(tables.values()))
+            elif kind == "rising_edge":
+                value = [tables[table] for table in ("cell_rise", "cell_fall") if table in tables]
+                if early:
+                    figures[("min out", related)] = min(figures.get(("min out", related), 1e9), min(value))
+                else:
+                    figures[("max out", related)] = max(figures.get(("max out", related), -1e9), max(value))
+    rows = []
+    for base, figures in sorted(groups.items()):
+        items = [f"{kind} {related} {value:.1f}" for (kind, related), value in
+                 sorted((key, value) for key, value in figures.items() if key != "bits")]
+        rows.append(f"  {base:16s} {figures['bits']:4d}  {'; '.join(items) if items else 'no arcs'}")
+    return rows
+
+
 # GDS
 def check_gds(checks, path):
     try:
@@ -562,6 +588,11 @@ def port_table(checks, corner, library, view_paths, block_paths, views_only):
     checks.say("")
     checks.say(f"{corner}: clock pins of the Liberty view (rising edge, zero slew)")
     for row in clock_rows(text):
+        checks.say(row)
+    checks.say("")
+    checks.say(f"{corner}: Liberty figures over every bit, in ps (zero slew, no external load; "
+               f"worst setup and hold, earliest and latest output)")
+    for row in bus_figures(text):
         checks.say(row)
     checks.say("")
     checks.say(f"{corner}: worst slack (ps) through the Liberty view at the top and in the routed block")
