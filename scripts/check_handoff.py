@@ -11,43 +11,40 @@ VIEWS = ["fte.gds", "fte.lef", "fte.v", "fte.spef", "func.sdc", "shift.sdc", "co
 DIE = (373.14, 76.14)
 DBU = 1000
 
-# A few ports of each interface set, with the period and budget of the
-# clocked ones. The mode pins are held by case analysis in func mode, so
-# neither side may time them. Resets and scan ports keep a bound of one
-# cycle that ignores the clock tree, so their figures are shown but not
-# compared.
+# A few ports of each interface set. The mode pins are held by case
+# analysis in func mode, so neither side may time them. Resets and scan
+# ports keep a bound of one cycle that ignores the clock tree, so their
+# figures are shown but not compared.
 PORTS = [
-    ("serdes receive", "in", "serdes_rx_data[0]", 941, 380),
-    ("serdes receive", "in", "serdes_rx_data[399]", 941, 380),
-    ("serdes transmit", "out", "serdes_tx_data[0]", 941, 380),
-    ("serdes transmit", "out", "serdes_tx_data[399]", 941, 380),
-    ("pcs receive", "out", "pcs_rx_data[0]", 941, 470),
-    ("pcs receive", "out", "pcs_rx_data[99]", 941, 470),
-    ("pcs receive", "out", "pcs_rx_valid", 941, 470),
-    ("pcs transmit", "in", "pcs_tx_data[0]", 941, 470),
-    ("pcs transmit", "in", "pcs_tx_data[99]", 941, 470),
-    ("packet", "in", "pkt_in_data[0]", 3200, 1600),
-    ("packet", "in", "pkt_in_valid", 3200, 1600),
-    ("packet", "in", "pkt_out_ready", 3200, 1600),
-    ("packet", "out", "pkt_out_data[31]", 3200, 1600),
-    ("packet", "out", "pkt_in_ready", 3200, 1600),
-    ("mode", "in", "test_mode", None, None),
-    ("mode", "in", "scan_en", None, None),
-    ("reset", "in", "rrst_n", None, None),
-    ("reset", "in", "trst_n", None, None),
-    ("reset", "in", "mrst_n", None, None),
-    ("scan", "in", "scan_in[0]", None, None),
-    ("scan", "out", "scan_out[0]", None, None),
+    ("serdes receive", "in", "serdes_rx_data[0]", True),
+    ("serdes receive", "in", "serdes_rx_data[399]", True),
+    ("serdes transmit", "out", "serdes_tx_data[0]", True),
+    ("serdes transmit", "out", "serdes_tx_data[399]", True),
+    ("pcs receive", "out", "pcs_rx_data[0]", True),
+    ("pcs receive", "out", "pcs_rx_data[99]", True),
+    ("pcs receive", "out", "pcs_rx_valid", True),
+    ("pcs transmit", "in", "pcs_tx_data[0]", True),
+    ("pcs transmit", "in", "pcs_tx_data[99]", True),
+    ("packet", "in", "pkt_in_data[0]", True),
+    ("packet", "in", "pkt_in_valid", True),
+    ("packet", "in", "pkt_out_ready", True),
+    ("packet", "out", "pkt_out_data[31]", True),
+    ("packet", "out", "pkt_in_ready", True),
+    ("mode", "in", "test_mode", False),
+    ("mode", "in", "scan_en", False),
+    ("reset", "in", "rrst_n", False),
+    ("reset", "in", "trst_n", False),
+    ("reset", "in", "mrst_n", False),
+    ("scan", "in", "scan_in[0]", False),
+    ("scan", "out", "scan_out[0]", False),
 ]
-SETUP_UNCERTAINTY = 30
-HOLD_UNCERTAINTY = 8
 
 # The output arcs of the views leave out the on-chip variation derate that
-# the block's constraints set, so an output's arrival in the block is the
-# view's times these factors.
+# the block's constraints set, so outputs are compared with that derate on
+# the instance at the top.
 LATE_DERATE = 1.05
 EARLY_DERATE = 0.95
-TOLERANCE = 1.5
+TOLERANCE = 1.0
 
 # Budgets of the one-instance top, as in the block's functional constraints.
 CHIP_SDC = """\
@@ -475,16 +472,18 @@ def main():
         out.write(top_verilog(block_pins))
     with open(os.path.join(work, "chip.sdc"), "w") as out:
         out.write(CHIP_SDC)
-    arc_ports = " ".join(f"{kind} {name}" for _, kind, name, _, _ in PORTS)
+    arc_ports = " ".join(f"{kind} {name}" for _, kind, name, _ in PORTS)
 
     # EACH CORNER IN A SESSION OF ITS OWN
     for corner in args.corners:
         library = os.path.join(args.views, f"fte_{corner}.lib")
         env = {"WORK_DIR": work, "CORNER": corner, "ARC_PORTS": arc_ports,
+               "EARLY_DERATE": str(EARLY_DERATE), "LATE_DERATE": str(LATE_DERATE),
                "TECH_LEF": os.path.join(args.platform, "lef/asap7_tech_1x_201209.lef"),
                "VIEW_LEF": os.path.abspath(os.path.join(args.views, "fte.lef")),
                "VIEW_LIB": os.path.abspath(library)}
-        for stale in (f"lef_pins_{corner}.txt", f"lib_pins_{corner}.txt", f"view_arcs_{corner}.rpt"):
+        for stale in (f"lef_pins_{corner}.txt", f"lib_pins_{corner}.txt", f"view_arcs_{corner}.rpt",
+                      f"view_arcs_derated_{corner}.rpt"):
             if os.path.exists(os.path.join(work, stale)):
                 os.remove(os.path.join(work, stale))
         error = run_router(args.router, os.path.join(here, "handoff_view.tcl"), env,
@@ -506,6 +505,7 @@ def main():
             continue
 
         view_paths = read_paths(os.path.join(work, f"view_arcs_{corner}.rpt"), "arc")
+        derated_paths = read_paths(os.path.join(work, f"view_arcs_derated_{corner}.rpt"), "arc")
         block_paths = {}
         if not args.no_block_timing:
             write_block_constraints(work, corner)
@@ -523,7 +523,7 @@ def main():
             block_paths = read_paths(os.path.join(work, f"block_paths_{corner}.rpt"), "path")
             check_annotation(checks, corner, os.path.join(work, f"annotation_{corner}.txt"),
                              os.path.join(args.views, "fte.v"))
-        port_table(checks, corner, library, view_paths, block_paths, args.no_block_timing)
+        port_table(checks, corner, library, view_paths, derated_paths, block_paths, args.no_block_timing)
 
     # GDS
     check_gds(checks, os.path.join(args.views, "fte.gds"))
@@ -582,7 +582,7 @@ def write_block_constraints(work, corner):
             out.write(text)
 
 
-def port_table(checks, corner, library, view_paths, block_paths, views_only):
+def port_table(checks, corner, library, view_paths, derated_paths, block_paths, views_only):
     """Worst slack of each port through the view at the top and in the block."""
     text = open(library).read()
     checks.say("")
@@ -596,40 +596,36 @@ def port_table(checks, corner, library, view_paths, block_paths, views_only):
         checks.say(row)
     checks.say("")
     checks.say(f"{corner}: worst slack (ps) through the Liberty view at the top and in the routed block")
-    checks.say(f"  {'set':16s} {'port':20s} {'type':4s} {'view':>9s} {'block':>9s} {'view-block':>10s}  Liberty")
-    for group, kind, port, period, budget in PORTS:
+    checks.say(f"  {'set':16s} {'port':20s} {'type':4s} {'view':>9s} {'derated':>9s} {'block':>9s} "
+               f"{'view-block':>10s}  Liberty")
+    for group, kind, port, compared in PORTS:
         figures = port_figures(text, port)
         checks.expect(figures is not None, f"{corner}: Liberty view has no pin {port}")
         for delay in ("max", "min"):
             view = view_paths.get((port, delay), "unread")
+            derated = derated_paths.get((port, delay), "unread")
             block = block_paths.get((port, delay), "unread") if not views_only else None
-            if view == "unread" or block == "unread":
+            if "unread" in (view, derated, block):
                 checks.fail(f"{corner}: no {delay} path read for {port}")
                 continue
             view_slack = "-" if view is None else f"{view[2]:.1f}"
+            derated_slack = "-" if derated is None else f"{derated[2]:.1f}"
             block_slack = "-" if block is None else f"{block[2]:.1f}"
             gap = "-" if view is None or block is None else f"{view[2] - block[2]:+.1f}"
-            checks.say(f"  {group:16s} {port:20s} {delay:4s} {view_slack:>9s} {block_slack:>9s} {gap:>10s}  "
-                       f"{'; '.join(figures or []) if delay == 'max' else ''}")
+            checks.say(f"  {group:16s} {port:20s} {delay:4s} {view_slack:>9s} {derated_slack:>9s} {block_slack:>9s} "
+                       f"{gap:>10s}  {'; '.join(figures or []) if delay == 'max' else ''}")
             if views_only:
                 continue
             if not checks.expect((view is None) == (block is None),
                                  f"{corner}: {port} {delay} is timed in "
                                  f"{'the block only' if view is None else 'the view only'}"):
                 continue
-            if view is None or period is None:
+            if view is None or not compared:
                 continue
-            if kind == "in":
-                expected = block[2]
-            elif delay == "max":
-                arrival = period - SETUP_UNCERTAINTY - budget - view[2]
-                expected = period - SETUP_UNCERTAINTY - budget - arrival * LATE_DERATE
-            else:
-                arrival = view[2] + HOLD_UNCERTAINTY
-                expected = arrival * EARLY_DERATE - HOLD_UNCERTAINTY
-            checks.expect(abs(expected - block[2]) <= TOLERANCE,
-                          f"{corner}: {port} {delay} slack is {view[2]:.1f} ps through the view, "
-                          f"{block[2]:.1f} ps in the block, where {expected:.1f} was expected")
+            expected = view if kind == "in" else derated
+            checks.expect(abs(expected[2] - block[2]) <= TOLERANCE,
+                          f"{corner}: {port} {delay} slack is {expected[2]:.1f} ps through the "
+                          f"{'view' if kind == 'in' else 'derated view'}, {block[2]:.1f} ps in the block")
 
 
 def finish(checks, work):

@@ -52,23 +52,32 @@ link_design chip
 read_sdc $work/chip.sdc
 
 # PORT ARCS
-# The instance's setup, hold and output arcs, one worst path a port.
-set report [open $work/view_arcs_$corner.rpt w]
-foreach {kind port} $::env(ARC_PORTS) {
-  foreach delay {max min} {
-    if {$kind eq "in"} {
-      set paths [find_timing_paths -from [get_ports $port] -path_delay $delay]
-    } else {
-      set paths [find_timing_paths -to [get_ports $port] -path_delay $delay]
+# The instance's setup, hold and output arcs, one worst path a port, first
+# as the views give them and then with the block's on-chip variation derate
+# on the instance's delay arcs.
+proc report_arcs {file} {
+  set report [open $file w]
+  foreach {kind port} $::env(ARC_PORTS) {
+    foreach delay {max min} {
+      if {$kind eq "in"} {
+        set paths [find_timing_paths -from [get_ports $port] -path_delay $delay]
+      } else {
+        set paths [find_timing_paths -to [get_ports $port] -path_delay $delay]
+      }
+      if {[llength $paths] == 0} {
+        puts $report [list arc $port $delay none]
+        continue
+      }
+      set path [lindex $paths 0]
+      puts $report [list arc $port $delay [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
-    if {[llength $paths] == 0} {
-      puts $report [list arc $port $delay none]
-      continue
-    }
-    set path [lindex $paths 0]
-    puts $report [list arc $port $delay [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
+  close $report
 }
-close $report
+
+report_arcs $work/view_arcs_$corner.rpt
+set_timing_derate -early -cell_delay $::env(EARLY_DERATE) [get_cells u_fte]
+set_timing_derate -late -cell_delay $::env(LATE_DERATE) [get_cells u_fte]
+report_arcs $work/view_arcs_derated_$corner.rpt
 puts "view session $corner done"
