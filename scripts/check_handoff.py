@@ -585,6 +585,9 @@ def write_block_constraints(work, corner):
 def port_table(checks, corner, library, view_paths, derated_paths, block_paths, views_only):
     """Worst slack of each port through the view at the top and in the block."""
     text = open(library).read()
+    name = re.search(r"^library \((\w+)\)", text, re.M)
+    checks.expect(name is not None and name.group(1) == f"fte_{corner}",
+                  f"{corner}: {library} holds library {name.group(1) if name else 'none'}, not fte_{corner}")
     checks.say("")
     checks.say(f"{corner}: clock pins of the Liberty view (rising edge, zero slew)")
     for row in clock_rows(text):
