@@ -201,9 +201,9 @@ check-handoff:
 	$(HANDOFF_CHECK) --views $(CHECK_HANDOFF) --work $(CHECK_WORK)/handoff
 
 # The bad cases take the views above: a LEF without scan_en and with
-# pcs_tx_data[5] on the south edge, a folder without the typical view, and
-# parasitics cut off after 50,000 nets. They need the routed views, so they
-# stay out of check-cases.
+# pcs_tx_data[5] on the south edge, a folder without the typical view,
+# parasitics cut off after 50,000 nets, and the fast view in place of the
+# slow one. They need the routed views, so they stay out of check-cases.
 HANDOFF_CASES = $(CHECK_WORK)/handoff_cases
 HANDOFF_VIEWS = fte.gds fte.v func.sdc shift.sdc common.sdc fte_SS.lib fte_FF.lib
 
@@ -219,6 +219,11 @@ test-check-handoff:
 	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/short_spef/$$view; \
 	done
 	awk '/^\*D_NET/ { nets++ } nets < 50000' $(CHECK_HANDOFF)/fte.spef > $(HANDOFF_CASES)/short_spef/fte.spef
+	@mkdir -p $(HANDOFF_CASES)/swapped_corner
+	@for view in $(filter-out fte_SS.lib,$(HANDOFF_VIEWS)) fte.lef fte.spef; do \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/swapped_corner/$$view; \
+	done
+	@ln -s $(abspath $(CHECK_HANDOFF))/fte_FF.lib $(HANDOFF_CASES)/swapped_corner/fte_SS.lib
 	python3 $(CASES)/handoff/bad_lef.py $(CHECK_HANDOFF)/fte.lef $(HANDOFF_CASES)/bad_lef/fte.lef
 	$(call expect,fail,handoff_bad_lef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/bad_lef --corners SS \
 	  --no-block-timing --work $(HANDOFF_CASES)/bad_lef_work)
@@ -233,3 +238,7 @@ test-check-handoff:
 	  --work $(HANDOFF_CASES)/short_spef_work)
 	@grep -q "drivers with loads but no parasitics" $(CASE_LOGS)/handoff_short_spef.log || \
 	  { echo "not reported: drivers without parasitics"; exit 1; }
+	$(call expect,fail,handoff_swapped_corner,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/swapped_corner \
+	  --corners SS --work $(HANDOFF_CASES)/swapped_corner_work)
+	@grep -q "serdes_rx_data\[0\] max slack is .* through the view" $(CASE_LOGS)/handoff_swapped_corner.log || \
+	  { echo "not reported: serdes_rx_data[0] against the block"; exit 1; }
