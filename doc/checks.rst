@@ -156,11 +156,14 @@ Clock trunks
 each session with that corner's Liberty and sign-off parasitics alone
 (``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``). Each writes a record of the gates,
 the trunk nets, the taps, the arrivals by region and the timing of every
-enable at its gate's clock pin, and ends it with an ``end`` line.
+enable at its gate's clock pin, with the median x of the cells behind each
+gate, and ends it with an ``end`` line.
 ``scripts/trunk_report.py`` joins the two records with the routed lengths
 and rules of the trunk nets from the DEF, the floorplan's ``plan.json``
 (``CHECK_PLAN``) and the planned and placed gate lists (``CHECK_GATES_PLANNED``,
-``CHECK_GATES``). Insertion and skew are taken as in the clock check. A
+``CHECK_GATES``). A gate's site is that median x on the middle row, and the
+first site of the plan is reported beside it. Insertion and skew are taken
+as in the clock check. A
 record without its end line or one of its sections, a line it cannot read,
 a die that differs from the plan's, or a placed gate list that disagrees
 with the DEF fails the check. The sign-off parasitics exist only after a
@@ -168,3 +171,34 @@ sign-off run into ``build/signoff``, so ``make checks`` fails without one.
 The cases in ``tests/cases/trunk_report`` hold hand-written records of a
 layout that meets the plan, with a moved gate, a truncated record and a
 missing section beside it.
+
+Hand-off views
+--------------
+
+``make check-handoff`` reads the views of ``make handoff`` back as the chip
+would, from ``CHECK_HANDOFF`` (``build/handoff``) against the routed DEF in
+``CHECK_HANDOFF_DEF``, so it can also run on a release build. For each corner
+a router session of its own reads the abstract LEF and that corner's
+Liberty view at a top that instantiates ``fte`` once. Every pin must have the
+name, direction, layer, die edge and shapes of the DEF, the macro must have
+the size of the outline, every LEF pin must have a Liberty pin and the
+reverse, and the Liberty library must be named for its corner.
+
+A second session per corner reads the routed DEF, the hand-off parasitics
+and the functional constraints without the driving cell, as the views were
+written. It gives the worst setup and hold slack of 21 ports from every
+interface set beside those through the view at the top. Inputs must agree
+within 1 ps. Outputs must agree within 1 ps once the block's on-chip
+variation derate is put on the instance, because the views leave it out of
+their output arcs. Resets and scan ports keep a bound of one cycle that
+ignores clock latency, so their figures are listed and not compared. Every
+driver that the parasitics leave out must be unconnected or drive no load.
+The GDS is read with KLayout's Python module: its one top cell must be
+``fte`` and its bounding box the outline.
+
+``make test-check-handoff`` runs the check on four bad copies of the views,
+made in ``build/checks/handoff_cases/``: a LEF without ``scan_en`` and with
+``pcs_tx_data[5]`` on the south edge, a folder without the typical view,
+parasitics cut off after 50,000 nets, and the fast view in place of the slow
+one. Each must fail with its fault named. The cases need the routed views,
+so they are not part of ``make check-cases``.

@@ -2,43 +2,84 @@ Ubrique-FTE integration notes
 =============================
 
 ``fte`` is the echo equalizer of one lane, hardened as one flat block in
-ASAP7. It is a 5:1 strip whose long edges face the SerDes lane (south) and
-the PCS (north). Its length is the lane pitch, and its short edges abut the
-adjacent lanes. The outline is frozen at RTL freeze and given in
-*Ubrique-FTE floorplan*.
+ASAP7. It is a 5:1 strip of 373.14 x 76.14 um whose long edges face the
+SerDes lane (south) and the PCS (north). Its length is the lane pitch, and
+its short edges abut the adjacent lanes. The outline is frozen at RTL freeze
+and given in *Ubrique-FTE floorplan*. Every figure below is of the layout
+of run 030, and those read from the hand-off views were read in run 035.
 
 Pins and edges
 --------------
 
-.. list-table::
+Since run 030 each long edge is split by direction: the receive bus lies on
+the west half and the transmit bus on the east half, with the clocks,
+resets and control ports in a gap at the middle. Signal pins are on M5 and
+M7, on the die edge. The short edges carry no pins, and nothing in the block
+connects to the neighbouring lanes.
+
+.. list-table:: South edge (SerDes), 804 pins
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Count
-   * - SerDes (south)
-     - ``serdes_rx_data`` and ``serdes_tx_data`` in symbol order along the
-       length, with ``rclk``, ``tclk``, ``rrst_n`` and ``trst_n`` at the
-       middle
-     - 804
-   * - PCS (north)
-     - ``pcs_rx_data``, ``pcs_rx_valid``, ``pcs_tx_data``, both packet
-       streams and the scan ports, with ``mclk``, ``mrst_n``, ``sclk``,
-       ``test_mode`` and ``scan_en`` at the middle
-     - 308
-   * - West and east
-     - none
-     - 0
+   * - Pins
+     - Layer
+     - x (um)
+     - Order
+   * - ``serdes_rx_data[399:0]``
+     - M5
+     - 0.78 to 184.86
+     - bit 0 at the west end, rising to the east
+   * - ``rrst_n``, ``rclk``, ``tclk``, ``trst_n``
+     - M7
+     - 185.42 to 187.66
+     - in that order, west to east
+   * - ``serdes_tx_data[399:0]``
+     - M5
+     - 188.41 to 372.35
+     - bit 0 at the middle, rising to the east end
 
-Signal pins are on M5 and M7. Directions, widths, clocks and budgets are in
-*Ubrique-FTE interface*, section Ports. Nothing in the block connects to the
-neighbouring lanes across the short edges.
+.. list-table:: North edge (PCS), 308 pins
+   :header-rows: 1
 
-Port budgets count from the mean clock arrival at the block's port
-registers, not from its clock pins, and the minimum delay on all ports is
-0. The chip must drive each input at least as strongly as a
-``BUFx2_ASAP7_75t_R`` and load each output with at most 4 fF, which is what
-the block's constraints assume.
+   * - Pins
+     - Layer
+     - x (um)
+     - Order
+   * - ``pcs_rx_data[99:0]``
+     - M5
+     - 1.40 to 170.70
+     - bit 0 at the west end, rising to the east
+   * - ``pkt_in_*`` (35 pins, with ``pkt_in_ready``)
+     - M5
+     - 171.52 to 181.40
+     - ``pkt_in_data`` bit 0 first, then valid, last, ready
+   * - ``pkt_out_*`` (35 pins, with ``pkt_out_ready``)
+     - M7
+     - 171.73 to 181.46
+     - ``pkt_out_data`` bit 0 first, then valid, last, ready
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5, M7
+     - 181.88 to 191.25
+     - bit 0 at the west end
+   * - ``mclk``, ``mrst_n``, ``sclk``, ``test_mode``, ``scan_en``,
+       ``pcs_rx_valid``
+     - M5
+     - 192.40 to 200.70
+     - in that order, west to east
+   * - ``pcs_tx_data[99:0]``
+     - M7
+     - 202.45 to 371.73
+     - bit 0 at the middle, rising to the east end
+
+Symbol j is bits [8j+7:8j] of the SerDes buses and [2j+1:2j] of the PCS
+buses, and each symbol has a slice of its half-edge of its own, so symbol 0
+of each bus is at the west end of its half. The SerDes, which faces north,
+sees every bus run from its left to its right. The PCS faces south and sees
+the same order mirrored: ``pcs_rx_data`` bit 0 is at its right-hand end
+and bit 99 next to the middle, ``pcs_tx_data`` bit 0 just left of the
+middle and bit 99 at its left-hand end. A neighbour whose bits run the other
+way must cross its wires over the full half-edge, so it should be built to
+this order. Directions, widths and budgets are in *Ubrique-FTE interface*,
+section Ports.
 
 Clocks
 ------
@@ -68,10 +109,34 @@ Clocks
      - scan shift only
 
 No phase relation is assumed between any two clocks. Every crossing is a
-handshake inside the block, so the chip needs no constraint between them. The
-insertion delay of ``rclk`` and ``tclk`` is budgeted at 350 ps at most at SS,
-and the Liberty views carry the figure of the routed block. The trunks and
-gated regions behind these pins are described in *Ubrique-FTE clocking*.
+handshake inside the block, so the chip needs no constraint between them.
+The insertion delay is budgeted at 350 ps at most at SS. The Liberty views
+carry that of the routed block as early and late clock tree paths, given
+below for a rising edge at zero slew. The views are written in ``func``
+mode, so ``sclk`` has no arcs in them.
+
+.. list-table:: Insertion delay in the Liberty views (ps, run 035)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``rclk``
+     - 241 to 291
+     - 186 to 230
+     - 155 to 199
+   * - ``tclk``
+     - 209 to 227
+     - 162 to 177
+     - 136 to 152
+   * - ``mclk``
+     - 244 to 258
+     - 190 to 201
+     - 160 to 170
+
+The trunks and gated regions behind these pins are described in
+*Ubrique-FTE clocking*.
 
 If the recovered clock stops, the transmit path and the packet port keep
 running. Read-only registers hold their last values, and a bin read is
@@ -81,15 +146,109 @@ that glitches can leave the receive state wrong. When ``rrst_n`` is
 released, the configuration is sent again from MCLK, so the lane comes back
 without a register write.
 
+Port timing
+-----------
+
+The block's budgets count from the mean clock arrival at its port registers,
+not from its clock pins, and the minimum delay on all ports is 0. The
+Liberty views count from the clock pins, so the insertion delay is part of
+each arc. The chip should therefore clock the SerDes and PCS registers that
+face the block from a tree that reaches them about when the block's tree
+reaches its own, taking the insertion delays above as that of a sink.
+
+.. list-table:: Setup and hold over every bit (ps, zero slew, run 035)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``serdes_rx_data``
+     - rclk
+     - 25.7
+     - 131.8
+     - -36.7
+     - 115.2
+   * - ``pcs_tx_data``
+     - tclk
+     - 45.8
+     - 139.8
+     - -11.6
+     - 115.0
+   * - ``pkt_in_data``, ``pkt_in_valid``, ``pkt_in_last``, ``pkt_out_ready``
+     - mclk
+     - 867.4
+     - 151.8
+     - 408.1
+     - 119.4
+
+.. list-table:: Clock to output over every bit (ps, zero slew, no external load, run 035)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - ``serdes_tx_data``
+     - tclk
+     - 346.5
+     - 494.7
+     - 207.4
+     - 272.2
+   * - ``pcs_rx_data``, ``pcs_rx_valid``
+     - rclk
+     - 345.9
+     - 503.8
+     - 213.3
+     - 283.6
+   * - ``pkt_out_data``, ``pkt_out_valid``, ``pkt_out_last``, ``pkt_in_ready``
+     - mclk
+     - 384.9
+     - 544.4
+     - 230.2
+     - 297.5
+
+The input arcs of the views agree with the routed block's own timing at
+each corner to within 0.1 ps (run 035). The output arcs leave out the
+block's on-chip variation derate of 0.95 early and 1.05 late, so they give
+11 to 25 ps more slack than the block has, at both setup and hold. The chip
+must apply the same derate to the instance's delay arcs, for example
+``set_timing_derate -late -cell_delay 1.05 [get_cells u_fte]`` with the
+early 0.95 beside it. The outputs then agree to within 0.7 ps (run 035).
+
+The chip must drive each input at least as strongly as a
+``BUFx2_ASAP7_75t_R`` and load each output with at most 4 fF, which is what
+the block's constraints assume.
+
+The register file ``fakeregfile_32x46`` has a typical timing view only,
+derated by 10% at every corner. None of the port paths traced in run 035
+passes through it. The minimum periods that the views give (926 ps for RCLK
+at SS) come from the block's internal paths, those into and out of the 16
+macros among them, so at SS and FF they are estimates.
+
 What the chip supplies
 ----------------------
 
 * Each of ``rrst_n``, ``trst_n`` and ``mrst_n`` is asynchronous and active
-  low, and must be held low for at least 16 ns with all clocks running. The
-  resets can be asserted alone or together, in any order.
-* In functional mode ``test_mode`` and ``scan_en`` are held at 0.
+  low, and must be held low for at least 16 ns with all clocks running.
+  The resets can be asserted alone or together, in any order.
+* The views carry setup arcs from the resets to the clocks (``rrst_n`` 554
+  ps before RCLK at SS). They come from the block's bound of one cycle on
+  its reset paths, which ignores clock latency, and not from a synchronous
+  interface. A reset from a register on the same clock meets them. For a
+  reset from an asynchronous source, the minimum length and the order
+  below are what the block relies on.
+* In functional mode ``test_mode`` and ``scan_en`` are held at 0. The views
+  carry no arcs for them.
 * In scan shift both are 1 and ``sclk`` runs. The reset synchronizers are
-  bypassed in test mode, so the reset pins then act directly.
+  bypassed in test mode, so the reset pins then act directly. The views
+  hold only the functional bound of one cycle on the scan ports, so the
+  chip must time shift on the netlist and parasitics of the block with its
+  ``shift`` constraints (2.0 ns budgets at a 5 ns SCLK).
 * ``test_mode`` must change only while the clocks are stopped, because the
   multiplexer at each clock root is a plain AND-OR gate and can pass a short
   pulse when its select moves. All three resets must be asserted after
@@ -102,27 +261,38 @@ are stitched in the layout, so only the hand-off netlist carries them.
 Power and routing layers
 ------------------------
 
-The supply pins, ``VDD`` and ``VSS``, are the block's top straps on M8 and
-M9. The chip feeds them from its bumps or its grid. Their pitch and
-offsets are in *Ubrique-FTE floorplan*. Signals inside the block route on M1
-to M7 only, and the LEF obstructs those layers over the whole outline.
+The supply pins, ``VDD`` and ``VSS``, are the block's top straps: 14 of each
+on M8 running east to west across the core, and 15 of VDD and 16 of VSS on
+M9 running north to south, all 1.6 um wide. Their pitch and offsets are in
+*Ubrique-FTE floorplan*. Signals inside the block route on M1 to M7 only.
+The abstract LEF obstructs every layer from M1 to M9 over the whole outline,
+over the supply pins too, so the chip routes nothing across the block and
+must join its grid to the M9 strap shapes themselves. That connection has
+not been tried at a top.
 
 The specification's limit on static IR drop is 3% per rail, with each of the
 16 macros taken as 1.2 mW (19.2 mW in all). We measure it from sources on the
-block's M8 and M9 straps down to its cells. As the requirements note, the drop
-limit of a hierarchy is shared out between its levels, because the drops add.
-The drop of the chip's grid from its bumps to these pins must fit into what
-the chip's limit leaves after the block's measured drop. The sign-off run of
-the block (run 030) measured 19.2 mV (2.74%) on VDD and 18.1 mV (2.59%) on
-VSS, with each macro at its Liberty power plus 1.2 mW (4.46 mW at the
-workload), so the chip's grid has about 0.26% of the supply left on VDD
-under that load.
+block's M8 and M9 straps down to its cells. The sign-off run of the block
+(run 030) measured 19.2 mV (2.74%) on VDD and 18.1 mV (2.59%) on VSS, with
+each macro at its Liberty power plus 1.2 mW (4.46 mW at the workload).
+
+The drops of a hierarchy add, so the chip's limit is shared out between its
+grid and the block's. We assume that the chip holds the same 3% of 0.7 V
+(21 mV) per rail from its bumps to every cell. The block then takes 91% of
+that on VDD and 86% on VSS, and the chip's grid from its bumps to these
+straps has 1.8 mV (0.26%) on VDD and 2.9 mV (0.41%) on VSS at the block's
+load. The block's figure holds only if the chip feeds the straps along
+their whole length, as the measurement assumes. A chip whose limit is
+larger leaves its own grid the difference.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed database into
-``build/handoff/``. They are built files and are not kept in the repository.
+``build/handoff/``. They are built files and are not kept in the
+repository. ``make check-handoff`` reads them back: each corner's LEF and
+Liberty in a session of its own at a top that instantiates ``fte`` once,
+the GDS in KLayout, and the routed block's own port timing beside them.
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +300,12 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - the routed layout
+     - the routed layout, top cell ``fte``, bounding box the outline
    * - LEF
-     - outline, signal pins, supply pins on M8 and M9, obstructions on M1
-       to M7
+     - outline, 1,112 signal pins, supply pins on M8 and M9, obstructions
+       on M1 to M9
    * - Liberty
-     - timing model at the slow, typical and fast corners
+     - timing model at the slow, typical and fast corners, ``func`` mode
    * - Netlist
      - the routed Verilog netlist with scan chains, macros as instances
    * - SPEF
@@ -148,8 +318,6 @@ Note the following about the views:
 
 * The kit's ``fakeregfile_32x46`` has no layout, so the GDS holds its 16
   instances as empty cells.
-* The macro has a typical timing view only, derated by 10% at all corners.
-  Timing through the macros in the Liberty views is an estimate.
 * Each Liberty view is written in a session with only that corner loaded,
   because with several corners loaded the fast view takes the slow corner's
   clock-to-output and hides hold misses at the chip.
