@@ -241,7 +241,10 @@ What the chip supplies
   its reset paths, which ignores clock latency, and not from a synchronous
   interface. A reset from a register on the same clock meets them. For a
   reset from an asynchronous source, the minimum length and the order
-  below are what the block relies on.
+  above are what the block relies on.
+* ``mrst_n`` clears ``pkt_in_ready`` from the assertion itself, through
+  gates. The views carry that as a combinational arc, which the block's
+  own constraints take out of timing, and the chip should take it out too.
 * In functional mode ``test_mode`` and ``scan_en`` are held at 0. The views
   carry no arcs for them.
 * In scan shift both are 1 and ``sclk`` runs. The reset synchronizers are
