@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 VIEWS = ["fte.gds", "fte.lef", "fte.v", "fte.spef", "func.sdc", "shift.sdc", "common.sdc"]
-DIE = (373.14, 76.14)
+DIE = (373.14, 76.14)                       # outline frozen at RTL freeze, um
 DBU = 1000
 
 # A few ports of each interface set. The mode pins are held by case
@@ -107,7 +107,7 @@ class Checks:
 
 
 def side(box, width, height):
-    """The die edge that a pin shape touches, in microns."""
+    """The die edge that a pin shape touches."""
     x0, y0, x1, y1 = box
     edges = []
     if y0 <= 0:
@@ -504,14 +504,18 @@ def main():
         if error:
             continue
 
-        view_paths = read_paths(os.path.join(work, f"view_arcs_{corner}.rpt"), "arc")
-        derated_paths = read_paths(os.path.join(work, f"view_arcs_derated_{corner}.rpt"), "arc")
+        try:
+            view_paths = read_paths(os.path.join(work, f"view_arcs_{corner}.rpt"), "arc")
+            derated_paths = read_paths(os.path.join(work, f"view_arcs_derated_{corner}.rpt"), "arc")
+        except (OSError, ValueError) as error:
+            checks.fail(f"{corner}: arcs of the view not read ({error})")
+            continue
         block_paths = {}
         if not args.no_block_timing:
             write_block_constraints(work, corner)
             env_block = {**env, "PLATFORM_DIR": args.platform, "BLOCK_DEF": os.path.abspath(args.def_file),
                          "BLOCK_SPEF": os.path.abspath(os.path.join(args.views, "fte.spef"))}
-            for stale in (f"block_paths_{corner}.rpt", f"block_paths_{corner}.full"):
+            for stale in (f"block_paths_{corner}.rpt", f"block_paths_{corner}.full", f"annotation_{corner}.txt"):
                 if os.path.exists(os.path.join(work, stale)):
                     os.remove(os.path.join(work, stale))
             error = run_router(args.router, os.path.join(here, "handoff_block.tcl"), env_block,
@@ -520,7 +524,11 @@ def main():
                 checks.fail(f"{corner}: the router's session on the routed block failed ({error}), "
                             f"see {work}/block_{corner}.log")
                 continue
-            block_paths = read_paths(os.path.join(work, f"block_paths_{corner}.rpt"), "path")
+            try:
+                block_paths = read_paths(os.path.join(work, f"block_paths_{corner}.rpt"), "path")
+            except (OSError, ValueError) as error:
+                checks.fail(f"{corner}: paths of the block not read ({error})")
+                continue
             check_annotation(checks, corner, os.path.join(work, f"annotation_{corner}.txt"),
                              os.path.join(args.views, "fte.v"))
         port_table(checks, corner, library, view_paths, derated_paths, block_paths, args.no_block_timing)
