@@ -229,7 +229,7 @@ derated by 10% at every corner. None of the port paths traced in run 035
 passes through it. The minimum periods that the views give (926 ps for RCLK
 at SS) come from the block's internal paths, those into and out of the 16
 macros among them, so at SS and FF they are estimates. The chip must not
-run a clock faster than the periods above on their strength.
+run a clock faster than the clock table gives on their strength.
 
 What the chip supplies
 ----------------------
