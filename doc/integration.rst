@@ -278,7 +278,8 @@ The specification's limit on static IR drop is 3% per rail, with each of the
 16 macros taken as 1.2 mW (19.2 mW in all). We measure it from sources on the
 block's M8 and M9 straps down to its cells. The sign-off run of the block
 (run 030) measured 19.2 mV (2.74%) on VDD and 18.1 mV (2.59%) on VSS, with
-each macro at its Liberty power plus 1.2 mW (4.46 mW at the workload).
+each macro at its Liberty power (4.46 mW at the workload) plus 1.2 mW,
+5.66 mW in all.
 
 The drops of a hierarchy add, so the chip's limit is shared out between its
 grid and the block's. We assume that the chip holds the same 3% of 0.7 V

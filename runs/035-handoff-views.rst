@@ -4,8 +4,8 @@
 The views that ``make handoff`` wrote from the layout of run 030 (GDS,
 abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
 mode) had only been written, never read. This run reads them back as a chip
-would, with the new ``make check-handoff`` on commit db66bea and again,
-with the same figures, on 8e5a77c, against the routed DEF of run 030, at
+would, with the new ``make check-handoff`` on commit 741aae8 and again,
+with the same figures, on d53534a, against the routed DEF of run 030, at
 two router threads:
 
 .. code-block:: text
