@@ -13,6 +13,7 @@ CHECK_PLAN ?= build/flow/floorplan/plan.json
 CHECK_GATES ?= build/flow/place/clock_gates.txt
 CHECK_GATES_PLANNED ?= build/flow/place/clock_gates_planned.txt
 CHECK_TRUNK_THREADS ?= 3
+CHECK_BENCH_LIST ?= tb/bench.f
 
 # SIMULATOR
 CHECK_THREADS ?= 2
@@ -25,9 +26,9 @@ XCHECK_SEEDS ?= 1 2 3 4
 XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
-  check-cases check-handoff test-check-handoff
+  check-cases check-handoff test-check-handoff check-timeout
 
-checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk
+checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout
 
 # FOUR-STATE RESET CHECK
 # Four-state runs find registers that no reset reaches. A clock gate whose
@@ -56,6 +57,20 @@ check-xcheck:
 	  else echo "random start $$seed: $$verdict"; fi; \
 	done; \
 	exit $$status
+
+# BIN-READ TIME-OUT
+# The bench's timeout test holds RCLK for 2^20 MCLK cycles (3.4 ms), too long
+# for the sign-off runs, so it runs here and its own verdict decides.
+check-timeout:
+	@mkdir -p $(CHECK_WORK)/timeout
+	@log=$(CHECK_WORK)/timeout/bench.log; \
+	timeout 900 $(CHECK_SIM) -f $(CHECK_BENCH_LIST) --top fte_tb --seed 1 +test=timeout > $$log 2>&1; \
+	code=$$?; verdict=$$(tail -n 1 $$log); \
+	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	  echo "bin-read time-out: FAIL (code $$code) $$verdict, see $$log"; exit 1; \
+	fi; \
+	grep '^NOTE.*answered with code' $$log; \
+	echo "bin-read time-out: $$verdict"
 
 # SLVT SHARE
 check-slvt:
