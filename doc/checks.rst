@@ -4,8 +4,11 @@ Project checks
 The sign-off command judges most of ``fte``. Five targets of the
 specification are outside what it measures, and we check them with short
 scripts of our own. A sixth script checks the routed clock trunks against
-*Ubrique-FTE clocking*. Each one prints a table, ends with a ``PASS`` or ``FAIL``
-line and exits non-zero on a failure. A missing or unreadable input, a line
+*Ubrique-FTE clocking*. One behaviour of the packet port, the bin-read
+time-out, takes too long for the sign-off bench runs, and a seventh target
+runs that testbench test alone. Each script prints a table, ends with a
+``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing or
+unreadable input, a line
 that a script cannot read, a crash or a time-out is a failure, never a pass.
 
 .. list-table::
@@ -48,6 +51,11 @@ that a script cannot read, a crash or a time-out is a failure, never a pass.
        gates within 31 um of their sites
      - final DEF, sign-off SPEF of SS and FF, plan and gate lists
      - ``check-trunk``
+   * - Bin-read time-out
+     - response to a bin read with RCLK stopped, and the traffic around it
+     - code 2 taken 2^20 + 2 to 2^20 + 64 MCLK cycles after the read
+     - RTL
+     - ``check-timeout``
 
 The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
 includes. Inputs are taken from ``build/flow/`` and can be given on the
@@ -202,3 +210,48 @@ made in ``build/checks/handoff_cases/``: a LEF without ``scan_en`` and with
 parasitics cut off after 50,000 nets, and the fast view in place of the slow
 one. Each must fail with its fault named. The cases need the routed views,
 so they are not part of ``make check-cases``.
+
+Bin-read time-out
+-----------------
+
+The packet port answers a bin read with code 2 once 2^20 MCLK cycles pass
+without a reply from RCLK (*Ubrique-FTE interface*, Parsing). That is
+3.36 ms of simulated time. The testbench test ``timeout`` reaches it with the
+counter as built, and ``make check-timeout`` runs it in the simulator from
+``tb/bench.f`` (``CHECK_BENCH_LIST``). The check passes only when the log
+ends with ``BENCH PASS``. The test is not among the sign-off bench runs, so
+the sign-off coverage still lists the time-out branch of ``pkt_port`` as
+missed. Run 032 gives the reasons and the timings.
+
+The test brings the lane up on the ``r1`` case, reads one bin with RCLK
+running, then holds ``rclk`` low with TCLK and MCLK running. It then sends:
+
+* a bin read of bin 511, which must be answered with a bin response of code
+  2, its own tag, length 3 and three zero payload words. The header must be
+  taken 2^20 + 2 to 2^20 + 64 MCLK cycles after the read's last word. The
+  decision falls on the 2^20th edge, the header is offered at the next one,
+  and ``pkt_out_ready`` stalls at random.
+* a write to the last ``TXTAP`` slot behind it, which ``pkt_in`` must not take
+  until the time-out response has started.
+* a read of that slot, which must return the written value.
+
+RCLK then runs again. The held request reaches the controller before the
+next ranking pass, which answers it. A second bin read is sent after that
+pass has begun, so the late reply comes back while the second read is
+outstanding. The second read must be answered with code 0 from the next
+ranked epoch, with the model's values for its bin. One pass later no other
+bin response may have come.
+
+With the scratch RTL below, the check failed each time (run 032).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to ``pkt_port``
+     - Failure seen
+   * - time-out code 3 in place of 2
+     - answered with code 3, expected code 2
+   * - ``TIMEOUT_BITS`` = 21
+     - no response in 2^20 + 64 MCLK cycles
+   * - reply taken without its tag compared
+     - the second read answered with the late reply's value, from the wrong epoch

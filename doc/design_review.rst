@@ -165,9 +165,11 @@ Review of the revised architecture
      - Response code 1 at once from MCLK when ``CTRL.rx_enable`` is 0, code
        2 after 2^20 MCLK cycles without a reply, and a later reply is
        discarded by its tag (interface, Parsing).
-     - ``review`` (lane down). No test reaches the time-out: 2^20 MCLK
-       cycles are 3.4 ms, far beyond the bench's runs, and coverage lists
-       the branch as missed.
+     - ``review`` (lane down), and ``timeout`` in ``make check-timeout``
+       (RCLK stopped, the write behind the read, the late reply). The
+       time-out takes 3.4 ms of simulated time, so ``timeout`` is not among
+       the sign-off runs, and the sign-off coverage still lists the branch as
+       missed (run 032).
    * - X3
      - The first ranking pass after an enable or a reset read power-up
        contents or a partial epoch from the macros, and could place taps on

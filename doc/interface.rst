@@ -198,10 +198,13 @@ hunts again when:
 Packets take effect in order of arrival. A register read is answered before
 the next packet is taken. A bin read is answered with code 1 at once if
 ``CTRL.rx_enable`` is 0; otherwise the port waits for the reply from RCLK and
-answers with code 2 after 2^20 MCLK cycles without one, and a reply that comes
-later is discarded by its tag. ``pkt_in_ready`` is 0 while a response is
-waiting to be sent or a bin read is outstanding, and while ``mrst_n`` is
-asserted, from the assertion itself.
+answers with code 2 after 2^20 MCLK cycles without one. The request stays in
+the configuration image, so once RCLK runs again it is answered from the next
+pass with ``rank_ok`` like any other, unless a newer bin read has replaced it.
+Such a late reply is discarded by its tag. It gives no response and is never
+taken for a later bin read. ``pkt_in_ready`` is 0 while a response is waiting
+to be sent or a bin read is outstanding, and while ``mrst_n`` is asserted,
+from the assertion itself.
 
 Output order
 ~~~~~~~~~~~~

@@ -16,6 +16,7 @@ module fte_tb;
   int rx_compared = 0;
   int tx_compared = 0;
   realtime watchdog_ns = 20000.0;
+  localparam realtime TIMEOUT_WATCHDOG_NS = 3.4e6;    // 2^20 mclk cycles are 3.36 ms
   bit finished = 0;
 
   // CLOCKS
@@ -547,11 +548,16 @@ module fte_tb;
   int tap_requests = 0;
   int tap_starts = 0;
   int responses_seen = 0;
+  int bin_responses = 0;
+  longint mclk_count = 0;
+  longint taken_cycle [256];              // mclk edge that took a request's last word
+  longint answer_cycle [256];             // mclk edge that took its response header
   bit packet_mode = 0;                    // responses come from the packet case's list
   int packet_expect_index = 0;
 
   always @(posedge mclk) begin
     mclk_rise = $realtime;
+    mclk_count++;
   end
 
   function automatic int epoch_of(int w);
@@ -761,6 +767,9 @@ module fte_tb;
     logic [31:0] head = out_packet[0];
     logic [3:0] kind = head[23:20];
     responses_seen++;
+    if (kind == TYPE_BIN_RESPONSE) begin
+      bin_responses++;
+    end
     if (packet_mode && (kind == TYPE_READ_RESPONSE || kind == TYPE_BIN_RESPONSE)) begin
       compare_packet_case();
       out_packet.delete();
@@ -797,6 +806,7 @@ module fte_tb;
       end
       if (word[23:20] == TYPE_READ_RESPONSE || word[23:20] == TYPE_BIN_RESPONSE) begin
         busy_tag = -1;
+        answer_cycle[word[15:8]] = mclk_count;
       end
       out_packet.push_back(word[31:0]);
       if (word[32]) begin
@@ -849,6 +859,7 @@ module fte_tb;
         // a request taken just before mrst_n died with it
         if (in_tags[0] >= 0 && !(mrst_fall > mclk_rise)) begin
           busy_tag = in_tags[0];
+          taken_cycle[in_tags[0]] = mclk_count;
           requests[in_tags[0]].word = rx_word;
           requests[in_tags[0]].starts = rx_starts;
         end
@@ -2172,6 +2183,81 @@ module fte_tb;
     packet_mode = 0;
   endtask
 
+  // TIME-OUT: a bin read with rclk stopped and a write queued behind it, then
+  // the late reply of that read against the next bin read
+  localparam int LATE_BIN = 511;          // last row of a pass, so its reply comes late in the pass
+
+  task automatic test_timeout();
+    int tag;
+    int read_tag;
+    int next_tag;
+    int responses;
+    int boundary;
+    int next_epoch;
+    longint waited;
+    logic [7:0] tap_address = REG_TXTAP + 8'(TAPS - 1);
+    logic [30:0] tap = tap_word(1, 321, -7);
+    power_up();
+    bring_up("r1", "", 1, 0);
+    wait_rx_word(REFILL + 1);
+
+    // the same read answered with rclk running
+    bin_request(rx_cfg[RC_BINS], EXPECT_STATE, BIN_DONE, tag);
+    wait_request(tag, 2 * rx_epoch_words + 400);
+
+    // rclk stops, and the write must wait in pkt_in until the time-out
+    rclk_held = 1;
+    settle(20.0);
+    responses = bin_responses;
+    bin_request(LATE_BIN, EXPECT_VALUE, BIN_TIMEOUT, tag);
+    reg_write(tap_address, tap, 0);
+    read_request(tap_address, EXPECT_VALUE, tap, 0, read_tag);
+    wait_request(tag, BIN_TIMEOUT_CYCLES + 64);
+    if (requests[tag].done) begin
+      waited = answer_cycle[tag] - taken_cycle[tag];
+      note($sformatf("bin read answered with code %0d, %0d mclk cycles after it was taken",
+                     requests[tag].code, waited));
+      // decided at the 2^20th edge, offered at the next, taken one or more later
+      if (waited < BIN_TIMEOUT_CYCLES + 2 || waited > BIN_TIMEOUT_CYCLES + 64) begin
+        fail($sformatf("bin read with rclk stopped answered %0d mclk cycles after it was taken, expected 2^20 + 2 to 2^20 + 64",
+                       waited));
+      end
+    end
+    wait_request(read_tag);
+    if (requests[read_tag].done && answer_cycle[read_tag] <= answer_cycle[tag]) begin
+      fail("the read queued behind the bin read was answered first");
+    end
+
+    // rclk restarts. The held request reaches the controller before the next
+    // ranking pass, and the next read is sent once that pass has begun, so the
+    // late reply comes back while the next read is outstanding.
+    rclk_held = 0;
+    boundary = REFILL + (epoch_of(rx_word) + 1) * rx_epoch_words;
+    if (boundary - rx_word < 24) begin
+      boundary += rx_epoch_words;
+    end
+    next_epoch = epoch_of(boundary);
+    wait_rx_word(boundary + 16);
+    bin_request(rx_cfg[RC_BINS + 1], EXPECT_STATE, BIN_DONE, next_tag);
+    wait_request(next_tag, 2 * rx_epoch_words + 400);
+    if (requests[next_tag].done && requests[next_tag].data2[15:0] != 16'(next_epoch)) begin
+      fail($sformatf("bin read after the time-out answered from epoch %0d, expected %0d",
+                     requests[next_tag].data2[15:0], next_epoch));
+    end
+
+    // a pass later, no further bin response has come
+    wait_rx_word(rx_word + rx_epoch_words + 64);
+    if (bin_responses != responses + 2) begin
+      fail($sformatf("%0d bin responses since rclk stopped, expected 2", bin_responses - responses));
+    end
+    if (rx_compared < 400) begin
+      fail($sformatf("only %0d receive words were compared", rx_compared));
+    end
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2182,6 +2268,9 @@ module fte_tb;
     rclk_phase = $urandom_range(0, 900) * 1.0e-3;
     tclk_phase = $urandom_range(0, 900) * 1.0e-3;
     mclk_phase = $urandom_range(0, 3100) * 1.0e-3;
+    if (test_name == "timeout") begin
+      watchdog_ns = TIMEOUT_WATCHDOG_NS;
+    end
     clocks_go = 1;
     for (int k = 0; k < SLOTS_MAX; k++) begin
       tap_sent[k] = '0;
@@ -2201,6 +2290,7 @@ module fte_tb;
       "resets": test_resets();
       "review": test_review();
       "packets": test_packets();
+      "timeout": test_timeout();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(negedge mclk);
@@ -2209,6 +2299,7 @@ module fte_tb;
 
   // WATCHDOG
   initial begin
+    wait (clocks_go);
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
     finish_run();

@@ -69,6 +69,8 @@ package fte_tb_pkg;
 
   localparam logic [7:0] BIN_DONE = 8'd0;
   localparam logic [7:0] BIN_DISABLED = 8'd1;
+  localparam logic [7:0] BIN_TIMEOUT = 8'd2;
+  localparam int BIN_TIMEOUT_CYCLES = 1 << 20;    // mclk cycles without a reply
 
   // REGISTERS
   localparam logic [7:0] REG_CTRL = 8'h00;
