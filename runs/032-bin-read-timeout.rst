@@ -46,6 +46,9 @@ up and then holds ``rclk`` low for 2^20 MCLK cycles (3.355 ms).
        sign-off of run 031 simulated, built with its gate-simulation options
      - Verilator, gates
      - 187 s
+   * - the ``timeout`` test on that netlist build (random start 2), passed
+     - Verilator, gates
+     - 183 s
    * - r3 on that netlist build
      - Verilator, gates
      - 2.1 s
@@ -137,8 +140,9 @@ The same three RTL changes also failed in Verilator.
 Coverage
 --------
 
-``signoff run signoff/fte.toml --only bench,coverage``, before (HEAD ce28d0f)
-and after (with the new test), ``design.json`` unchanged:
+``signoff run signoff/fte.toml --only bench,coverage``, before (an export of
+commit ce28d0f) and after (with the new test). ``design.json`` is unchanged,
+so the uncovered lists are identical.
 
 .. list-table::
    :header-rows: 1
@@ -169,5 +173,6 @@ Not checked
   down, so only the register read-back is compared.
 * A late reply with no bin read outstanding. The test covers only the case
   with the next read outstanding.
-* Gate simulation and mutants of the ``timeout`` test, which are not run by
-  the sign-off command.
+* Gate simulation and mutants of the ``timeout`` test, which the sign-off
+  command does not run. The test passed once on the synthesized netlist
+  (above), and was not run on the final netlist.
