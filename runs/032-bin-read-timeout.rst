@@ -70,7 +70,8 @@ simulation repeats every run on two netlists from four starts, and at 187 s
 a repetition on the synthesized netlist that adds 25 CPU minutes or more. The
 whole gate-simulation check took 857 s in run 031. Each mutant that reaches
 the run would also pay another 10 s or more. We judged that too slow for the
-sign-off bench and took the second option. ``make check-timeout`` runs the
+sign-off bench and run the test from the project checks instead.
+``make check-timeout`` runs the
 same bench test in the simulator, and the bench's last line decides. It is
 part of ``make checks`` and of ``ci-checks``. Because the test is not a
 sign-off run, **the sign-off coverage still lists the time-out branch as
@@ -95,8 +96,9 @@ Then ``rclk`` is held low while TCLK and MCLK run.
 * A write to ``TXTAP[2]``, queued behind the read, is not taken while the
   response is awaited (the bench's existing check on ``pkt_in``). It then
   takes effect, and a read of the slot returns the written value.
-* RCLK runs again. The held request is answered in the next ranking pass
-  after the restart. A second bin read is sent 16 words into that pass, so
+* RCLK runs again, and the controller answers the held request in the next
+  ranking pass (the testbench cannot see this reply, see below). A second
+  bin read is sent 16 words into that pass, so
   the late reply arrives while the second read is outstanding. The second
   read must be answered with code 0 from the next epoch, with the model's
   values for its bin. One pass later the count of bin responses since RCLK
