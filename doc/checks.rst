@@ -5,8 +5,9 @@ The sign-off command judges most of ``fte``. Five targets of the
 specification are outside what it measures, and we check them with short
 scripts of our own. A sixth script checks the routed clock trunks against
 *Ubrique-FTE clocking*. One behaviour of the packet port, the bin-read
-time-out, takes too long for the sign-off bench runs, and a seventh target
-runs that testbench test alone. Each script prints a table, ends with a
+time-out, takes too long for gate simulation to repeat. The sign-off
+command runs it as an extra bench for coverage and mutants only, and a
+seventh target runs that testbench test alone with its own verdict. Each script prints a table, ends with a
 ``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing or
 unreadable input, a line
 that a script cannot read, a crash or a time-out is a failure, never a pass.
@@ -219,9 +220,10 @@ without a reply from RCLK (*Ubrique-FTE interface*, Parsing). That is
 3.36 ms of simulated time. The testbench test ``timeout`` reaches it with the
 counter as built, and ``make check-timeout`` runs it in the simulator from
 ``tb/bench.f`` (``CHECK_BENCH_LIST``). The check passes only when the log
-ends with ``BENCH PASS``. The test is not among the sign-off bench runs, so
-the sign-off coverage still lists the time-out branch of ``pkt_port`` as
-missed. Run 032 gives the reasons and the timings.
+ends with ``BENCH PASS``. The test is not among the twelve sign-off bench
+runs, which gate simulation repeats, but an extra bench of the sign-off
+configuration, so its coverage and mutants include it. Run 032 gives the
+reasons and the timings.
 
 The test brings the lane up on the ``r1`` case, reads one bin with RCLK
 running, then holds ``rclk`` low with TCLK and MCLK running. It then sends:

@@ -168,8 +168,8 @@ Review of the revised architecture
      - ``review`` (lane down), and ``timeout`` in ``make check-timeout``
        (RCLK stopped, the write behind the read, the late reply). The
        time-out takes 3.4 ms of simulated time, so ``timeout`` is not among
-       the sign-off runs, and the sign-off coverage still lists the branch as
-       missed (run 032).
+       the twelve runs that gate simulation repeats. The sign-off command
+       runs it as an extra bench for coverage and mutants (run 032).
    * - X3
      - The first ranking pass after an enable or a reset read power-up
        contents or a partial epoch from the macros, and could place taps on

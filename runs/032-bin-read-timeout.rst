@@ -70,17 +70,16 @@ simulation repeats every run on two netlists from four starts, and at 187 s
 a repetition on the synthesized netlist that adds 25 CPU minutes or more. The
 whole gate-simulation check took 857 s in run 031. Each mutant that reaches
 the run would also pay another 10 s or more. We judged that too slow for the
-sign-off bench and run the test from the project checks instead.
-``make check-timeout`` runs the
-same bench test in the simulator, and the bench's last line decides. It is
-part of ``make checks`` and of ``ci-checks``. Because the test is not a
-sign-off run, **the sign-off coverage still lists the time-out branch as
-missed**.
+sign-off bench.
 
-The counter is not shortened or forced anywhere. A ``[[extra_bench]]`` entry
-in ``signoff/fte.toml`` would count the test for coverage and mutants but not
-for gate simulation or a release. We did not add one, because that file is
-outside this change.
+The test runs instead as an extra bench of the sign-off configuration
+(``[[extra_bench]]`` in ``signoff/fte.toml``, the same testbench with
+``+test=timeout``). The command counts an extra bench for coverage and
+mutants, not for gate simulation or at a release, and the mutants group
+requires it to pass with no mutant on. ``make check-timeout`` also runs the
+same test in the simulator, where the bench's last line decides. It is part
+of ``make checks`` and of ``ci-checks``. The counter is not shortened or
+forced anywhere.
 
 What the test checks
 --------------------
@@ -143,8 +142,10 @@ Coverage
 --------
 
 ``signoff run signoff/fte.toml --only bench,coverage``, before (an export of
-commit ce28d0f) and after (with the new test). ``design.json`` is unchanged,
-so the uncovered lists are identical.
+commit ce28d0f) and after (with the new test, before the extra bench), and
+``--only design,bench,coverage`` with the extra bench (commit 8ad4fe4 and
+the configuration entry above, in 106 s at ``-j 4``). At a release only the
+12 runs of the bench count, which give the figures of the first two rows.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +160,16 @@ so the uncovered lists are identical.
      - 97.208% (1149 of 1182)
      - 94.836% (404 of 426)
      - missed
-   * - after
+   * - after, the test outside the sign-off
      - 12 of 12 runs pass
      - 97.208% (1149 of 1182)
      - 94.836% (404 of 426)
      - missed
+   * - after, with the extra bench
+     - 12 of 12 runs pass
+     - 97.716%
+     - 95.070%
+     - reached
 
 Line coverage of the ``timeout`` run alone, from a Verilator build with
 ``--coverage-line``, counts the time-out branch once.

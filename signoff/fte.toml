@@ -76,3 +76,11 @@ scheme = "other"
 from = ["rrst_n", "mrst_n"]
 modes = ["func"]
 reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises"
+
+# EXTRA BENCH
+# The bin-read time-out waits 2^20 MCLK cycles (10 s in the simulator), too
+# long for gate simulation to repeat from every start.
+[[extra_bench]]
+top = "fte_tb"
+files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv"]
+plusargs = ["+test=timeout"]
