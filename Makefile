@@ -64,7 +64,7 @@ $(BUILD)/units/synth_cells_units.txt: $(BUILD)/synth/inputs.sha256
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/fte.v flow/floorplan.py flow/common.tcl \
-    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl FORCE
+    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/cell_report.tcl FORCE
 	$(call stage_hash)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
@@ -75,7 +75,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 # SCAN SWAP
 scan: $(BUILD)/scan/scan.odb
 
-$(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl FORCE
+$(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl flow/cell_report.tcl FORCE
 	$(call stage_hash)
 
 $(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.sha256
@@ -86,7 +86,7 @@ $(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.sha256
 place: $(BUILD)/place/placed.odb
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/scan/scan.odb constraints/func.sdc constraints/common.sdc \
-    flow/place.tcl flow/clock_gates.tcl flow/scan_stitch.tcl FORCE
+    flow/place.tcl flow/clock_gates.tcl flow/scan_stitch.tcl flow/cell_report.tcl FORCE
 	$(call stage_hash,$(PLACE_DENSITY))
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256

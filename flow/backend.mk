@@ -12,7 +12,7 @@ CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 cts: $(BACKEND)/cts/fte.odb
 
 $(BACKEND)/cts/inputs.sha256: $(BUILD)/place/placed.odb $(MODES) constraints/common.sdc \
-    flow/corners.tcl flow/cts.tcl $(PNR_HOOKS) FORCE
+    flow/corners.tcl flow/cts.tcl flow/cell_report.tcl $(PNR_HOOKS) FORCE
 	$(call stage_hash)
 
 $(BACKEND)/cts/fte.odb: $(BACKEND)/cts/inputs.sha256
@@ -24,7 +24,7 @@ $(BACKEND)/cts/fte.odb: $(BACKEND)/cts/inputs.sha256
 route: $(BACKEND)/route/route.odb
 
 $(BACKEND)/route/inputs.sha256: $(BACKEND)/cts/fte.odb $(MODES) constraints/common.sdc flow/corners.tcl \
-    flow/route.tcl $(PNR_HOOKS) FORCE
+    flow/route.tcl flow/cell_report.tcl $(PNR_HOOKS) FORCE
 	$(call stage_hash)
 
 $(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.sha256
@@ -36,7 +36,7 @@ $(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.sha256
 final: $(BACKEND)/final/fte.def
 
 $(BACKEND)/final/inputs.sha256: $(BACKEND)/route/route.odb $(MODES) constraints/common.sdc flow/corners.tcl \
-    flow/finish.tcl $(PNR_HOOKS) FORCE
+    flow/finish.tcl flow/cell_report.tcl $(PNR_HOOKS) FORCE
 	$(call stage_hash)
 
 $(BACKEND)/final/fte.def: $(BACKEND)/final/inputs.sha256
@@ -53,7 +53,7 @@ ECO_HOLD_MARGIN ?= 5
 eco: $(BACKEND)/eco/fte.def
 
 $(BACKEND)/eco/inputs.sha256: $(BACKEND)/final/fte.def $(MODES) constraints/common.sdc flow/corners.tcl \
-    flow/eco.tcl $(PNR_HOOKS) FORCE
+    flow/eco.tcl flow/cell_report.tcl $(PNR_HOOKS) FORCE
 	$(call stage_hash,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(BACKEND)/eco/fte.def: $(BACKEND)/eco/inputs.sha256

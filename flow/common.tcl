@@ -8,6 +8,8 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeregfile_32x46.lef
 
+source $::env(FLOW_DIR)/cell_report.tcl
+
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {

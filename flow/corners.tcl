@@ -7,6 +7,8 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeregfile_32x46.lef
 
+source $::env(FLOW_DIR)/cell_report.tcl
+
 # CORNERS
 # The register file has a typical view only, so the same Liberty serves both
 # corners. The SS sequential library is read first because it sets the time

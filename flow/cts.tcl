@@ -194,6 +194,7 @@ puts "trunk nets with the double rule: [llength [lsort -unique $trunk_nets]]"
 estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt
 report_clock_latency > $out/tree_latency.rpt
+report_cells $out/cells_tree.txt
 write_db $out/tree.odb
 
 # CONSTRAINTS ON THE TREE
@@ -206,6 +207,7 @@ read_modes {estimate_parasitics -placement}
 repair_design
 repair_timing -setup
 set cells_setup [llength [$block getInsts]]
+report_cells $out/cells_repair.txt
 repair_timing -hold -hold_margin 10
 puts "cells added by hold repair: [expr {[llength [$block getInsts]] - $cells_setup}]"
 detailed_placement
@@ -218,5 +220,6 @@ file delete $out/summary.txt
 report_scenes $out summary.txt
 report_clock_latency > $out/latency.rpt
 
+report_cells $out/cells.txt
 write_db $out/fte.odb
 write_def $out/fte.def

@@ -156,6 +156,7 @@ close $log
 puts "eco: [dict size $swapped] cells swapped, [dict size $refused] refused for hold"
 
 # OUTPUTS
+report_cells $out/cells.txt
 write_db $out/fte.odb
 write_def $out/fte.def
 set physical {}

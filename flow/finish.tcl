@@ -21,6 +21,7 @@ close $report
 # OUTPUTS
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+report_cells $out/cells.txt
 write_db $out/fte.odb
 write_def $out/fte.def
 set physical {}

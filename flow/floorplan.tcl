@@ -34,5 +34,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source $::env(FLOW_DIR)/pins.tcl
 source $::env(FLOW_DIR)/pdn.tcl
 
+report_cells $::env(OUT_DIR)/cells.txt
 write_db $::env(OUT_DIR)/floorplan.odb
 write_def $::env(OUT_DIR)/floorplan.def

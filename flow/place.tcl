@@ -20,6 +20,8 @@ place_gates $gate_sites $::env(OUT_DIR)/clock_gates.txt 1
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+report_cells $::env(OUT_DIR)/cells_global.txt
+
 # DESIGN RULES AND LEGAL PLACES
 # Full adders and flops of the smallest drive reach their far loads at up to
 # 220 ps of slew, under the library's limit of 320 ps, and then lose 150 ps
@@ -30,5 +32,6 @@ detailed_placement
 check_placement
 global_connect
 
+report_cells $::env(OUT_DIR)/cells.txt
 write_db $::env(OUT_DIR)/placed.odb
 write_def $::env(OUT_DIR)/placed.def

@@ -23,6 +23,7 @@ report_worst_slack -min >> $out/groute_summary.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup
+report_cells $out/cells_repair.txt
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
@@ -35,5 +36,6 @@ write_db $out/groute.odb
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
+report_cells $out/cells.txt
 write_db $out/route.odb
 write_def $out/route.def

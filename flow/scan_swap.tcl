@@ -46,5 +46,6 @@ foreach name [lsort $kept] {
 close $report
 puts "scan swap: $swapped flops, [llength $kept] synchronizer first stages kept"
 
+report_cells $::env(OUT_DIR)/cells.txt
 write_db $::env(OUT_DIR)/scan.odb
 write_def $::env(OUT_DIR)/scan.def
