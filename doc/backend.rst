@@ -292,3 +292,129 @@ the clock figures those of the clock check at SS.
 
 The router's own extraction in the final stage read +7.6 ps of setup and
 +10.7 ps of hold, and +15.4 ps and +10.7 ps after the ECO stage.
+
+Growth by stage
+---------------
+
+Every layout step writes the count and area of its instances by kind to
+``cells*.txt`` beside its database (``flow/cell_report.tcl``). Logic cells
+are all instances except the 16 register files (1,634.3 um2), the 3,357 taps
+and end caps (97.9 um2) and, from the final stage on, the 385,162 fillers
+(10,724.7 um2). Synthesis counts the register files among its 90,599 cells
+and gives each its Liberty area of 82.4 um2, so its 14,096.2 um2 holds
+1,318.6 um2 of macros. The figures below are from run 036, which rebuilt the
+layout of run 030 with these reports and got the same DEF at every stage.
+
+.. list-table:: Logic cells and cell area after each step (run 036, layout of run 030)
+   :header-rows: 1
+
+   * - Step
+     - Logic cells
+     - Cell area (um2)
+     - What the step added or changed
+   * - Synthesis
+     - 90,583
+     - 12,777.6
+     -
+   * - Scan swap
+     - 90,583
+     - 13,835.9
+     - 14,517 flops replaced by scan flops (+1,058.3 um2)
+   * - Global placement
+     - 99,046
+     - 14,465.2
+     - 1,076 port buffers, and 7,387 cells from the design-rule repair
+       inside timing-driven placement
+   * - Placement repair
+     - 100,745
+     - 14,564.9
+     - 863 buffers on slew and capacitance, 836 buffers behind tie cells,
+       477 cells resized
+   * - Clock tree
+     - 101,358
+     - 14,721.5
+     - 581 tree buffers, 16 register-file clock buffers, 6 MCLK delay
+       buffers and 10 input buffers
+   * - Repair after the tree
+     - 100,732
+     - 14,692.0
+     - 1,522 buffers removed and 866 inserted, 18,780 cells resized (14,487
+       of them to another threshold voltage)
+   * - Hold repair after the tree
+     - 102,943
+     - 14,875.6
+     - 2,211 hold buffers, 26 cells resized
+   * - Routing repair, design rules and setup
+     - 103,201
+     - 14,882.2
+     - 37 buffers on design rules, then 394 buffers removed, 603 inserted
+       and 22 hold buffers, 26,688 cells resized
+   * - Routing repair, hold
+     - 104,645
+     - 15,025.5
+     - 1,444 hold buffers, 1,055 cells resized
+   * - ECO
+     - 104,645
+     - 15,025.5
+     - 45 cells swapped to SLVT, each with the same outline
+
+Routing itself and fill add no logic cell. The final 15,025.5 um2, with the
+macros and taps, is the 16,758 um2 of the flow's summary. From synthesis to
+the routed netlist the logic cells grew by 15.5% and their area by 17.6%.
+Scan took 1,058 um2, placement 729 um2 and the tree 157 um2, and the hold
+buffers hold 324.5 um2 in all.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold repair names its buffers ``hold*``. ``scripts/hold_buffers.py`` reads a
+DEF, follows each hold buffer forward through any further buffers to the
+pins that it reaches, and classes it by those pins, in this order:
+
+* macro input, a pin of a ``fakeregfile_32x46``;
+* crossing, a data, set or reset pin of a synchronizer's first stage or of
+  a handshake's ``held`` or ``dst_data`` register;
+* scan path, an SI pin or a ``scan_out`` port;
+* other.
+
+.. list-table:: Hold buffers in the final netlist of run 030 (run 036)
+   :header-rows: 1
+
+   * - Class
+     - After the tree
+     - Added in routing repair
+     - Final
+   * - Macro inputs
+     - 33
+     - 15
+     - 48
+   * - Crossings
+     - 29
+     - 11
+     - 40
+   * - Scan paths
+     - 605
+     - 628
+     - 1,233
+   * - Other
+     - 1,542
+     - 814
+     - 2,356
+   * - Total
+     - 2,209
+     - 1,468
+     - 3,677
+
+Three of the 2,212 buffers of hold repair after the tree are gone from the
+final netlist. The flow's own count of 47 buffers ahead of the macros walks
+back from each macro pin through hold buffers alone, and the 48th reaches
+the ``waddr_in[1]`` pins of all 16 macros through a repair buffer.
+
+Most of the others sit on port paths, whose minimum delays of 0 count from
+the mean clock arrival. 1,979 have an input port behind them through buffers
+alone, among them the 1,694 ahead of the receive capture registers
+(``u_rx_front.captured``, from ``serdes_rx_data``) and the 266 ahead of the
+transmit symbol registers (``u_tx_front``, from ``pcs_tx_data``). Another
+160 drive the ``serdes_tx_data`` outputs, all of them from routing repair,
+and 217 lie between registers inside the block. Fifteen buffers reach pins
+of two classes and are counted in the first.
