@@ -62,6 +62,8 @@ def breakdown(block):
         pin, master = pin_row(description)
         if description.startswith("clock ") and "edge" in description:
             edge = numbers[-1]
+        if not in_data and description.startswith("input external delay"):
+            launch_latency = numbers[-1] - numbers[-2] - edge
         if not in_data and pin and pin.startswith(start_instance + "/") and master not in ("in", "out"):
             launch_latency = numbers[-1] - edge
             in_data = True
