@@ -293,6 +293,12 @@ the clock figures those of the clock check at SS.
 The router's own extraction in the final stage read +7.6 ps of setup and
 +10.7 ps of hold, and +15.4 ps and +10.7 ps after the ECO stage.
 
+``make worst-paths`` times a routed layout in one session for each mode and
+corner, with ``scripts/worst_paths.tcl``, and splits each of the worst
+paths into clock, cells and wire. Run 036 lists the worst paths of run 030
+and what would be tried first for each thin margin. Its OpenROAD sessions
+read sign-off's +27.1 ps and +10.6 ps on the same paths.
+
 Growth by stage
 ---------------
 

@@ -28,6 +28,7 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_32x46.lef
+
 # PATHS_SEQ_DIR can name a folder with other copies of the sequential
 # libraries, such as ones whose clock-gate arcs have no when condition.
 set seq_dir $platform/lib/NLDM
