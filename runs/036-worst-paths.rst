@@ -226,14 +226,16 @@ worst path into a register file has +21.3 ps (``bin_data[42]`` to
 Thin margins
 ------------
 
-- Setup, +27.1 ps. The first try would be the ECO stage with a larger
-  setup margin, 30 ps in place of 15 ps. It swaps Vt only, so nothing
-  moves, and the cells are there: 255 ps of regular and low-Vt cells on the
-  first path and 641 ps on the transmit paths, with the SLVT share at
-  12.16% of a 28% limit. Its own hold check keeps the fast corner in hand.
-  If the controller's read of a bin is what shrinks, the next step is the
-  skew: the two trunk buffers ahead of the correlator gates cost that path
-  about 46 ps.
+- Setup, +27.1 ps. The first try is the ECO stage with a larger setup
+  margin. It swaps Vt only, so nothing moves and the parasitics stand, and
+  the cells are there: 255 ps of regular and low-Vt cells on the first
+  path and 641 ps on the transmit paths, with the SLVT share at 12.16% of a
+  28% limit. This was tried (table below). A setup margin of 30 ps gains
+  11.2 ps, but with the stage's hold margin at 5 ps the swapped flops take
+  hold at FF down to +6.2 ps on scan links. With a hold margin of 10 ps as
+  well, hold stays at +9.8 ps. If the controller's read of a bin is what
+  shrinks, the next step is the skew: the two trunk buffers ahead of the
+  correlator gates cost that path about 46 ps.
 - Hold, +10.6 ps. The worst paths are direct scan links, with no logic,
   whose slack is the flop's clock to output less its hold time and the
   uncertainty. A hold buffer (BUFx2, about 11 ps at FF) on each link that a
@@ -256,6 +258,36 @@ Thin margins
   register file have +219 ps of setup and +21 ps of hold. The first try is
   the macro grid over bank 0 (more M5 straps or cuts at that rail, see
   *Ubrique-FTE floorplan*, Power grid), not the timing.
+
+The ECO trial ran on the rebuilt layout (below) with ``make eco
+ECO_SETUP_MARGIN=30`` and the hold margin at 5 ps and at 10 ps, and each
+DEF was timed in ``openroad`` with sign-off's parasitics of run 030, which
+still hold since no wire moves. The build folder was then brought back to
+the layout of run 030, and its ECO DEF was again the same.
+
+.. list-table:: ECO margins, func, ``openroad`` with sign-off's parasitics
+   :header-rows: 1
+
+   * - Setup / hold margin of the ECO stage
+     - Swaps (refused for hold)
+     - SLVT share
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+   * - 15 / 5 ps (run 030)
+     - 45 (0)
+     - 12.16%
+     - +27.11
+     - +10.62
+   * - 30 / 5 ps
+     - 823 (2)
+     - 12.90%
+     - +38.35
+     - +6.18
+   * - 30 / 10 ps
+     - 811 (14)
+     - 12.89%
+     - +38.35
+     - +9.81
 
 Stage counts and the rebuild
 ----------------------------
@@ -298,7 +330,8 @@ Not checked
 - The hold-buffer classes rest on names (``hold*`` for the buffers,
   ``stage1``, ``held`` and ``dst_data`` for the crossings). Only their
   total was compared with the flow's own count.
-- None of the first tries above was built or timed.
+- Of the first tries, only the ECO margins were built, and they were
+  timed only in func mode at SS and FF, not in shift and not by sign-off.
 - ``scripts/hold_buffers.py``, ``scripts/path_breakdown.py`` and
   ``scripts/worst_paths.tcl`` were each seen to fail on a bad input (a DEF
   cut short, a DEF with no hold buffers, an empty report, and an empty
