@@ -365,11 +365,10 @@ layout of run 030 with these reports and got the same DEF at every stage.
      - 45 cells swapped to SLVT, each with the same outline
 
 The second routing row is counted after detailed routing, and fill adds no
-logic cell. The final 15,025.5 um2, with the
-macros and taps, is the 16,758 um2 of the flow's summary. From synthesis to
-the routed netlist the logic cells grew by 15.5% and their area by 17.6%.
-Scan took 1,058 um2, placement 729 um2 and the tree 157 um2, and the hold
-buffers hold 324.5 um2 in all.
+logic cell. The final 15,025.5 um2, with the macros and taps, is the 16,758
+um2 of the flow's summary. From synthesis to the routed netlist the logic
+cells grew by 15.5% and their area by 17.6%. Scan took 1,058 um2, placement
+729 um2 and the tree 157 um2, and the hold buffers take 324.5 um2 in all.
 
 Hold buffers
 ~~~~~~~~~~~~
