@@ -53,3 +53,53 @@ endef
 
 # equiv_verdict OUT: the verdict line of a proof
 equiv_verdict = grep -h "Verdict: EQUIVALENT" $(BUILD)/equiv/eqcheck.out | sed "s/^.*\] //" > $(1)
+
+# MUTANT PROOFS
+# A unit against a mutated copy of itself. The golden is the unit's RTL as
+# word-level cells, and the candidate the mutated RTL lowered to Yosys's gate
+# cells, since the candidate has to be a netlist. Both are compared from a
+# reset of MUTANT_RESET_CYCLES edges, with every register that the reset
+# leaves alone free at power-up and every input free afterwards, rst included.
+MUTANT_WALL ?= 900
+MUTANT_RESET_CYCLES ?= 4
+
+# mutant_reference DIR
+mutant_reference = gatesyn ref --top $$(cat $(1)/top.txt) --threads $(THREADS) \
+  --findings $(1)/golden/ref.findings -o $(1)/golden/ref.v \
+  $$(sed 's|^|$(1)/|' $(1)/golden/sources.txt) > $(1)/golden/ref.log 2>&1
+
+define MUTANT_JOB
+input_paths:
+  - ['golden/ref.v', 'golden/ref.v.boxes']
+  - ['candidate/net.v']
+verilog_design1_top: '@TOP@'
+verilog_design2_top: '@TOP@'
+mode: reset
+reset: {rst: 1}
+reset_cycles: $(MUTANT_RESET_CYCLES)
+coarse_cells: true
+fine_cells: both
+golden_x: free
+clock: ['clk']
+budget_wall_s: $(MUTANT_WALL)
+threads: $(THREADS)
+report_json: 'result/report.json'
+log_file: 'result/checker.log'
+trace_vcd: 'result/diff.vcd'
+endef
+export MUTANT_JOB
+
+# mutant_equiv DIR: runs the job in the real case folder and keeps the exit
+# status (0 equivalent, 1 a difference, 2 no answer) and its wall time for the
+# verdict step. A run that outlives its budget by two minutes is stopped and
+# kept as 124.
+define mutant_equiv
+mkdir -p $(1)/result
+printf '%s\n' "$$MUTANT_JOB" | sed "s/@TOP@/$$(cat $(1)/top.txt)/" > $(1)/job.yaml
+status=0; start=$$(date +%s); \
+  (cd "$$(realpath $(1))" && timeout $$(( $(MUTANT_WALL) + 120 )) eqcheck --config job.yaml) \
+  > $(1)/result/checker.out 2>&1 || status=$$?; \
+  echo $$(( $$(date +%s) - start )) > $(1)/seconds; \
+  echo $$status > $(1)/status; \
+  echo "$(notdir $(1)): exit $$status, $$(sed -n 's/^.*Verdict: //p' $(1)/result/checker.out | cut -c1-160)"
+endef
