@@ -26,7 +26,7 @@ export UNIT_MODULES
 
 .PHONY: all synth synth-units floorplan scan place netlist timing groute ir equiv early \
   check-floorplan test-check-floorplan check-constraints check-supply test-flow-checks picture \
-  ci ci-model ci-signoff ci-flow ci-checks cts route final gds signoff clean FORCE
+  ci ci-model ci-signoff ci-flow ci-checks cts route final gds signoff clean mutant-proofs FORCE
 
 all: groute
 
@@ -156,6 +156,37 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 	python3 scripts/drop_outputs.py $(BUILD)/netlist/placed.v $(@D)/net.v --top fte --port scan_out
 	$(call equiv_run)
 	@$(call equiv_verdict,$@)
+
+# MUTANT PROOFS
+# The four mutants that the sign-off left alive, each against its own unit
+# from reset, with the unchanged units and a mutant that the bench catches as
+# controls. The verdict fails on any case that ends otherwise than expected,
+# and on one left without an answer.
+MUTANT_CASES := canceler-unchanged seq-unchanged 95 103 108 109 104 \
+  95-open 95-settled-open 104-settled-open 109-open
+MUTANT_DIR := build/mutant-proofs
+MUTANT_OPEN_WALL ?= 900
+
+mutant-proofs: $(MUTANT_CASES:%=$(MUTANT_DIR)/%/status)
+	python3 proofs/mutants.py verdict $(MUTANT_CASES) --dir $(MUTANT_DIR)
+
+$(MUTANT_DIR)/%/status: rtl/fte_pkg.sv rtl/rx_canceler.sv rtl/rx_seq.sv proofs/mutants.py \
+    proofs/rx_canceler_seen.sv tools/equiv.mk
+	python3 proofs/mutants.py prepare $* --dir $(MUTANT_DIR)
+	$(call mutant_reference,$(@D))
+	@$(call mutant_equiv,$(@D))
+
+# The open-tool miters keep their status as 0 for a pass, 1 for a failed
+# assertion and 2 for anything else, a time-out included.
+$(MUTANT_DIR)/%-open/status: rtl/fte_pkg.sv rtl/rx_canceler.sv rtl/rx_seq.sv proofs/mutants.py \
+    proofs/rx_canceler_seen.sv
+	python3 proofs/mutants.py prepare $*-open --dir $(MUTANT_DIR)
+	@start=$$(date +%s); \
+	  (cd $(@D)/open && timeout $(MUTANT_OPEN_WALL) sby -f proof.sby) > $(@D)/open.log 2>&1 || true; \
+	  echo $$(( $$(date +%s) - start )) > $(@D)/seconds; \
+	  case "$$(cat $(@D)/open/proof/status 2>/dev/null | cut -d' ' -f1)" in \
+	    PASS) echo 0 ;; FAIL) echo 1 ;; *) echo 2 ;; esac > $@; \
+	  echo "$*-open: $$(tail -1 $(@D)/open.log)"
 
 # CHECKS
 # The sign-off command empties its output folder, so every run gets one of

@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+UNITS = {
+    "rx_canceler": ["rtl/fte_pkg.sv", "rtl/rx_canceler.sv"],
+    "rx_seq": ["rtl/fte_pkg.sv", "rtl/rx_seq.sv"],
+}
+
+# Each mutation is a line of the RTL, the text it must hold and the text that
+# replaces it. The lines are those of the mutants group of the sign-off.
+OFFSET_95 = ("rtl/rx_canceler.sv", 179, "offset_triple_neg[g] <= '0;",
+             "if (g != 2) offset_triple_neg[g] <= '0;")
+ACTIVE_103 = ("rtl/rx_canceler.sv", 153, "active[g][k] <= 1'b0;",
+              "active[g][k] <= g == 2 && k == 0;")
+ACTIVE_108 = ("rtl/rx_canceler.sv", 153, "active[g][k] <= 1'b0;",
+              "active[g][k] <= g == 4 && k == 0;")
+REQUEST_109 = ("rtl/rx_seq.sv", 233, "&& !request_seen && !slot_apply;",
+               "&& !request_seen && !1'b0;")
+THRESHOLD_104 = ("rtl/rx_canceler.sv", 184, "threshold_neg[g] <= '0;",
+                 "if (g != 0) threshold_neg[g] <= '0;")
+
+SEEN = "proofs/rx_canceler_seen.sv"
+
+CASES = {
+    "canceler-unchanged": dict(unit="rx_canceler", mutation=None, expect="equivalent"),
+    "seq-unchanged": dict(unit="rx_seq", mutation=None, expect="equivalent"),
+    "95": dict(unit="rx_canceler", mutation=OFFSET_95, expect="different"),
+    "95-settled": dict(unit="rx_canceler", top="rx_canceler_seen", extra=[SEEN],
+                       mutation=OFFSET_95, expect="equivalent"),
+    "103": dict(unit="rx_canceler", mutation=ACTIVE_103, expect="equivalent"),
+    "108": dict(unit="rx_canceler", mutation=ACTIVE_108, expect="equivalent"),
+    "109": dict(unit="rx_seq", mutation=REQUEST_109, expect="different"),
+    "104": dict(unit="rx_canceler", mutation=THRESHOLD_104, expect="different"),
+    "104-settled": dict(unit="rx_canceler", top="rx_canceler_seen", extra=[SEEN],
+                        mutation=THRESHOLD_104, expect="different"),
+}
+
+# The same pairs as a miter for SymbiYosys, bounded, where a counterexample is
+# wanted with every signal in its trace, or where the checker gave no answer.
+# Its depth counts the cycles from power-up, the reset's included.
+OPEN_CASES = {
+    "95-open": dict(case="95", depth=8, expect="different"),
+    "95-settled-open": dict(case="95-settled", depth=7, expect="no difference"),
+    "104-settled-open": dict(case="104-settled", depth=7, expect="different"),
+    "109-open": dict(case="109", depth=12, expect="different"),
+}
+
+RESET_EDGES = 4
+
+STATUS = {0: "equivalent", 1: "different", 2: "undecided"}
+OPEN_STATUS = {0: "no difference", 1: "different", 2: "undecided"}
+
+LOWER = """read_slang --top {top} {files}
+proc
+opt_expr -mux_undef
+flatten
+opt_clean
+memory_map
+techmap
+opt -fast
+dffunmap
+opt_expr -mux_undef
+opt_clean -purge
+write_json {folder}/ports.json
+write_verilog -noattr -noexpr {folder}/net.v
+"""
+
+
+def case_sources(case):
+    spec = CASES[case]
+    return UNITS[spec["unit"]] + spec.get("extra", [])
+
+
+def mutate(path, mutation):
+    _, line, old, new = mutation
+    lines = path.read_text().split("\n")
+    if old not in lines[line - 1]:
+        sys.exit(f"{path}:{line} does not hold '{old}'")
+    lines[line - 1] = lines[line - 1].replace(old, new, 1)
+    path.write_text("\n".join(lines))
+
+
+def prepare(case, folder):
+    spec = CASES[case]
+    top = spec.get("top", spec["unit"])
+    if folder.exists():
+        shutil.rmtree(folder)
+    for side in ("golden", "candidate"):
+        (folder / side).mkdir(parents=True)
+        for source in case_sources(case):
+            shutil.copy(ROOT / source, folder / side / Path(source).name)
+    if spec["mutation"]:
+        mutate(folder / "candidate" / Path(spec["mutation"][0]).name, spec["mutation"])
+
+    # LOWERING
+    candidate = folder / "candidate"
+    files = " ".join(str(candidate / Path(s).name) for s in case_sources(case))
+    script = folder / "lower.ys"
+    script.write_text(LOWER.format(top=top, files=files, folder=candidate))
+    with open(folder / "lower.log", "w") as log:
+        subprocess.run(["yosys", "-q", "-s", str(script)], stdout=log, stderr=subprocess.STDOUT,
+                       check=True)
+    if re.search(r"'[bh]x|'[bh]z", (candidate / "net.v").read_text()):
+        sys.exit(f"{candidate}/net.v still holds x or z")
+
+    (folder / "top.txt").write_text(top + "\n")
+    (folder / "golden" / "sources.txt").write_text(
+        "\n".join(f"golden/{Path(s).name}" for s in case_sources(case)) + "\n")
+
+
+# MITER
+def miter(folder, case, depth):
+    """A top with both copies on shared inputs, held in reset for the first
+    RESET_EDGES edges, with an assertion on every output from then on."""
+    top = (folder / "top.txt").read_text().strip()
+    ports = json.loads((folder / "candidate" / "ports.json").read_text())["modules"][top]["ports"]
+    inputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "input"]
+    outputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "output"]
+    width = lambda w: f"[{w - 1}:0] " if w > 1 else ""
+
+    open_folder = folder / "open"
+    open_folder.mkdir(exist_ok=True)
+    files = []
+    for source in case_sources(case):
+        name = Path(source).name
+        shutil.copy(folder / "golden" / name, open_folder / name)
+        if name == "fte_pkg.sv":
+            files.append(name)
+            continue
+        text = (folder / "candidate" / name).read_text()
+        for module in ("rx_canceler_seen", "rx_canceler", "rx_seq"):
+            text = re.sub(rf"\b{module}\b(?=\s)", f"{module}_mutant", text)
+        (open_folder / f"mutant_{name}").write_text(text)
+        files += [name, f"mutant_{name}"]
+
+    lines = ["module proof ("]
+    lines.append(",\n".join(f"  input logic {width(w)}{n}" for n, w in inputs))
+    lines.append(");")
+    lines.append("  logic [2:0] edges = '0;")
+    lines.append(f"  always_ff @(posedge clk) if (edges != 3'd{RESET_EDGES}) edges <= edges + 1'b1;")
+    lines.append(f"  logic unit_rst;\n  assign unit_rst = rst || edges != 3'd{RESET_EDGES};")
+    for side, module in (("golden", top), ("mutant", f"{top}_mutant")):
+        for name, w in outputs:
+            lines.append(f"  logic {width(w)}{side}_{name};")
+        connections = [f".{n}({'unit_rst' if n == 'rst' else n})" for n, _ in inputs]
+        connections += [f".{n}({side}_{n})" for n, _ in outputs]
+        lines.append(f"  {module} u_{side} (" + ", ".join(connections) + ");")
+    same = " && ".join(f"golden_{n} == mutant_{n}" for n, _ in outputs)
+    lines.append(f"  always_comb if (edges == 3'd{RESET_EDGES}) assert ({same});")
+    lines.append("endmodule")
+    (open_folder / "proof.sv").write_text("\n".join(lines) + "\n")
+    files.append("proof.sv")
+
+    (open_folder / "proof.sby").write_text(
+        f"[options]\nmode bmc\ndepth {depth}\n\n[engines]\nsmtbmc yices\n\n[script]\n"
+        f"read_slang --top proof {' '.join(files)}\nprep -top proof\n\n[files]\n"
+        + "\n".join(files) + "\n")
+
+
+# COUNTEREXAMPLE
+def read_trace(path):
+    """Values by scope and bit name at each time of a VCD file."""
+    names = {}
+    scope = None
+    values = {}
+    steps = []
+    with open(path) as trace:
+        for line in trace:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope = words[2]
+            elif words[0] == "$var":
+                names.setdefault(words[3], []).append((scope, words[4]))
+            elif words[0] == "$enddefinitions":
+                break
+        for line in trace:
+            line = line.strip()
+            if not line:
+                continue
+            if line[0] == "#":
+                if steps:
+                    steps[-1] = (steps[-1][0], dict(values))
+                steps.append((int(line[1:]), {}))
+            elif line[0] in "01xz":
+                for key in names.get(line[1:], []):
+                    values[key] = line[0]
+            elif line[0] == "b":
+                bits, code = line[1:].split()
+                for key in names.get(code, []):
+                    values[key] = bits
+    if steps:
+        steps[-1] = (steps[-1][0], dict(values))
+    return steps
+
+
+def bus(values, scope, name, width):
+    whole = values.get((scope, name))
+    if whole is not None:
+        bits = whole.rjust(width, "x" if whole[0] in "xz" else "0")[-width:][::-1]
+    else:
+        bits = [values.get((scope, f"{name}[{i}]"), "x") for i in range(width)]
+    if width == 1:
+        return bits[0]
+    if any(b not in "01" for b in bits):
+        return "".join(reversed(bits))
+    return f"{int(''.join(reversed(bits)), 2):0{(width + 3) // 4}x}"
+
+
+def counterexample(folder):
+    ports = json.loads((folder / "candidate" / "ports.json").read_text())
+    top = (folder / "top.txt").read_text().strip()
+    module = ports["modules"][top]["ports"]
+    inputs = [(n, len(p["bits"])) for n, p in module.items() if p["direction"] == "input"]
+    steps = read_trace(folder / "result" / "diff.vcd")
+    lines = []
+    edge = 0
+    for time, values in steps:
+        if values.get(("golden", "clk")) != "1":
+            continue
+        edge += 1
+        changed = [f"{n}={bus(values, 'golden', n, w)}" for n, w in inputs if n != "clk"]
+        lines.append(f"edge {edge} (t={time}) inputs: " + " ".join(changed))
+    return lines
+
+
+def miter_counterexample(folder):
+    """Inputs at each rising edge of the miter's trace, and the outputs after
+    it where the two copies differ."""
+    top = (folder / "top.txt").read_text().strip()
+    ports = json.loads((folder / "candidate" / "ports.json").read_text())["modules"][top]["ports"]
+    inputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "input" and n != "clk"]
+    outputs = [(n, len(p["bits"])) for n, p in ports.items() if p["direction"] == "output"]
+    steps = read_trace(folder / "open" / "proof" / "engine_0" / "trace.vcd")
+    lines = []
+    scope = "proof"
+    # The trace holds one step every 10 time units, with the clock drawn
+    # high and low inside it.
+    for time, values in steps:
+        if time % 10:
+            continue
+        held = bus(values, scope, "edges", 3) != f"{RESET_EDGES:x}"
+        shown = [f"{n}={bus(values, scope, n, w)}" for n, w in inputs]
+        lines.append(f"cycle {time // 10}{' (held in reset)' if held else ''}: " + " ".join(shown))
+        for name, width in outputs:
+            golden = bus(values, scope, f"golden_{name}", width)
+            mutant = bus(values, scope, f"mutant_{name}", width)
+            if golden != mutant:
+                lines.append(f"  {name}: golden {golden}, mutant {mutant}")
+    return lines
+
+
+def verdict(folder, cases):
+    failed = 0
+    rows = []
+    for case in cases:
+        status_file = folder / case / "status"
+        status = status_file.read_text().strip() if status_file.exists() else "missing"
+        names = OPEN_STATUS if case in OPEN_CASES else STATUS
+        outcome = names.get(int(status), f"no answer (exit {status})") if status.isdigit() else status
+        expect = (CASES.get(case) or OPEN_CASES[case])["expect"]
+        ok = outcome == expect
+        failed += not ok
+        seconds_file = folder / case / "seconds"
+        seconds = seconds_file.read_text().strip() if seconds_file.exists() else "?"
+        rows.append(f"{case:18} {outcome:14} expected {expect:14} {seconds:>5} s  {'ok' if ok else 'FAILED'}")
+        if outcome == "different" and (folder / case / "result" / "diff.vcd").exists():
+            cycles = counterexample(folder / case)
+            (folder / case / "counterexample.txt").write_text("\n".join(cycles) + "\n")
+        if outcome == "different" and (folder / case / "open" / "proof" / "engine_0" / "trace.vcd").exists():
+            cycles = miter_counterexample(folder / case)
+            (folder / case / "counterexample.txt").write_text("\n".join(cycles) + "\n")
+    summary = "\n".join(rows) + f"\n{len(cases) - failed} of {len(cases)} cases as expected\n"
+    (folder / "summary.txt").write_text(summary)
+    print(summary, end="")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["prepare", "verdict"])
+    parser.add_argument("cases", nargs="+", choices=sorted(CASES) + sorted(OPEN_CASES))
+    parser.add_argument("--dir", type=Path, required=True)
+    args = parser.parse_args()
+    if args.step == "prepare":
+        for case in args.cases:
+            if case in OPEN_CASES:
+                spec = OPEN_CASES[case]
+                prepare(spec["case"], args.dir / case)
+                miter(args.dir / case, spec["case"], spec["depth"])
+            else:
+                prepare(case, args.dir / case)
+        return 0
+    return verdict(args.dir, args.cases)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
