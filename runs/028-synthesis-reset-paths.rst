@@ -1,5 +1,5 @@
 028 Synthesis clock relaxed by the reset paths (not adopted)
-===========================================================
+============================================================
 
 After run 027 we read the synthesis estimate of the netlist of run 026
 instead of the placed paths. It explains most of the placed misses. The

@@ -247,3 +247,66 @@ router's marker count.
      - 0
      - 16,758
      - SIGNOFF PASS on commit 459ff1c with the checks for mutants 104 and 107
+   * - 032
+     - 3
+     - bench test of the bin-read time-out
+     -
+     -
+     -
+     -
+     -
+     -
+     - the time-out reached with the counter as built, as an own check and
+       a sign-off extra bench
+   * - 033
+     - 3
+     - unit proofs of the surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 103 and 108 proved equivalent, 95 and 109 differ at their units
+   * - 034
+     - 3
+     - trunk report on the layout of run 030
+     -
+     -
+     -
+     -
+     -
+     -
+     - gate sites judged by the rule of run 003; TRUNK PASS
+   * - 035
+     - 3
+     - hand-off views read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - views agree with the layout, output arcs lack the derate
+   * - 036
+     - 3
+     - rebuild of run 030 with stage reports, worst paths
+     - +27.1
+     - 0
+     - +10.6
+     - 519
+     - 0
+     - 16,758
+     - same layout at 6 threads; growth by stage and first tries for the
+       thin margins
+   * - 037
+     - 3
+     - clean rebuild from a fresh clone, sign-off, hand-off and release run
+     - +27.1
+     - 0
+     - +10.6
+     - 519
+     - 0
+     - 16,758
+     - same layout as run 030 bit for bit; SIGNOFF PASS in make signoff and
+       with the release bars on commit 09eadfe; tag v1.0
