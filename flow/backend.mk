@@ -79,21 +79,31 @@ doc/layout.png: $(BACKEND)/eco/fte.def flow/layout_picture.tcl
 	  $(PICTURE) flow/layout_picture.tcl > $(BACKEND)/layout_picture.log 2>&1
 
 # HAND-OFF VIEWS
+# Timing views of both modes, shift at the slow and fast corners only. The
+# model writer's own views stay in the model folder.
 HANDOFF := build/handoff
-HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODEL := build/handoff_model
+HANDOFF_TIMING := func:SS func:TT func:FF shift:SS shift:FF
 
 handoff: $(HANDOFF)/fte.gds
 
 $(HANDOFF)/inputs.sha256: $(BACKEND)/eco/fte.gds $(BACKEND)/eco/fte.def constraints/func.sdc \
-    constraints/shift.sdc constraints/common.sdc flow/handoff.tcl FORCE
+    constraints/shift.sdc constraints/common.sdc constraints/instance.sdc flow/handoff.tcl \
+    scripts/derate_view.py FORCE
 	$(call stage_hash)
 
 $(HANDOFF)/fte.gds: $(HANDOFF)/inputs.sha256
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "timing view $$corner"; \
-	  IN_DIR=$(BACKEND)/eco OUT_DIR=$(@D) CORNER=$$corner \
-	    $(call pnr_run,flow/handoff.tcl,$(@D)/handoff_$$corner.log) || exit 1; \
+	@find $(@D) -mindepth 1 ! -name inputs.sha256 -delete
+	@rm -rf $(HANDOFF_MODEL) && mkdir -p $(HANDOFF_MODEL)
+	@for view in $(HANDOFF_TIMING); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  name=fte_$$corner; [ $$mode = func ] || name=fte_$${mode}_$$corner; \
+	  echo "timing view $$mode $$corner"; \
+	  IN_DIR=$(BACKEND)/eco OUT_DIR=$(@D) MODEL_DIR=$(HANDOFF_MODEL) MODE=$$mode CORNER=$$corner \
+	    $(call pnr_run,flow/handoff.tcl,$(@D)/handoff_$${mode}_$$corner.log) || exit 1; \
+	  python3 scripts/derate_view.py $(HANDOFF_MODEL)/$$name.lib $(@D)/$$name.lib \
+	    --derate constraints/common.sdc --mode constraints/$$mode.sdc || exit 1; \
 	done
 	cp $(BACKEND)/eco/fte.v $(BACKEND)/eco/fte.spef $(@D)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(@D)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/instance.sdc $(@D)/
 	cp $(BACKEND)/eco/fte.gds $@

@@ -1,6 +1,7 @@
-# Each corner's timing view is written in a session of its own: with several
-# corners loaded, the fast view would take the slow corner's clock-to-output.
+# Each view is written in a session of its own: with several corners
+# loaded, the fast view would take the slow corner's clock-to-output.
 set platform $::env(PLATFORM_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT_DIR)
 
@@ -20,7 +21,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 read_db $::env(IN_DIR)/fte.odb
 
 # CONSTRAINTS
-# The model is written from the functional constraints without the driving
+# The model is written from the mode's constraints without the driving
 # cell on the inputs, which would otherwise be counted into every arc and
 # again by the chip's own driver.
 proc copy_without_driver {from to replace} {
@@ -37,15 +38,18 @@ proc copy_without_driver {from to replace} {
   close $copy
 }
 copy_without_driver constraints/common.sdc $out/common_$corner.sdc {}
-copy_without_driver constraints/func.sdc $out/func_$corner.sdc \
+copy_without_driver constraints/$mode.sdc $out/${mode}_$corner.sdc \
   [list constraints/common.sdc $out/common_$corner.sdc]
-read_sdc $out/func_$corner.sdc
+read_sdc $out/${mode}_$corner.sdc
 read_spef $::env(IN_DIR)/fte.spef
 set_propagated_clock [all_clocks]
 
 # VIEWS
-write_timing_model -library_name fte_$corner $out/fte_$corner.lib
-if {$corner eq "SS"} {
+# The model writer leaves the derate out of the output arcs, so its view
+# goes to the model folder and is derated there before hand-off.
+set view [expr {$mode eq "func" ? "fte_$corner" : "fte_${mode}_$corner"}]
+write_timing_model -library_name $view $::env(MODEL_DIR)/$view.lib
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/fte.lef
 }
-report_checks -path_delay max -format full_clock_expanded > $out/setup_$corner.rpt
+report_checks -path_delay max -format full_clock_expanded > $out/setup_${mode}_$corner.rpt

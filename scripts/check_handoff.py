@@ -7,7 +7,7 @@ import shlex
 import subprocess
 import sys
 
-VIEWS = ["fte.gds", "fte.lef", "fte.v", "fte.spef", "func.sdc", "shift.sdc", "common.sdc"]
+VIEWS = ["fte.gds", "fte.lef", "fte.v", "fte.spef", "func.sdc", "shift.sdc", "common.sdc", "instance.sdc"]
 DIE = (373.14, 76.14)                       # outline frozen at RTL freeze, um
 DBU = 1000
 
@@ -39,15 +39,29 @@ PORTS = [
     ("scan", "out", "scan_out[0]", False),
 ]
 
-# The output arcs of the views leave out the on-chip variation derate that
-# the block's constraints set, so outputs are compared with that derate on
-# the instance at the top.
-LATE_DERATE = 1.05
-EARLY_DERATE = 0.95
+# Shift mode: the chains and the ports that stay live with scan_en held at 1.
+# The reset and packet ports are timed against sclk in this mode.
+SHIFT_PORTS = [
+    ("scan", "in", "scan_in[0]", True),
+    ("scan", "in", "scan_in[15]", True),
+    ("scan", "out", "scan_out[0]", True),
+    ("scan", "out", "scan_out[15]", True),
+    ("reset", "in", "rrst_n", True),
+    ("reset", "in", "mrst_n", True),
+    ("packet", "out", "pkt_in_ready", True),
+    ("serdes transmit", "out", "serdes_tx_data[0]", True),
+    ("mode", "in", "test_mode", False),
+    ("mode", "in", "scan_en", False),
+]
+
+# The views hold the block's derate in every arc, so nothing is set on the
+# instance, and a port agrees with the block within this bar (ps).
 TOLERANCE = 1.0
 
 # Budgets of the one-instance top, as in the block's functional constraints.
-CHIP_SDC = """\
+# The false path from mrst_n to pkt_in_ready is left out on purpose: the
+# functional views must hold no arc there.
+CHIP_FUNC_SDC = """\
 create_clock -name rclk -period 941 [get_ports rclk]
 create_clock -name tclk -period 941 [get_ports tclk]
 create_clock -name mclk -period 3200 [get_ports mclk]
@@ -78,13 +92,36 @@ set_output_delay -clock mclk -min 0 $packet_outputs
 set resets [get_ports {rrst_n trst_n mrst_n}]
 set_max_delay 941 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
-set_false_path -from [get_ports mrst_n] -to [get_ports pkt_in_ready]
 
 set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 """
+
+# Budgets of the one-instance top in shift mode, as in the block's shift
+# constraints.
+CHIP_SHIFT_SDC = """\
+create_clock -name sclk -period 5000 [get_ports sclk]
+set_propagated_clock [all_clocks]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_load 4 [all_outputs]
+
+set_input_delay -clock sclk -max 2000 [all_inputs -no_clocks]
+set_input_delay -clock sclk -min 0 [all_inputs -no_clocks]
+set_output_delay -clock sclk -max 2000 [all_outputs]
+set_output_delay -clock sclk -min 0 [all_outputs]
+"""
+
+MODES = {"func": (PORTS, CHIP_FUNC_SDC), "shift": (SHIFT_PORTS, CHIP_SHIFT_SDC)}
+
+
+def view_name(mode, corner):
+    return f"fte_{corner}" if mode == "func" else f"fte_{mode}_{corner}"
 
 
 class Checks:
@@ -435,7 +472,8 @@ def main():
     parser.add_argument("--router", required=True, help="the router's command line, the script appended")
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
-    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--corners", nargs="*", default=["SS", "TT", "FF"], help="corners of the functional views")
+    parser.add_argument("--shift-corners", nargs="*", default=["SS", "FF"], help="corners of the shift views")
     parser.add_argument("--no-block-timing", action="store_true",
                         help="read the views only, without the routed block's own port timing")
     parser.add_argument("--timeout", type=int, default=900)
@@ -445,9 +483,10 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     here = os.path.dirname(os.path.abspath(__file__))
     work = os.path.abspath(args.work)
+    sessions = [("func", corner) for corner in args.corners] + [("shift", corner) for corner in args.shift_corners]
 
     # PRESENCE
-    views = VIEWS + [f"fte_{corner}.lib" for corner in args.corners]
+    views = VIEWS + [f"{view_name(mode, corner)}.lib" for mode, corner in sessions]
     for view in views:
         path = os.path.join(args.views, view)
         checks.expect(os.path.isfile(path) and os.path.getsize(path) > 0, f"view {path} is missing or empty")
@@ -470,72 +509,135 @@ def main():
     checks.say("")
     with open(os.path.join(work, "chip.v"), "w") as out:
         out.write(top_verilog(block_pins))
-    with open(os.path.join(work, "chip.sdc"), "w") as out:
-        out.write(CHIP_SDC)
-    arc_ports = " ".join(f"{kind} {name}" for _, kind, name, _ in PORTS)
+    for mode, (_, chip_sdc) in MODES.items():
+        with open(os.path.join(work, f"chip_{mode}.sdc"), "w") as out:
+            out.write(chip_sdc)
 
-    # EACH CORNER IN A SESSION OF ITS OWN
-    for corner in args.corners:
-        library = os.path.join(args.views, f"fte_{corner}.lib")
-        env = {"WORK_DIR": work, "CORNER": corner, "ARC_PORTS": arc_ports,
-               "EARLY_DERATE": str(EARLY_DERATE), "LATE_DERATE": str(LATE_DERATE),
+    # EACH VIEW IN A SESSION OF ITS OWN
+    for mode, corner in sessions:
+        tag = f"{mode}_{corner}"
+        ports = MODES[mode][0]
+        library = os.path.join(args.views, f"{view_name(mode, corner)}.lib")
+        env = {"WORK_DIR": work, "MODE": mode, "CORNER": corner,
+               "ARC_PORTS": " ".join(f"{kind} {name}" for _, kind, name, _ in ports),
                "TECH_LEF": os.path.join(args.platform, "lef/asap7_tech_1x_201209.lef"),
                "VIEW_LEF": os.path.abspath(os.path.join(args.views, "fte.lef")),
-               "VIEW_LIB": os.path.abspath(library)}
-        for stale in (f"lef_pins_{corner}.txt", f"lib_pins_{corner}.txt", f"view_arcs_{corner}.rpt",
-                      f"view_arcs_derated_{corner}.rpt"):
+               "VIEW_LIB": os.path.abspath(library),
+               "INSTANCE_SDC": os.path.abspath(os.path.join(args.views, "instance.sdc"))}
+        for stale in (f"lef_pins_{tag}.txt", f"lib_pins_{tag}.txt", f"view_arcs_{tag}.rpt",
+                      f"view_through_{tag}.rpt", f"instance_sdc_{tag}.txt"):
             if os.path.exists(os.path.join(work, stale)):
                 os.remove(os.path.join(work, stale))
         error = run_router(args.router, os.path.join(here, "handoff_view.tcl"), env,
-                           os.path.join(work, f"view_{corner}.log"), args.timeout)
+                           os.path.join(work, f"view_{tag}.log"), args.timeout)
         if error:
-            checks.fail(f"{corner}: the router's session on the views failed ({error}), "
-                        f"see {work}/view_{corner}.log")
+            checks.fail(f"{tag}: the router's session on the views failed ({error}), "
+                        f"see {work}/view_{tag}.log")
         try:
-            size, view_pins = read_lef_pins(os.path.join(work, f"lef_pins_{corner}.txt"))
-            lib_ports = read_lib_pins(os.path.join(work, f"lib_pins_{corner}.txt"))
+            size, view_pins = read_lef_pins(os.path.join(work, f"lef_pins_{tag}.txt"))
+            lib_ports = read_lib_pins(os.path.join(work, f"lib_pins_{tag}.txt"))
         except (OSError, ValueError) as error:
-            checks.fail(f"{corner}: pins not read back ({error})")
+            checks.fail(f"{tag}: pins not read back ({error})")
             continue
         before = len(checks.failures)
-        compare_pins(checks, corner, die, block_pins, size, view_pins, lib_ports)
-        checks.say(f"{corner}: LEF macro {size[0]} x {size[1]} um, {len(view_pins)} LEF pins, "
+        compare_pins(checks, tag, die, block_pins, size, view_pins, lib_ports)
+        checks.say(f"{tag}: LEF macro {size[0]} x {size[1]} um, {len(view_pins)} LEF pins, "
                    f"{len(lib_ports)} Liberty pins, {len(checks.failures) - before} mismatches")
         if error:
             continue
 
         try:
-            view_paths = read_paths(os.path.join(work, f"view_arcs_{corner}.rpt"), "arc")
-            derated_paths = read_paths(os.path.join(work, f"view_arcs_derated_{corner}.rpt"), "arc")
+            view_paths = read_paths(os.path.join(work, f"view_arcs_{tag}.rpt"), "arc")
+            through = read_through(os.path.join(work, f"view_through_{tag}.rpt"))
+            instances = open(os.path.join(work, f"instance_sdc_{tag}.txt")).read().split()
         except (OSError, ValueError) as error:
-            checks.fail(f"{corner}: arcs of the view not read ({error})")
+            checks.fail(f"{tag}: arcs of the view not read ({error})")
             continue
+        checks.say(f"{tag}: paths from input to output ports through the view: "
+                   f"{', '.join(f'{start} to {end}' for start, end in through) or 'none'}")
+        if mode == "func":
+            checks.expect(("mrst_n", "pkt_in_ready") not in through,
+                          f"{tag}: the view holds an arc from mrst_n to pkt_in_ready, a false path of the block")
+        checks.expect(instances == ["instances", "1"],
+                      f"{tag}: the instance constraints found {' '.join(instances[1:]) or 'no'} instances of fte")
         block_paths = {}
         if not args.no_block_timing:
-            write_block_constraints(work, corner)
+            write_block_constraints(work, mode, corner)
             env_block = {**env, "PLATFORM_DIR": args.platform, "BLOCK_DEF": os.path.abspath(args.def_file),
                          "BLOCK_SPEF": os.path.abspath(os.path.join(args.views, "fte.spef"))}
-            for stale in (f"block_paths_{corner}.rpt", f"block_paths_{corner}.full", f"annotation_{corner}.txt"):
+            for stale in (f"block_paths_{tag}.rpt", f"block_paths_{tag}.full", f"annotation_{tag}.txt",
+                          f"macro_outputs_{tag}.txt", f"insertion_{tag}.txt"):
                 if os.path.exists(os.path.join(work, stale)):
                     os.remove(os.path.join(work, stale))
             error = run_router(args.router, os.path.join(here, "handoff_block.tcl"), env_block,
-                               os.path.join(work, f"block_{corner}.log"), args.timeout)
+                               os.path.join(work, f"block_{tag}.log"), args.timeout)
             if error:
-                checks.fail(f"{corner}: the router's session on the routed block failed ({error}), "
-                            f"see {work}/block_{corner}.log")
+                checks.fail(f"{tag}: the router's session on the routed block failed ({error}), "
+                            f"see {work}/block_{tag}.log")
                 continue
             try:
-                block_paths = read_paths(os.path.join(work, f"block_paths_{corner}.rpt"), "path")
+                block_paths = read_paths(os.path.join(work, f"block_paths_{tag}.rpt"), "path")
+                macro = open(os.path.join(work, f"macro_outputs_{tag}.txt")).read().split()
             except (OSError, ValueError) as error:
-                checks.fail(f"{corner}: paths of the block not read ({error})")
+                checks.fail(f"{tag}: paths of the block not read ({error})")
                 continue
-            check_annotation(checks, corner, os.path.join(work, f"annotation_{corner}.txt"),
+            if checks.expect(len(macro) == 4 and macro[0] == "macro_pins" and macro[2] == "paths"
+                             and macro[1] != "0", f"{tag}: macro output report not read: {macro}"):
+                checks.say(f"{tag}: output paths through a register file: {macro[3]}")
+                checks.expect(macro[3] == "0", f"{tag}: {macro[3]} output paths pass a register file, "
+                              f"so one derate does not hold for every output arc")
+            try:
+                insertion = read_insertion(os.path.join(work, f"insertion_{tag}.txt"))
+            except (OSError, ValueError) as error:
+                checks.fail(f"{tag}: clock insertion of the block not read ({error})")
+                insertion = {}
+            compare_insertion(checks, tag, library, insertion)
+            check_annotation(checks, tag, os.path.join(work, f"annotation_{tag}.txt"),
                              os.path.join(args.views, "fte.v"))
-        port_table(checks, corner, library, view_paths, derated_paths, block_paths, args.no_block_timing)
+        port_table(checks, mode, corner, library, ports, view_paths, block_paths, args.no_block_timing)
 
     # GDS
     check_gds(checks, os.path.join(args.views, "fte.gds"))
     return finish(checks, work)
+
+
+def read_insertion(path):
+    clocks = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 5 or fields[0] != "insertion" or int(fields[2]) == 0:
+            raise ValueError(f"unread line in {path}: {line.strip()}")
+        clocks[fields[1]] = (float(fields[3]), float(fields[4]))
+    if not clocks:
+        raise ValueError(f"no clock in {path}")
+    return clocks
+
+
+def compare_insertion(checks, tag, library, insertion):
+    """The views' clock tree arcs against the block's arrival at its registers."""
+    text = open(library).read()
+    for clock, (early, late) in sorted(insertion.items()):
+        figures = {}
+        for _, kind, _, tables in liberty_arcs(liberty_pin(text, clock) or ""):
+            if kind in ("min_clock_tree_path", "max_clock_tree_path") and "cell_rise" in tables:
+                figures[kind] = tables["cell_rise"]
+        if not checks.expect(len(figures) == 2, f"{tag}: the view has no clock tree arcs at {clock}"):
+            continue
+        checks.say(f"{tag}: {clock} insertion {figures['min_clock_tree_path']:.1f} to "
+                   f"{figures['max_clock_tree_path']:.1f} ps in the view, {early:.1f} to {late:.1f} in the block")
+        checks.expect(abs(figures["min_clock_tree_path"] - early) <= TOLERANCE
+                      and abs(figures["max_clock_tree_path"] - late) <= TOLERANCE,
+                      f"{tag}: {clock} insertion differs between the view and the block")
+
+
+def read_through(path):
+    pairs = []
+    for line in open(path):
+        match = re.match(r"through \{?([^}\s]+)\}? \{?([^}\s]+)\}?$", line.strip())
+        if not match:
+            raise ValueError(f"unread line in {path}: {line.strip()}")
+        pairs.append((match.group(1), match.group(2)))
+    return sorted(set(pairs))
 
 
 def check_annotation(checks, corner, report, netlist):
@@ -578,11 +680,11 @@ def check_annotation(checks, corner, report, netlist):
     checks.expect(not loaded, f"{corner}: drivers with loads but no parasitics, such as {loaded[:3]}")
 
 
-def write_block_constraints(work, corner):
-    """The functional constraints as the views were written from: no driving cell."""
+def write_block_constraints(work, mode, corner):
+    """The mode's constraints as the views were written from: no driving cell."""
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     common = os.path.join(work, f"common_{corner}.sdc")
-    for name, target in (("common", common), ("func", os.path.join(work, f"func_{corner}.sdc"))):
+    for name, target in (("common", common), (mode, os.path.join(work, f"{mode}_{corner}.sdc"))):
         lines = open(os.path.join(root, "constraints", f"{name}.sdc")).read().split("\n")
         lines = [line for line in lines if not line.startswith("set_driving_cell")]
         text = "\n".join(lines).replace("source constraints/common.sdc", f"source {common}")
@@ -590,53 +692,51 @@ def write_block_constraints(work, corner):
             out.write(text)
 
 
-def port_table(checks, corner, library, view_paths, derated_paths, block_paths, views_only):
+def port_table(checks, mode, corner, library, ports, view_paths, block_paths, views_only):
     """Worst slack of each port through the view at the top and in the block."""
+    tag = f"{mode}_{corner}"
     text = open(library).read()
     name = re.search(r"^library \((\w+)\)", text, re.M)
-    checks.expect(name is not None and name.group(1) == f"fte_{corner}",
-                  f"{corner}: {library} holds library {name.group(1) if name else 'none'}, not fte_{corner}")
+    checks.expect(name is not None and name.group(1) == view_name(mode, corner),
+                  f"{tag}: {library} holds library {name.group(1) if name else 'none'}, "
+                  f"not {view_name(mode, corner)}")
     checks.say("")
-    checks.say(f"{corner}: clock pins of the Liberty view (rising edge, zero slew)")
+    checks.say(f"{tag}: clock pins of the Liberty view (rising edge, zero slew)")
     for row in clock_rows(text):
         checks.say(row)
     checks.say("")
-    checks.say(f"{corner}: Liberty figures over every bit, in ps (zero slew, no external load; "
+    checks.say(f"{tag}: Liberty figures over every bit, in ps (zero slew, no external load; "
                f"worst setup and hold, earliest and latest output)")
     for row in bus_figures(text):
         checks.say(row)
     checks.say("")
-    checks.say(f"{corner}: worst slack (ps) through the Liberty view at the top and in the routed block")
-    checks.say(f"  {'set':16s} {'port':20s} {'type':4s} {'view':>9s} {'derated':>9s} {'block':>9s} "
-               f"{'view-block':>10s}  Liberty")
-    for group, kind, port, compared in PORTS:
+    checks.say(f"{tag}: worst slack (ps) through the Liberty view at the top and in the routed block")
+    checks.say(f"  {'set':16s} {'port':20s} {'type':4s} {'view':>9s} {'block':>9s} {'view-block':>10s}  Liberty")
+    for group, kind, port, compared in ports:
         figures = port_figures(text, port)
-        checks.expect(figures is not None, f"{corner}: Liberty view has no pin {port}")
+        checks.expect(figures is not None, f"{tag}: Liberty view has no pin {port}")
         for delay in ("max", "min"):
             view = view_paths.get((port, delay), "unread")
-            derated = derated_paths.get((port, delay), "unread")
             block = block_paths.get((port, delay), "unread") if not views_only else None
-            if "unread" in (view, derated, block):
-                checks.fail(f"{corner}: no {delay} path read for {port}")
+            if "unread" in (view, block):
+                checks.fail(f"{tag}: no {delay} path read for {port}")
                 continue
             view_slack = "-" if view is None else f"{view[2]:.1f}"
-            derated_slack = "-" if derated is None else f"{derated[2]:.1f}"
             block_slack = "-" if block is None else f"{block[2]:.1f}"
             gap = "-" if view is None or block is None else f"{view[2] - block[2]:+.1f}"
-            checks.say(f"  {group:16s} {port:20s} {delay:4s} {view_slack:>9s} {derated_slack:>9s} {block_slack:>9s} "
+            checks.say(f"  {group:16s} {port:20s} {delay:4s} {view_slack:>9s} {block_slack:>9s} "
                        f"{gap:>10s}  {'; '.join(figures or []) if delay == 'max' else ''}")
             if views_only:
                 continue
             if not checks.expect((view is None) == (block is None),
-                                 f"{corner}: {port} {delay} is timed in "
+                                 f"{tag}: {port} {delay} is timed in "
                                  f"{'the block only' if view is None else 'the view only'}"):
                 continue
             if view is None or not compared:
                 continue
-            expected = view if kind == "in" else derated
-            checks.expect(abs(expected[2] - block[2]) <= TOLERANCE,
-                          f"{corner}: {port} {delay} slack is {expected[2]:.1f} ps through the "
-                          f"{'view' if kind == 'in' else 'derated view'}, {block[2]:.1f} ps in the block")
+            checks.expect(abs(view[2] - block[2]) <= TOLERANCE,
+                          f"{tag}: {port} {delay} slack is {view[2]:.1f} ps through the view, "
+                          f"{block[2]:.1f} ps in the block")
 
 
 def finish(checks, work):

@@ -1,6 +1,8 @@
 set platform $::env(PLATFORM_DIR)
 set work $::env(WORK_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set tag ${mode}_$corner
 
 # LIBRARIES
 # As in the session that wrote the views: the sequential library first for
@@ -19,13 +21,13 @@ read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 
 # ROUTED BLOCK
 read_def $::env(BLOCK_DEF)
-read_sdc $work/func_$corner.sdc
+read_sdc $work/$tag.sdc
 read_spef $::env(BLOCK_SPEF)
-report_parasitic_annotation -report_unannotated > $work/annotation_$corner.txt
+report_parasitic_annotation -report_unannotated > $work/annotation_$tag.txt
 set_propagated_clock [all_clocks]
 
 # PORT PATHS
-set report [open $work/block_paths_$corner.rpt w]
+set report [open $work/block_paths_$tag.rpt w]
 foreach {kind port} $::env(ARC_PORTS) {
   foreach delay {max min} {
     if {$kind eq "in"} {
@@ -37,7 +39,8 @@ foreach {kind port} $::env(ARC_PORTS) {
       puts $report [list path $port $delay none]
       continue
     }
-    set path [lindex $paths 0]
+    # One path a group comes back, so the worst is picked over the groups.
+    set path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
     puts $report [list path $port $delay [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
@@ -48,10 +51,39 @@ close $report
 foreach {kind port} $::env(ARC_PORTS) {
   if {$kind eq "in"} {
     report_checks -from [get_ports $port] -path_delay min_max -format full_clock_expanded \
-      >> $work/block_paths_$corner.full
+      >> $work/block_paths_$tag.full
   } else {
     report_checks -to [get_ports $port] -path_delay min_max -format full_clock_expanded \
-      >> $work/block_paths_$corner.full
+      >> $work/block_paths_$tag.full
   }
 }
-puts "block session $corner done"
+
+# CLOCK INSERTION
+# Earliest and latest rising arrival at the clock pins of the registers,
+# macros left out as in the views' clock tree arcs.
+set report [open $work/insertion_$tag.txt w]
+foreach clock [all_clocks] {
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  puts $report [list insertion [get_name $clock] [llength $early] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+close $report
+
+# OUTPUT PATHS THROUGH A MACRO
+# The views take one derate for every output arc, which holds only if no
+# output path passes a register file, whose derate is twice the block's.
+set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46"] \
+  -filter "direction == output"]
+set paths [find_timing_paths -through $macro_pins -to [all_outputs] -unconstrained]
+set report [open $work/macro_outputs_$tag.txt w]
+puts $report "macro_pins [llength $macro_pins] paths [llength $paths]"
+close $report
+puts "block session $tag done"
