@@ -217,10 +217,14 @@ check-handoff:
 
 # The bad cases take the views above: a LEF without scan_en and with
 # pcs_tx_data[5] on the south edge, a folder without the typical view,
-# parasitics cut off after 50,000 nets, and the fast view in place of the
-# slow one. They need the routed views, so they stay out of check-cases.
+# parasitics cut off after 50,000 nets, the fast view in place of the slow
+# one, and the model writer's own views, without the block's derate, in
+# place of the slow functional and the fast shift view. They need the
+# routed views, so they stay out of check-cases.
+CHECK_HANDOFF_MODEL ?= build/handoff_model
 HANDOFF_CASES = $(CHECK_WORK)/handoff_cases
-HANDOFF_VIEWS = fte.gds fte.v func.sdc shift.sdc common.sdc fte_SS.lib fte_FF.lib
+HANDOFF_VIEWS = fte.gds fte.v func.sdc shift.sdc common.sdc instance.sdc fte_SS.lib fte_FF.lib \
+  fte_shift_SS.lib fte_shift_FF.lib
 
 test-check-handoff:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/bad_lef $(HANDOFF_CASES)/no_typical
@@ -239,9 +243,17 @@ test-check-handoff:
 	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/swapped_corner/$$view; \
 	done
 	@ln -s $(abspath $(CHECK_HANDOFF))/fte_FF.lib $(HANDOFF_CASES)/swapped_corner/fte_SS.lib
+	@mkdir -p $(HANDOFF_CASES)/underated
+	@for view in $(filter-out fte_SS.lib fte_shift_FF.lib,$(HANDOFF_VIEWS)) fte.lef fte.spef; do \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/underated/$$view; \
+	done
+	@for view in fte_SS.lib fte_shift_FF.lib; do \
+	  test -s $(CHECK_HANDOFF_MODEL)/$$view || { echo "no model view $(CHECK_HANDOFF_MODEL)/$$view"; exit 1; }; \
+	  ln -s $(abspath $(CHECK_HANDOFF_MODEL))/$$view $(HANDOFF_CASES)/underated/$$view; \
+	done
 	python3 $(CASES)/handoff/bad_lef.py $(CHECK_HANDOFF)/fte.lef $(HANDOFF_CASES)/bad_lef/fte.lef
 	$(call expect,fail,handoff_bad_lef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/bad_lef --corners SS \
-	  --no-block-timing --work $(HANDOFF_CASES)/bad_lef_work)
+	  --shift-corners --no-block-timing --work $(HANDOFF_CASES)/bad_lef_work)
 	@for fault in "DEF pin scan_en is missing from the LEF" "pcs_tx_data\[5\] is on side \['south'\]" \
 	  "Liberty pin scan_en has no LEF pin"; do \
 	  grep -q "$$fault" $(CASE_LOGS)/handoff_bad_lef.log || { echo "not reported: $$fault"; exit 1; }; \
@@ -249,11 +261,19 @@ test-check-handoff:
 	$(call expect,fail,handoff_no_typical,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/no_typical \
 	  --no-block-timing --work $(HANDOFF_CASES)/no_typical_work)
 	@grep -q "fte_TT.lib is missing" $(CASE_LOGS)/handoff_no_typical.log || { echo "not reported: fte_TT.lib"; exit 1; }
-	$(call expect,fail,handoff_short_spef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/short_spef --corners TT \
+	$(call expect,fail,handoff_short_spef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/short_spef --corners TT --shift-corners \
 	  --work $(HANDOFF_CASES)/short_spef_work)
 	@grep -q "drivers with loads but no parasitics" $(CASE_LOGS)/handoff_short_spef.log || \
 	  { echo "not reported: drivers without parasitics"; exit 1; }
 	$(call expect,fail,handoff_swapped_corner,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/swapped_corner \
-	  --corners SS --work $(HANDOFF_CASES)/swapped_corner_work)
+	  --corners SS --shift-corners --work $(HANDOFF_CASES)/swapped_corner_work)
 	@grep -q "serdes_rx_data\[0\] max slack is .* through the view" $(CASE_LOGS)/handoff_swapped_corner.log || \
 	  { echo "not reported: serdes_rx_data[0] against the block"; exit 1; }
+	$(call expect,fail,handoff_underated,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/underated \
+	  --corners SS --shift-corners FF --work $(HANDOFF_CASES)/underated_work)
+	@for fault in "func_SS: serdes_tx_data\[0\] max slack is .* through the view" \
+	  "func_SS: the view holds an arc from mrst_n to pkt_in_ready" \
+	  "shift_FF: scan_out\[0\] max slack is .* through the view" \
+	  "shift_FF: sclk insertion differs between the view and the block"; do \
+	  grep -q "$$fault" $(CASE_LOGS)/handoff_underated.log || { echo "not reported: $$fault"; exit 1; }; \
+	done
