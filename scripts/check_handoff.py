@@ -558,8 +558,13 @@ def main():
         if mode == "func":
             checks.expect(("mrst_n", "pkt_in_ready") not in through,
                           f"{tag}: the view holds an arc from mrst_n to pkt_in_ready, a false path of the block")
-        checks.expect(instances == ["instances", "1"],
-                      f"{tag}: the instance constraints found {' '.join(instances[1:]) or 'no'} instances of fte")
+        if checks.expect(len(instances) == 6 and instances[0:5:2] == ["instances", "before", "after"],
+                         f"{tag}: instance constraints report not read: {instances}"):
+            checks.say(f"{tag}: instance constraints: {instances[1]} instances of fte, timed paths from "
+                       f"mrst_n to pkt_in_ready {instances[3]} before them and {instances[5]} after")
+            checks.expect(instances[1] == "1", f"{tag}: the instance constraints found {instances[1]} instances")
+            if mode == "func":
+                checks.expect(instances[5] == "0", f"{tag}: mrst_n to pkt_in_ready is still timed at the chip")
         block_paths = {}
         if not args.no_block_timing:
             write_block_constraints(work, mode, corner)

@@ -88,9 +88,13 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] 
 close $report
 
 # CHIP EXCEPTIONS
+# The timed paths from mrst_n to pkt_in_ready before and after the chip's
+# exceptions are read.
+set before [llength [find_timing_paths -from [get_ports mrst_n] -to [get_ports pkt_in_ready]]]
 read_sdc $::env(INSTANCE_SDC)
+set after [llength [find_timing_paths -from [get_ports mrst_n] -to [get_ports pkt_in_ready]]]
 set instances [llength [get_cells -hierarchical -filter "ref_name == fte"]]
 set report [open $work/instance_sdc_$tag.txt w]
-puts $report "instances $instances"
+puts $report "instances $instances before $before after $after"
 close $report
 puts "view session $tag done"
