@@ -186,30 +186,37 @@ Hand-off views
 
 ``make check-handoff`` reads the views of ``make handoff`` back as the chip
 would, from ``CHECK_HANDOFF`` (``build/handoff``) against the routed DEF in
-``CHECK_HANDOFF_DEF``, so it can also run on a release build. For each corner
-a router session of its own reads the abstract LEF and that corner's
-Liberty view at a top that instantiates ``fte`` once. Every pin must have the
-name, direction, layer, die edge and shapes of the DEF, the macro must have
-the size of the outline, every LEF pin must have a Liberty pin and the
-reverse, and the Liberty library must be named for its corner.
+``CHECK_HANDOFF_DEF``, so it can also run on a release build. Each timing
+view (``func`` at SS, TT and FF, ``shift`` at SS and FF) gets a router
+session of its own, which reads the abstract LEF and that view at a top
+that instantiates ``fte`` once. Every pin must have the name, direction,
+layer, die edge and shapes of the DEF, the macro must have the size of the
+outline, every LEF pin must have a Liberty pin and the reverse, and the
+Liberty library must be named for its mode and corner. The functional views
+must hold no path from ``mrst_n`` to ``pkt_in_ready``, and after the chip's
+``instance.sdc`` is read at the top no such path may be timed.
 
-A second session per corner reads the routed DEF, the hand-off parasitics
-and the functional constraints without the driving cell, as the views were
-written. It gives the worst setup and hold slack of 21 ports from every
-interface set beside those through the view at the top. Inputs must agree
-within 1 ps. Outputs must agree within 1 ps once the block's on-chip
-variation derate is put on the instance, because the views leave it out of
-their output arcs. Resets and scan ports keep a bound of one cycle that
-ignores clock latency, so their figures are listed and not compared. Every
-driver that the parasitics leave out must be unconnected or drive no load.
-The GDS is read with KLayout's Python module: its one top cell must be
-``fte`` and its bounding box the outline.
+A second session per view reads the routed DEF, the hand-off parasitics
+and the same mode's constraints without the driving cell, as the views were
+written. It gives the worst setup and hold slack of 21 ports in ``func``
+and 10 in ``shift`` beside those through the view at the top, with nothing
+set on the instance. Every compared port must agree within 1 ps, and so
+must the earliest and latest clock arrival at the block's registers
+against the view's clock tree arcs. In ``func`` the resets and scan ports
+keep a bound of one cycle that ignores clock latency, so their figures are
+listed and not compared. The session also counts the output paths that pass
+through a register file, which must be none, because the views take one
+derate for every output arc. Every driver that the parasitics leave out must
+be unconnected or drive no load. The GDS is read with KLayout's Python
+module: its one top cell must be ``fte`` and its bounding box the outline.
 
-``make test-check-handoff`` runs the check on four bad copies of the views,
+``make test-check-handoff`` runs the check on five bad copies of the views,
 made in ``build/checks/handoff_cases/``: a LEF without ``scan_en`` and with
 ``pcs_tx_data[5]`` on the south edge, a folder without the typical view,
-parasitics cut off after 50,000 nets, and the fast view in place of the slow
-one. Each must fail with its fault named. The cases need the routed views,
+parasitics cut off after 50,000 nets, the fast view in place of the slow
+one, and the model writer's own views without the block's derate
+(``build/handoff_model``) in place of the slow functional and the fast shift
+view. Each must fail with its fault named. The cases need the routed views,
 so they are not part of ``make check-cases``.
 
 Bin-read time-out

@@ -6,7 +6,7 @@ ASAP7. It is a 5:1 strip of 373.14 x 76.14 um whose long edges face the
 SerDes lane (south) and the PCS (north). Its length is the lane pitch, and
 its short edges abut the adjacent lanes. The outline is frozen at RTL freeze
 and given in *Ubrique-FTE floorplan*. Every figure below is of the layout
-of run 030, and those read from the hand-off views were read in run 035.
+of run 030, and those read from the hand-off views were read in run 040.
 
 Pins and edges
 --------------
@@ -110,12 +110,13 @@ Clocks
 
 No phase relation is assumed between any two clocks. Every crossing is a
 handshake inside the block, so the chip needs no constraint between them.
-The insertion delay is budgeted at 350 ps at most at SS. The Liberty views
-carry that of the routed block as early and late clock tree paths, given
-below for a rising edge at zero slew. The views are written in ``func``
-mode, so ``sclk`` has no arcs in them.
+The insertion delay of RCLK is budgeted at 350 ps at most at SS. The Liberty
+views carry that of the routed block as early and late clock tree paths,
+with the block's derate, given below for a rising edge at zero slew. They
+equal the earliest and latest arrival at the block's registers in its own
+timing to within 0.1 ps. ``sclk`` has arcs only in the shift views.
 
-.. list-table:: Insertion delay in the Liberty views (ps, run 035)
+.. list-table:: Insertion delay in the Liberty views (ps, run 040)
    :header-rows: 1
 
    * - Clock
@@ -123,17 +124,21 @@ mode, so ``sclk`` has no arcs in them.
      - TT
      - FF
    * - ``rclk``
-     - 241 to 291
-     - 186 to 230
-     - 155 to 199
+     - 229 to 305
+     - 177 to 241
+     - 148 to 209
    * - ``tclk``
-     - 209 to 227
-     - 162 to 177
-     - 136 to 152
+     - 198 to 239
+     - 154 to 186
+     - 129 to 159
    * - ``mclk``
-     - 244 to 258
-     - 190 to 201
-     - 160 to 170
+     - 232 to 271
+     - 181 to 211
+     - 152 to 179
+   * - ``sclk`` (shift views)
+     - 253 to 372
+     - no view
+     - 154 to 240
 
 The trunks and gated regions behind these pins are described in
 *Ubrique-FTE clocking*.
@@ -156,7 +161,7 @@ each arc. The chip should therefore clock the SerDes and PCS registers that
 face the block from a tree that reaches them about when the block's tree
 reaches its own, taking the insertion delays above as that of a sink.
 
-.. list-table:: Setup and hold over every bit (ps, zero slew, run 035)
+.. list-table:: Setup and hold over every bit (ps, zero slew, run 040)
    :header-rows: 1
 
    * - Ports
@@ -184,7 +189,7 @@ reaches its own, taking the insertion delays above as that of a sink.
      - 408.1
      - 119.4
 
-.. list-table:: Clock to output over every bit (ps, zero slew, no external load, run 035)
+.. list-table:: Clock to output over every bit (ps, zero slew, no external load, run 040)
    :header-rows: 1
 
    * - Ports
@@ -195,30 +200,33 @@ reaches its own, taking the insertion delays above as that of a sink.
      - FF latest
    * - ``serdes_tx_data``
      - tclk
-     - 346.5
-     - 494.7
-     - 207.4
-     - 272.2
+     - 329.2
+     - 519.4
+     - 197.0
+     - 285.8
    * - ``pcs_rx_data``, ``pcs_rx_valid``
      - rclk
-     - 345.9
-     - 503.8
-     - 213.3
-     - 283.6
+     - 328.6
+     - 529.0
+     - 202.6
+     - 297.7
    * - ``pkt_out_data``, ``pkt_out_valid``, ``pkt_out_last``, ``pkt_in_ready``
      - mclk
-     - 384.9
-     - 544.4
-     - 230.2
-     - 297.5
+     - 365.6
+     - 571.6
+     - 218.7
+     - 312.4
 
-The input arcs of the views agree with the routed block's own timing at
-each corner to within 0.1 ps (run 035). The output arcs leave out the
-block's on-chip variation derate of 0.95 early and 1.05 late, so they give
-11 to 25 ps more slack than the block has, at both setup and hold. The chip
-must apply the same derate to the instance's delay arcs, for example
-``set_timing_derate -late -cell_delay 1.05 [get_cells u_fte]`` with the
-early 0.95 beside it. The outputs then agree to within 0.7 ps (run 035).
+Every arc of the views holds the block's on-chip variation derate (0.95
+early, 1.05 late), so the chip sets no derate on the instance. The setup
+and hold arcs of the inputs come with it from the model writer. It leaves
+the derate out of the clock-to-output and clock tree arcs, and the flow
+scales those by the same factors after writing them, which is exact because
+no output path passes through a register file (whose derate is 0.90 and
+1.10) and every delay along the path takes the same factor. With nothing
+set on the instance, the worst setup and hold slack of the ports compared
+in run 040 agree with the routed block's own timing to within 0.6 ps at
+every corner.
 
 The chip must drive each input at least as strongly as a
 ``BUFx2_ASAP7_75t_R`` and load each output with at most 4 fF, which is what
@@ -244,15 +252,21 @@ What the chip supplies
   reset from an asynchronous source, the minimum length and the order
   above are what the block relies on.
 * ``mrst_n`` clears ``pkt_in_ready`` from the assertion itself, through
-  gates. The views carry that as a combinational arc, which the block's
-  own constraints take out of timing, and the chip should take it out too.
+  gates. The block's constraints take that path out of timing, and the
+  functional views hold no arc for it. A chip that times the block from its
+  netlist and parasitics must take it out too, and ``instance.sdc`` of the
+  hand-off does so for every instance of ``fte`` in functional mode. The
+  shift views keep the arc, because the shift constraints time it.
 * In functional mode ``test_mode`` and ``scan_en`` are held at 0. The views
   carry no arcs for them.
 * In scan shift both are 1 and ``sclk`` runs. The reset synchronizers are
-  bypassed in test mode, so the reset pins then act directly. The views
-  hold only the functional bound of one cycle on the scan ports, so the
-  chip must time shift on the netlist and parasitics of the block with its
-  ``shift`` constraints (2.0 ns budgets at a 5 ns SCLK).
+  bypassed in test mode, so the reset pins then act directly. The shift
+  views, at SS and FF, time every port against ``sclk`` as the block's
+  ``shift`` constraints do (2.0 ns budgets at a 5 ns SCLK). At SS,
+  ``scan_in`` may arrive up to 47 ps after the SCLK edge at the pin and
+  must hold for 246 ps after it, and ``scan_out`` changes 425 to 647 ps
+  after it. In the
+  functional views the scan ports keep only their bound of one cycle.
 * ``test_mode`` must change only while the clocks are stopped, because the
   multiplexer at each clock root is a plain AND-OR gate and can pass a short
   pulse when its select moves. All three resets must be asserted after
@@ -295,9 +309,10 @@ Hand-off views
 
 ``make handoff`` builds the views from the routed database into
 ``build/handoff/``. They are built files and are not kept in the
-repository. ``make check-handoff`` reads them back: each corner's LEF and
+repository. ``make check-handoff`` reads them back: each view's LEF and
 Liberty in a session of its own at a top that instantiates ``fte`` once,
-the GDS in KLayout, and the routed block's own port timing beside them.
+the GDS in KLayout, and the routed block's own port timing in the same
+mode beside them.
 
 .. list-table::
    :header-rows: 1
@@ -310,21 +325,25 @@ the GDS in KLayout, and the routed block's own port timing beside them.
      - outline, 1,112 signal pins, supply pins on M8 and M9, obstructions
        on M1 to M9
    * - Liberty
-     - timing model at the slow, typical and fast corners, ``func`` mode
+     - timing model of ``func`` mode at the slow, typical and fast corners
+       (``fte_SS.lib`` and so on), and of ``shift`` mode at the slow and
+       fast corners (``fte_shift_SS.lib``, ``fte_shift_FF.lib``), each with
+       the block's derate
    * - Netlist
      - the routed Verilog netlist with scan chains, macros as instances
    * - SPEF
      - parasitics of the routed layout; the kit has one set of extraction
        rules, which serves every corner
    * - SDC
-     - the block's constraints for ``func`` and for ``shift``
+     - the block's constraints for ``func`` and for ``shift``, and
+       ``instance.sdc``, the exceptions that the chip sets on each instance
 
 Note the following about the views:
 
 * The kit's ``fakeregfile_32x46`` has no layout, so the GDS holds its 16
   instances as empty cells.
-* Each Liberty view is written in a session with only that corner loaded,
-  because with several corners loaded the fast view takes the slow corner's
-  clock-to-output and hides hold misses at the chip.
+* Each Liberty view is written in a session with only that corner and mode
+  loaded, because with several corners loaded the fast view takes the slow
+  corner's clock-to-output and hides hold misses at the chip.
 * The README of the repository states whether the block is signed off and
   lists the targets that are still pending.

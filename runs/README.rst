@@ -310,3 +310,14 @@ router's marker count.
      - 16,758
      - same layout as run 030 bit for bit; SIGNOFF PASS in make signoff and
        with the release bars on commit 09eadfe; tag v1.0
+   * - 040
+     - 3
+     - hand-off views rewritten on the layout of run 030
+     - +27.1
+     - 0
+     - +10.6
+     - 519
+     - 0
+     - 16,758
+     - views hold the block's derate, shift views added; outputs agree with
+       the block within 0.6 ps with nothing set on the instance
