@@ -264,7 +264,7 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 # The targets of tools/checks.mk are written for the plain shell, without
 # -e and pipefail, so they run in a make of their own.
 CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
-  check-handoff check-clock-cts check-cases test-check-handoff check-timeout
+  check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)

@@ -89,7 +89,7 @@ handoff: $(HANDOFF)/fte.gds
 
 $(HANDOFF)/inputs.sha256: $(BACKEND)/eco/fte.gds $(BACKEND)/eco/fte.def constraints/func.sdc \
     constraints/shift.sdc constraints/common.sdc constraints/instance.sdc flow/handoff.tcl \
-    scripts/derate_view.py FORCE
+    scripts/derate_view.py scripts/abstract_lef.py FORCE
 	$(call stage_hash)
 
 $(HANDOFF)/fte.gds: $(HANDOFF)/inputs.sha256

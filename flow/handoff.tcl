@@ -50,6 +50,8 @@ set_propagated_clock [all_clocks]
 set view [expr {$mode eq "func" ? "fte_$corner" : "fte_${mode}_$corner"}]
 write_timing_model -library_name $view $::env(MODEL_DIR)/$view.lib
 if {$mode eq "func" && $corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/fte.lef
+  write_abstract_lef -bloat_occupied_layers $out/fte_occupied.lef
+  exec python3 scripts/abstract_lef.py --lef $out/fte_occupied.lef --gds $::env(IN_DIR)/fte.gds \
+    --out $out/fte.lef >@ stdout 2>@ stderr
 }
 report_checks -path_delay max -format full_clock_expanded > $out/setup_${mode}_$corner.rpt
