@@ -26,7 +26,7 @@ XCHECK_SEEDS ?= 1 2 3 4
 XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
-  check-cases check-handoff test-check-handoff check-timeout
+  check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract
 
 checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout
 
@@ -212,7 +212,7 @@ CHECK_ROUTER = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(CHECK_HANDOFF_DEF) --router '$(CHECK_ROUTER)' \
   $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR))
 
-check-handoff:
+check-handoff: check-abstract
 	$(HANDOFF_CHECK) --views $(CHECK_HANDOFF) --work $(CHECK_WORK)/handoff
 
 # The bad cases take the views above: a LEF without scan_en and with
@@ -277,3 +277,31 @@ test-check-handoff:
 	  "shift_FF: sclk insertion differs between the view and the block"; do \
 	  grep -q "$$fault" $(CASE_LOGS)/handoff_underated.log || { echo "not reported: $$fault"; exit 1; }; \
 	done
+
+# ABSTRACT AT A TOP THAT ROUTES OVER IT
+# The LEF is placed once at a top whose nets cross the block on M8 and M9
+# and whose grid joins the block's straps; the router must route them with
+# no marker. The bad cases are the LEF that obstructs the whole outline, as
+# release 1.0 had it, and the LEF with its M7 obstruction taken out.
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(CHECK_HANDOFF_DEF) --router '$(CHECK_ROUTER)' \
+  $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR))
+ABSTRACT_CASES = $(CHECK_WORK)/abstract_cases
+
+check-abstract:
+	$(ABSTRACT_CHECK) --lef $(CHECK_HANDOFF)/fte.lef --work $(CHECK_WORK)/abstract
+
+test-check-abstract:
+	@rm -rf $(ABSTRACT_CASES) && mkdir -p $(ABSTRACT_CASES)
+	python3 $(CASES)/abstract/drop_obstruction.py $(CHECK_HANDOFF)/fte.lef M7 $(ABSTRACT_CASES)/no_m7.lef
+	$(call expect,fail,abstract_whole_outline,$(ABSTRACT_CHECK) --lef $(CHECK_HANDOFF)/fte_occupied.lef \
+	  --work $(ABSTRACT_CASES)/whole_outline)
+	@for fault in "OBS on M8 over" "OBS on M9 over" "the router's session on the top failed"; do \
+	  grep -q "$$fault" $(CASE_LOGS)/abstract_whole_outline.log || { echo "not reported: $$fault"; exit 1; }; \
+	done
+	$(call expect,fail,abstract_no_m7,$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASES)/no_m7.lef --work $(ABSTRACT_CASES)/no_m7)
+	@for fault in "M7 is not obstructed over the outline" "runs on \['M7'\] over the block"; do \
+	  grep -q "$$fault" $(CASE_LOGS)/abstract_no_m7.log || { echo "not reported: $$fault"; exit 1; }; \
+	done
+	$(call expect,fail,abstract_missing,$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASES)/missing.lef \
+	  --work $(ABSTRACT_CASES)/missing)
+	@grep -q "missing.lef is missing" $(CASE_LOGS)/abstract_missing.log || { echo "not reported: missing LEF"; exit 1; }
