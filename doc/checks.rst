@@ -219,6 +219,37 @@ one, and the model writer's own views without the block's derate
 view. Each must fail with its fault named. The cases need the routed views,
 so they are not part of ``make check-cases``.
 
+Abstract at a top
+-----------------
+
+``make check-abstract`` runs first in ``make check-handoff``. It reads the
+abstract LEF in a router session at a top that places ``fte`` once, with
+margins of 8 um west and east and 12 um north and south. The LEF must
+obstruct M1 to M7 and V1 to V7 over the whole outline, have no obstruction
+on M8 or M9, and have shapes on M8 and M9 for the supply pins only. The
+check counts the free M8 and M9 tracks over the block from the tracks of
+the routed DEF, the strap shapes of the LEF and the spacing table of the
+technology LEF, and lays one west-east net on each free M8 track and eight
+north-south nets, pinned on M7, across the free M9 bands. The margins north
+and south are blocked on M6 and M8 but for a window at each north-south
+net, so a net can reach the far side only across the block. The top's own
+grid carries the block's M9 straps over the die and crosses M8 straps in
+the margins.
+
+After global and detailed routing, the router's final report and its DRC
+check must hold no marker, and every report line must be read. From the
+top's DEF, each net must connect its two pins, cross the block on the layer
+that it was laid out for, and use only M8, M9 and V8 inside the outline.
+The router's grid check must find every shape of ``VDD`` and ``VSS``
+connected, the block's pins included.
+
+``make test-check-abstract`` runs the check on three bad LEFs in
+``build/checks/abstract_cases/``: the LEF with the whole outline obstructed
+on M1 to M9, as release 1.0 had it, the LEF with its M7 obstruction taken
+out, and a missing file. Each must fail with its fault named: the
+obstructions on M8 and M9, M7 left open and the north-south nets routed on
+M7 over the block, and the missing LEF.
+
 Bin-read time-out
 -----------------
 

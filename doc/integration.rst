@@ -283,10 +283,10 @@ The supply pins, ``VDD`` and ``VSS``, are the block's top straps: 14 of each
 on M8 running east to west across the core, and 15 of VDD and 16 of VSS on
 M9 running north to south, all 1.6 um wide. Their pitch and offsets are in
 *Ubrique-FTE floorplan*. Signals inside the block route on M1 to M7 only.
-The abstract LEF obstructs every layer from M1 to M9 over the whole outline,
-over the supply pins too, so the chip routes nothing across the block and
-must join its grid to the M9 strap shapes themselves. That connection has
-not been tried at a top.
+The abstract LEF obstructs M1 to M7 and the vias V1 to V7 over the whole
+outline. It has no obstruction on M8 or M9, where it holds only the strap
+shapes of ``VDD`` and ``VSS``, so the chip can route across the block
+between the straps and join its grid to them (run 039).
 
 The specification's limit on static IR drop is 3% per rail, with each of the
 16 macros taken as 1.2 mW (19.2 mW in all). We measure it from sources on the
@@ -303,6 +303,83 @@ straps has 1.8 mV (0.26%) on VDD and 2.9 mV (0.41%) on VSS at the block's
 load. The block's figure holds only if the chip feeds the straps along
 their whole length, as the measurement assumes. A chip whose limit is
 larger leaves its own grid the difference.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+A chip net can cross a lane only on M8 and M9. The free tracks there are
+those of the block's own grid on each layer (pitch 0.08 um, first track at
+0.116 um) whose centre lies inside the outline and that a wire of minimum
+width (0.04 um) can take beside the straps. The straps are 1.6 um wide and
+run the whole length of a crossing, and the spacing table of M8 and M9
+asks for 1.0 um to a wire of that width once the parallel run exceeds
+1.8 um. A track is therefore blocked when its centre lies within 1.02 um of
+a strap edge.
+
+.. list-table:: Free tracks over the block (run 039)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Tracks inside the outline
+     - Straps
+     - Blocked
+     - Free
+   * - M8
+     - east to west, along the lane row
+     - 951
+     - 28
+     - 945
+     - 6
+   * - M9
+     - north to south, across the lane
+     - 4,663
+     - 31
+     - 1,215
+     - 3,448
+
+* The M8 straps alternate VDD and VSS at a pitch of 2.7 um, with gaps of
+  1.0 and 1.2 um between them. A wire needs 2.08 um, so no track between
+  two straps is free. The six free tracks lie between the northmost strap
+  (top edge at y = 74.64 um) and the north edge, at y = 75.716 to
+  76.116 um. The outermost wire ends 4 nm inside the edge, so it is usable
+  only where the chip keeps its own M8 at least 0.04 um beyond the north
+  edge, and not within 1.0 um if that metal is wide.
+* A chip net that runs along the row of 512 lanes must cross every lane on
+  these six tracks. M9 cannot carry it, because the M9 straps run from
+  y = 0.531 to 75.609 um and close every east-west path. Wider bundles
+  along the row must run north or south of the lanes. Opening the M8 strap
+  pitch would change the block's grid and IR drop, and has not been tried.
+* On M9 the straps come in VDD and VSS pairs 1.0 um apart, with no track
+  between them. The 3,448 free tracks lie in 17 bands: 247 at the west
+  edge, 212 or 213 between each two pairs, and 10 at the east edge.
+
+V7 is obstructed as well, because a chip via from M8 down to M7 would land
+on the block's M7. The block's own V7 arrays under its M8 straps are then
+safe from chip cuts. V8 is left open. The block's V8 arrays lie inside its
+strap crossings, 0.039 um in from the strap edges, and a chip cut sits on
+chip metal that keeps 0.04 um from the straps, so the cuts stay at least
+0.079 um apart against a V8 spacing of 0.057 um. The layout has no M8 or
+M9 metal beyond the strap shapes, so no obstruction is needed on either
+layer. The writer of the LEF compares the M8 and M9 metal of the GDS with
+the strap shapes and obstructs any rest where it lies, and in run 039 it
+found none.
+
+``make check-abstract`` reads the LEF back at a top die of 389.14 x
+100.14 um with ``fte`` placed once at (8, 12) um. Six nets run from the
+west to the east edge on the six free M8 tracks, and eight run from the
+south to the north edge with pins on M7, so they must climb to M9 to
+cross. The margins north and south stand for the neighbours and are
+blocked on M6 and M8, 0.04 um from the block's edges, so no net can go
+round the block. The top's grid has M8 straps in the margins and carries
+the block's M9 straps over the whole die, joined to the block's straps by
+overlap and to the margin straps by via arrays outside the block. In
+run 039 the router routed all 14 nets with no marker in its own report
+and in its DRC check, each west-east net straight on its track, and over
+the block every net used M8 and M9 only. The grid check of the router
+found every shape of ``VDD`` and ``VSS`` connected, the block's pins
+included. A seventh west-east net on the next track (y = 75.636 um) could
+not be routed.
 
 Hand-off views
 --------------
@@ -323,7 +400,7 @@ mode beside them.
      - the routed layout, top cell ``fte``, bounding box the outline
    * - LEF
      - outline, 1,112 signal pins, supply pins on M8 and M9, obstructions
-       on M1 to M9
+       on M1 to M7 and V1 to V7
    * - Liberty
      - timing model of ``func`` mode at the slow, typical and fast corners
        (``fte_SS.lib`` and so on), and of ``shift`` mode at the slow and

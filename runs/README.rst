@@ -310,6 +310,17 @@ router's marker count.
      - 16,758
      - same layout as run 030 bit for bit; SIGNOFF PASS in make signoff and
        with the release bars on commit 09eadfe; tag v1.0
+   * - 039
+     - 3
+     - hand-off views and a one-instance top routed across the abstract
+     -
+     -
+     -
+     -
+     - 0 (top)
+     -
+     - abstract leaves M8 and M9 to the chip; 6 free M8 and 3,448 free M9
+       tracks over the lane
    * - 040
      - 3
      - hand-off views rewritten on the layout of run 030
