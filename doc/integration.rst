@@ -419,6 +419,9 @@ Note the following about the views:
 
 * The kit's ``fakeregfile_32x46`` has no layout, so the GDS holds its 16
   instances as empty cells.
+* ``fte_occupied.lef`` is the abstract as the router writes it, with M1 to
+  M9 obstructed over the whole outline. It stays beside the views as the
+  bad case of ``make test-check-abstract`` and is not meant for the chip.
 * Each Liberty view is written in a session with only that corner and mode
   loaded, because with several corners loaded the fast view takes the slow
   corner's clock-to-output and hides hold misses at the chip.
