@@ -32,12 +32,14 @@ link_design top
 initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
 make_tracks
 
-# M8 and M9 take the block's own tracks, so that the free tracks counted
-# over the block are the ones routed here.
+# The block's own tracks, shifted to its origin, put its edge pins on
+# track and make the free tracks counted over it the ones routed here.
+# With the default tracks the router finds no way into the edge pins.
 set block [ord::get_db_block]
-foreach layer {M8 M9} {
+foreach grid $track_grids {
+  lassign $grid layer x_offset x_pitch y_offset y_pitch
   odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer]]
-  make_tracks $layer -x_offset $track_offset -x_pitch $track_pitch -y_offset $track_offset -y_pitch $track_pitch
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 place_inst -name u_fte -location $block_origin -status FIRM
 set instance [$block findInst u_fte]
@@ -54,6 +56,17 @@ foreach crossing $crossing_nets {
   }
   place_pin -pin_name ${name}_from -layer $layer -location $from -force_to_die_boundary
   place_pin -pin_name ${name}_to -layer $layer -location $to -force_to_die_boundary
+}
+
+# NETS TO EDGE PINS
+foreach pin_net $pin_nets {
+  lassign $pin_net name layer location pin
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  set term [odb::dbBTerm_create $net ${name}_top]
+  $term setIoType INPUT
+  place_pin -pin_name ${name}_top -layer $layer -location $location -force_to_die_boundary
+  [$instance findITerm $pin] connect $net
 }
 
 # TOP SUPPLY GRID

@@ -12,11 +12,12 @@ import klayout.db as kdb
 BLOCKED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
 OPEN = ["M8", "M9"]
 OVER_BLOCK = {"M8", "M9", "V8"}             # layers that a chip route may use over the block
-MARGIN_X = 8.0                              # um west and east of the block, a multiple of the M8 and M9 pitch
-MARGIN_Y = 12.0                             # um south and north of the block, also a multiple of the pitch
+MARGIN_X = 8.0                              # um west and east of the block
+MARGIN_Y = 12.0                             # um south and north of the block
 ACROSS_NETS = 8                             # north-south nets, pinned on M7 so that an open M7 draws them
 MAX_ALONG_NETS = 16                         # west-east nets, one a free M8 track up to this many
 BLOCKED_MARGIN = ["M6", "M8"]               # horizontal layers closed in the margins north and south
+TRACK_LAYERS = ["M5", "M7", "M8", "M9"]    # layers that take the block's tracks, shifted to its origin
 NEIGHBOUR_GAP = 0.04                        # um from the block's edge to a neighbour's metal, the M8 spacing
 
 
@@ -76,36 +77,38 @@ def spacing(rule, width, length):
 
 # BLOCK
 def read_lef(path):
-    """Outline and shapes of the supply pins on M8 and M9, in um, from the LEF text."""
+    """Outline, shapes of the supply pins on M8 and M9 and of the signal pins, in um, from the LEF text."""
     text = open(path).read()
     size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
     if size is None:
         raise ValueError("no SIZE in the macro")
     supplies = {}
+    signals = {}
     for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
         use = re.search(r"USE (\w+) ;", pin.group(2))
-        if use is None or use.group(1) not in ("POWER", "GROUND"):
-            continue
+        supply = use is not None and use.group(1) in ("POWER", "GROUND")
         layer = None
         for line in pin.group(2).splitlines():
             words = line.split()
             if words[:1] == ["LAYER"]:
                 layer = words[1]
-            elif words[:1] == ["RECT"] and layer in OPEN:
+            elif words[:1] == ["RECT"] and supply and layer in OPEN:
                 supplies.setdefault(pin.group(1), []).append((layer, *map(float, words[1:5])))
-    return (float(size.group(1)), float(size.group(2))), supplies
+            elif words[:1] == ["RECT"] and not supply:
+                signals.setdefault(pin.group(1), []).append((layer, *map(float, words[1:5])))
+    return (float(size.group(1)), float(size.group(2))), supplies, signals
 
 
 def read_tracks(path):
-    """Tracks of the block's DEF on M8 and M9 across their direction, in um."""
+    """Tracks of the block's DEF, in um: the first grid of each layer and axis."""
     tracks = {}
     dbu = None
     with open(path) as text:
         for line in text:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 dbu = int(line.split()[3])
-            match = re.match(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (M8|M9) ;", line)
-            if match:
+            match = re.match(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", line)
+            if match and (match.group(5), match.group(1)) not in tracks:
                 axis, start, count, step, layer = match.groups()
                 tracks[(layer, axis)] = [(int(start) + index * int(step)) / dbu for index in range(int(count))]
             if line.startswith("COMPONENTS"):
@@ -155,11 +158,36 @@ def runs(positions, pitch):
 
 
 # TOP
-def write_top(work, tech, size, supplies, free, tracks):
-    """Netlist and plan of the top: die, block origin, crossing nets and supply grid."""
+def edge_pins(size, signals):
+    """One signal pin of the block on each long edge and layer: the nearest to a quarter of the edge."""
+    chosen = []
+    for edge in ("north", "south"):
+        for layer, target in (("M5", size[0] / 4), ("M7", size[0] * 3 / 4)):
+            candidates = [(abs((shapes[0][1] + shapes[0][3]) / 2 - target), name, shapes[0])
+                          for name, shapes in signals.items()
+                          if len(shapes) == 1 and shapes[0][0] == layer
+                          and (shapes[0][4] >= size[1] if edge == "north" else shapes[0][2] <= 0)]
+            if candidates:
+                chosen.append((edge, *min(candidates)[1:]))
+    return chosen
+
+
+def write_top(work, tech, size, supplies, signals, free, tracks):
+    """Netlist and plan of the top: die, block origin, nets and supply grid."""
     dbu = tech["dbu"]
     first, second = tracks[("M8", "Y")][:2]
     die_width, die_height = size[0] + 2 * MARGIN_X, size[1] + 2 * MARGIN_Y
+    grids = []
+    for layer in TRACK_LAYERS:
+        xs, ys = tracks[(layer, "X")], tracks[(layer, "Y")]
+        grids.append((layer, (MARGIN_X + xs[0]) % (xs[1] - xs[0]), xs[1] - xs[0],
+                      (MARGIN_Y + ys[0]) % (ys[1] - ys[0]), ys[1] - ys[0]))
+    pin_nets = []
+    for edge, name, (layer, x0, y0, x1, y1) in edge_pins(size, signals):
+        location = (MARGIN_X + (x0 + x1) / 2, die_height if edge == "north" else 0)
+        pin_nets.append((f"pin_{edge}_{layer}", layer, location, name,
+                         tuple(round(value * dbu) for value in (MARGIN_X + x0, MARGIN_Y + y0,
+                                                                MARGIN_X + x1, MARGIN_Y + y1))))
     nets = []
     for index, y in enumerate(free["M8"][:MAX_ALONG_NETS]):
         nets.append((f"along_{index}", "M8", "M8", (0, MARGIN_Y + y), (die_width, MARGIN_Y + y)))
@@ -218,7 +246,14 @@ def write_top(work, tech, size, supplies, free, tracks):
     with open(os.path.join(work, "top_plan.tcl"), "w") as out:
         out.write(f"set die {{0 0 {die_width:.3f} {die_height:.3f}}}\n")
         out.write(f"set block_origin {{{MARGIN_X} {MARGIN_Y}}}\n")
-        out.write(f"set track_pitch {second - first:.3f}\nset track_offset {first:.3f}\n")
+        out.write("set track_grids {\n")
+        for grid in grids:
+            out.write(f"  {{{grid[0]} {' '.join(f'{value:.3f}' for value in grid[1:])}}}\n")
+        out.write("}\n")
+        out.write("set pin_nets {\n")
+        for name, layer, location, pin, _ in pin_nets:
+            out.write(f"  {{{name} {layer} {{{location[0]:.3f} {location[1]:.3f}}} {pin}}}\n")
+        out.write("}\n")
         out.write("set routing_layers M5-M9\n")
         out.write("set crossing_nets {\n")
         for name, layer, _, start, end in nets:
@@ -236,7 +271,7 @@ def write_top(work, tech, size, supplies, free, tracks):
         for supply, pin in supply_pins.items():
             out.write(f"dict set supply_pins {supply} {{{' '.join(map(str, pin))}}}\n")
     block = tuple(units(value) for value in (MARGIN_X, MARGIN_Y, MARGIN_X + size[0], MARGIN_Y + size[1]))
-    return nets, block
+    return nets, pin_nets, block
 
 
 def run_router(router, script, env, log, timeout):
@@ -411,8 +446,8 @@ def inside(box, block):
     return box[0] < block[2] and block[0] < box[2] and box[1] < block[3] and block[1] < box[3]
 
 
-def check_net(checks, name, layer, pins, pieces, block, dbu):
-    """Pin to pin connection, layers over the block and that the route crosses it."""
+def check_net(checks, name, layer, pins, pieces, block, dbu, reach=None):
+    """Pin to pin connection, layers over the block and that the route crosses it or reaches its pin."""
     shapes = [shape for piece in pieces for shape in piece[0]]
     cuts = [cut for piece in pieces for cut in piece[1]]
     if not checks.expect(shapes, f"net {name} is not routed"):
@@ -438,15 +473,25 @@ def check_net(checks, name, layer, pins, pieces, block, dbu):
     checks.expect(len(pins) == 2 and root(0) == root(1), f"net {name} is open between its pins")
 
     over = [(layer_name, box) for layer_name, box in shapes if inside(box, block)]
-    wrong = [(layer_name, box) for layer_name, box in over if layer_name not in OVER_BLOCK]
+    wrong = [(layer_name, box) for layer_name, box in over
+             if layer_name not in OVER_BLOCK and not (reach and within(clip(box, block), reach))]
     wrong += [(layers[1], (x, y, x, y)) for layers, (x, y), _ in cuts
               if inside((x - 1, y - 1, x + 1, y + 1), block) and layers[1] not in OVER_BLOCK]
     first = " ".join(f"{value / dbu:g}" for value in wrong[0][1]) if wrong else ""
     checks.expect(not wrong, f"net {name} runs on {sorted({layer_name for layer_name, _ in wrong})} over the block, "
                              f"first at ({first}) um")
-    checks.expect(any(layer_name == layer for layer_name, _ in over),
-                  f"net {name} does not cross the block on {layer}")
+    if reach is None:
+        checks.expect(any(layer_name == layer for layer_name, _ in over),
+                      f"net {name} does not cross the block on {layer}")
     return sorted({layer_name for layer_name, _ in over})
+
+
+def clip(box, block):
+    return (max(box[0], block[0]), max(box[1], block[1]), min(box[2], block[2]), min(box[3], block[3]))
+
+
+def within(box, outer):
+    return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
 
 
 def read_drc(checks, path, label):
@@ -489,7 +534,7 @@ def main():
     # FREE TRACKS
     tech = read_tech(tech_lef)
     try:
-        size, supplies = read_lef(args.lef)
+        size, supplies, signals = read_lef(args.lef)
     except (OSError, ValueError) as error:
         checks.fail(f"LEF {args.lef}: {error}")
         return finish(checks, work)
@@ -507,10 +552,11 @@ def main():
     checks.say("")
 
     # TOP IN THE ROUTER
-    nets, block = write_top(work, tech, size, supplies, free, tracks)
+    nets, pin_nets, block = write_top(work, tech, size, supplies, signals, free, tracks)
     checks.say(f"Top: die {size[0] + 2 * MARGIN_X:.2f} x {size[1] + 2 * MARGIN_Y:.2f} um, fte at "
                f"({MARGIN_X}, {MARGIN_Y}), {sum(1 for net in nets if net[1] == 'M8')} nets west to east on M8 pins, "
-               f"{sum(1 for net in nets if net[1] == 'M7')} north to south on M7 pins")
+               f"{sum(1 for net in nets if net[1] == 'M7')} north to south on M7 pins, "
+               f"{len(pin_nets)} to edge pins of the block")
     for stale in ("abstract_shapes.txt", "top.def", "route_drc.rpt", "check_drc.rpt"):
         if os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
@@ -540,6 +586,12 @@ def main():
         pieces = routes.get(name, [])
         length = sum(max(box[2] - box[0], box[3] - box[1]) for piece in pieces for _, box in piece[0]) / tech["dbu"]
         checks.say(f"  {name:10s} pins on {layer}, {len(pieces):3d} pieces, {length:7.1f} um, over the block on {over}")
+    checks.say("Nets to edge pins of the block")
+    for name, layer, _, pin, box in pin_nets:
+        pieces = routes.get(name, [])
+        check_net(checks, name, layer, pins.get(name, []) + [(layer, box)], pieces, block, tech["dbu"], reach=box)
+        length = sum(max(box[2] - box[0], box[3] - box[1]) for piece in pieces for _, box in piece[0]) / tech["dbu"]
+        checks.say(f"  {name:12s} to {pin} on {layer}, {len(pieces)} pieces, {length:.1f} um")
 
     # DRC AND SUPPLY
     checks.say("")
