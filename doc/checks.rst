@@ -230,7 +230,10 @@ on M8 or M9, and have shapes on M8 and M9 for the supply pins only. The
 check counts the free M8 and M9 tracks over the block from the tracks of
 the routed DEF, the strap shapes of the LEF and the spacing table of the
 technology LEF, and lays one west-east net on each free M8 track and eight
-north-south nets, pinned on M7, across the free M9 bands. The margins north
+north-south nets, pinned on M7, across the free M9 bands. Four more nets
+lead from the die edge to a signal pin of the block, one on M5 and one on
+M7 at each long edge. The top takes the block's M5, M7, M8 and M9 tracks,
+shifted to its origin. The margins north
 and south are blocked on M6 and M8 but for a window at each north-south
 net, so a net can reach the far side only across the block. The top's own
 grid carries the block's M9 straps over the die and crosses M8 straps in
@@ -238,8 +241,9 @@ the margins.
 
 After global and detailed routing, the router's final report and its DRC
 check must hold no marker, and every report line must be read. From the
-top's DEF, each net must connect its two pins, cross the block on the layer
-that it was laid out for, and use only M8, M9 and V8 inside the outline.
+top's DEF, each net must connect its two pins and use only M8, M9 and V8
+inside the outline, but for the pin that it leads to. Each crossing net
+must cross the block on the layer that it was laid out for.
 The router's grid check must find every shape of ``VDD`` and ``VSS``
 connected, the block's pins included.
 

@@ -381,6 +381,13 @@ found every shape of ``VDD`` and ``VSS`` connected, the block's pins
 included. A seventh west-east net on the next track (y = 75.636 um) could
 not be routed.
 
+Four more nets run from the die edge to a signal pin of the block, one on
+M5 and one on M7 at each long edge, and the router reached each pin on its
+own layer from outside the outline, with no marker. That needs the top's
+M5 and M7 tracks to be the block's own, shifted to its origin. With the
+top's default tracks the router found no access point to the pins, so the
+chip must place the block with its M5 and M7 tracks on the chip's.
+
 Hand-off views
 --------------
 

@@ -23,9 +23,10 @@ and would obstruct any metal outside them. It found none:
 
 The new ``make check-abstract`` reads the LEF in KLayout and in a router
 session at a one-instance top, counts the free tracks and routes the top
-(*Project checks*, section Abstract at a top). We ran on commits
-2fbee49 and d81dcf5, with the layout of run 030 in the build folder and two
-router threads for the checks:
+(*Project checks*, section Abstract at a top). We ran the hand-off on
+commit d81dcf5 and the checks again on 6af6aee, which adds the nets to edge
+pins, with the layout of run 030 in the build folder and two router threads
+for the checks:
 
 .. code-block:: text
 
@@ -33,6 +34,25 @@ router threads for the checks:
    make check-handoff
    make test-check-abstract
    make test-check-handoff
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Abstract
+     - Release 1.0
+     - Run 039
+   * - Metal obstructed over the outline
+     - M1 to M9
+     - M1 to M7
+   * - Vias obstructed over the outline
+     - none
+     - V1 to V7
+   * - Tracks over the block open to the chip
+     - none
+     - 6 on M8, 3,448 on M9
+   * - ``make check-abstract``
+     - fails: obstructions on M8 and M9, global route stops
+     - passes: 18 nets, 0 markers, grid joined
 
 Free tracks
 -----------
@@ -59,9 +79,13 @@ Routed top
 
 .. code-block:: text
 
-   Top: die 389.14 x 100.14 um, fte at (8.0, 12.0), 6 nets west to east on M8 pins, 8 north to south on M7 pins
+   Top: die 389.14 x 100.14 um, fte at (8.0, 12.0), 6 nets west to east on M8 pins, 8 north to south on M7 pins, 4 to edge pins of the block
      along_0    pins on M8,   1 pieces,   388.9 um, over the block on ['M8']
      across_0   pins on M7,  11 pieces,   100.6 um, over the block on ['M9']
+     pin_north_M5 to pcs_rx_data[54] on M5, 1 pieces, 12.0 um
+     pin_north_M7 to pcs_tx_data[45] on M7, 1 pieces, 12.0 um
+     pin_south_M5 to serdes_rx_data[201] on M5, 1 pieces, 12.0 um
+     pin_south_M7 to trst_n on M7, 1 pieces, 12.0 um
    detailed route: 0 markers
    DRC check: 0 markers
    top grid VDD: pass
@@ -73,9 +97,8 @@ anything:
 
 - With open margins north and south, the router took most of the west-east
   nets, wholly or in part, round the block just outside its north edge on
-  M6 and M8.
-  The margins are now blocked on M6 and M8 as the neighbours would be,
-  with a window at each north-south net.
+  M6 and M8. The margins are now blocked on M6 and M8 as the neighbours
+  would be, with a window at each north-south net.
 - Blockages drawn at the block's edge took the outermost free track, since
   a wide blockage asks for 1.0 um of spacing like a strap. The blockages
   now stand 0.04 um off the block's edges and have the minimum M8 width as
@@ -84,6 +107,11 @@ anything:
 - The margin straps of the top grid shorted to those blockages in the
   router's DRC check (36 markers), which its route report had left out.
   The blockages now leave the straps 1.0 um of room.
+- Two nets to edge pins of the block (``pcs_rx_data[10]`` on M5 and
+  ``pcs_tx_data[50]`` on M7) stopped the router at once: no access point to
+  either pin, which lie off the top's default M5 and M7 tracks. With the
+  block's own tracks shifted to its origin, both routed straight down to
+  their pins. The check now sets those tracks and routes four such nets.
 
 Four trials were run by hand on the same top, outside the check:
 
@@ -99,8 +127,9 @@ Four trials were run by hand on the same top, outside the check:
        markers, most where the pins crowd the die edges, so the full count
        was not shown
    * - One M9 net on the first and last free track of each of the 17 bands
-     - routed with 0 markers, 32 nets straight on their track, 2 moved one
-       track inwards over the block
+     - global routing counts the gcells at the strap edges as full. With
+       congestion allowed, routed with 0 markers, 32 nets straight on their
+       track, 2 moved one track inwards over the block
    * - The top's M9 VDD straps moved 3 um east, off the block's straps
      - 0 DRC markers, and the grid check fails on VDD with the block's VDD
        pin unconnected
@@ -135,11 +164,11 @@ nets run straight on M7 over the block, each named
      - views written, LEF rewritten
      - 52.8 s
    * - ``make check-handoff``
-     - ABSTRACT CHECK PASS (1.2 s alone), HANDOFF CHECK PASS
-     - 33.1 s
+     - ABSTRACT CHECK PASS (0.8 s alone), HANDOFF CHECK PASS
+     - 29.4 s
    * - ``make test-check-abstract``
      - three cases fail as expected
-     - 3.1 s
+     - 2.6 s
    * - ``make test-check-handoff``
      - four cases fail as expected, on the new LEF
      - 39.8 s
@@ -150,7 +179,6 @@ Not checked
 - The router checked the top against the abstract only. No chip GDS was
   merged with the block's GDS and checked, so the V8 spacing argument of
   the integration notes rests on the via sizes of the DEF.
-- No chip wire was routed to the block's edge pins on M5 and M7, which lie
-  inside the obstructed outline.
+- Chip wires were routed to four edge pins only, one a layer and edge.
 - The IR drop of a chip grid joined this way was not computed.
 - The M9 figure was shown at the band edges, not with every track filled.
