@@ -84,3 +84,10 @@ reason = "every other register has a synchronous reset from the last stage of it
 top = "fte_tb"
 files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv"]
 plusargs = ["+test=timeout"]
+
+# The twelve bench runs are at their limit, so the LTAP pair, two LTAP writes
+# that reach the lane three RCLK edges apart, runs here.
+[[extra_bench]]
+top = "fte_tb"
+files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv"]
+plusargs = ["+test=ltap_pair"]

@@ -2258,6 +2258,47 @@ module fte_tb;
     wait_rx_down();
   endtask
 
+  // LTAP PAIR
+  // Two writes of LTAP[0] reach RCLK three edges apart. RCLK stops while both
+  // are sent, runs three edges to take the first image and stops again while
+  // the second one crosses, so the controller changes slot 0 again in the
+  // cycle after it applied the first write. Every word must come out as the
+  // model gives it, with one of the written entries in force.
+  localparam int PAIR_WORD = 40;
+
+  task automatic test_ltap_pair();
+    logic [32*2*SLOTS_MAX-1:0] images [2];
+    power_up();
+    bring_up("ltap_pair", "", 1, 0);
+    $readmemh("tests/cases/bench/ltap_pair.taps", images);
+    wait_rx_word(PAIR_WORD);
+
+    // both writes wait in MCLK
+    @(posedge rclk);
+    rclk_held = 1;
+    reg_write(REG_LTAP, images[0][30:0]);
+    repeat (8) @(negedge mclk);
+    reg_write(REG_LTAP, images[1][30:0]);
+    repeat (16) @(negedge mclk);
+
+    // the first image is taken at the third edge
+    rclk_held = 0;
+    repeat (3) @(posedge rclk);
+    rclk_held = 1;
+    repeat (16) @(negedge mclk);
+    rclk_held = 0;
+
+    wait_rx_word(rx_words - RX_TAIL);
+    reg_check(REG_LSLOT, images[1][30:0]);
+    state_check(REG_LSLOT, ST_LSLOT);
+    if (rx_compared < rx_words - RX_TAIL - REFILL - 2 * RX_LATENCY) begin
+      fail($sformatf("only %0d receive words were compared", rx_compared));
+    end
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2291,6 +2332,7 @@ module fte_tb;
       "review": test_review();
       "packets": test_packets();
       "timeout": test_timeout();
+      "ltap_pair": test_ltap_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(negedge mclk);

@@ -67,11 +67,12 @@ class Echo:
 
 
 def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(), echoes=(),
-                   noise=0.0, seed=1, partner_loop=False, amplitude=None, given=None):
+                   noise=0.0, seed=1, partner_loop=False, amplitude=None, given=None, writes=None):
     """Run the receive model over a generated channel, or over the given sample words.
 
     amplitude is the channel's level unit, which may differ from the LEVEL
-    register that the slicer uses.
+    register that the slicer uses. writes maps a word to the LTAP entries
+    written for it.
     """
     rng = random.Random(seed)
     amplitude = level if amplitude is None else amplitude
@@ -112,6 +113,8 @@ def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
                     x += rng.gauss(0.0, noise)
                 samples.append(max(-128, min(127, int(round(x)))))
 
+        if writes and w in writes:
+            lane.set_manual(writes[w])
         decisions, _ = lane.word(samples)
         partner_history.append(list(lane.partner_slots))
         samples_out.append(fm.pack_samples(samples))
@@ -129,10 +132,10 @@ def receive_stream(words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
 
 def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps=(),
                  echoes=(), noise=0.0, seed=1, partner_loop=False, bins=(), state=False, amplitude=None,
-                 given=None):
+                 given=None, writes=None):
     """Run the receive model over a generated channel, or given samples, and write its files."""
     lane, ltap_words, samples_out, decisions_out, state_out = receive_stream(
-        words, level, epoch, ctrl, ltaps, echoes, noise, seed, partner_loop, amplitude, given)
+        words, level, epoch, ctrl, ltaps, echoes, noise, seed, partner_loop, amplitude, given, writes)
     epochs = list(range(max(0, (words - fm.REFILL) // lane.epoch_words)))
     bins_out = []
     for e in epochs:
@@ -562,6 +565,33 @@ def build():
                  echoes=manual_echoes, noise=1.5, seed=71, state=True)
     transmit_case("basic_tx", 1400, [(1, 100, 31), (1, 611, -32), (1, 250, 6)],
                   [(1, 101, 30), (1, 611, -32), (1, 250, 6)], seed=72)
+
+    # LTAP pair: slot 0 written twice during operation, from disabled to a tap at
+    # 150 with c = 0, then to a tap at 237 that cancels the channel's echo. The
+    # echo of 10 stays below the slicer's margin of A = 32 with any of the three
+    # entries in force, so the decisions are the symbols sent whichever word
+    # each write takes effect at. A tap at 150 with c = 10, a mix of the two
+    # writes, changes them within two words.
+    pair_words = 160 + TAIL
+    pair_echoes = [Echo(237, 10.0)]
+    pair_images = [[(1, 150, 8)], [(1, 237, 10 * 16)]]
+
+    def pair_run(writes):
+        return receive_stream(pair_words, ctrl=0x1, echoes=pair_echoes, seed=75, writes=writes)[3]
+
+    pair_decisions = pair_run(None)
+    for first, second in ((44, 47), (30, 31), (60, 90), (100, 101)):
+        assert pair_run({first: pair_images[0], second: pair_images[1]}) == pair_decisions, (first, second)
+    mixed = pair_run({44: pair_images[0], 46: [(1, 150, 10 * 16)], 48: pair_images[1]})
+    assert mixed[46:48] != pair_decisions[46:48]
+    receive_case("ltap_pair", pair_words, ctrl=0x1, echoes=pair_echoes, seed=75, state=True,
+                 writes={44: pair_images[0], 47: pair_images[1]})
+    rows = []
+    for image in pair_images:
+        entries = [fm.ltap_word(*t) for t in image]
+        entries += [0] * (2 * SLOTS_MAX - len(entries))
+        rows.append(sum(value << (32 * n) for n, value in enumerate(entries)))
+    write_hex("ltap_pair.taps", rows, 80)
 
     # review: a neighbour move from 300 to 301
     def drift(w):
