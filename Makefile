@@ -158,12 +158,13 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 	@$(call equiv_verdict,$@)
 
 # MUTANT PROOFS
-# The four mutants that the sign-off left alive, each against its own unit
-# from reset, with the unchanged units and a mutant that the bench catches as
-# controls. The verdict fails on any case that ends otherwise than expected,
-# and on one left without an answer.
+# The four mutants that the sign-off of run 031 left alive, each against its
+# own unit from reset, with the unchanged units and a mutant that the bench
+# catches as controls. The verdict fails on any case that ends otherwise than
+# expected, and on one left without an answer.
 MUTANT_CASES := canceler-unchanged seq-unchanged 95 103 108 109 104 \
-  95-open 95-settled-open 104-settled-open 109-open
+  95-open 95-settled-open 104-settled-open 109-open \
+  95-settled-frames 95-settled-once-frames 104-settled-once-frames
 MUTANT_DIR := build/mutant-proofs
 MUTANT_OPEN_WALL ?= 900
 
@@ -187,6 +188,19 @@ $(MUTANT_DIR)/%-open/status: rtl/fte_pkg.sv rtl/rx_canceler.sv rtl/rx_seq.sv pro
 	  case "$$(cat $(@D)/open/proof/status 2>/dev/null | cut -d' ' -f1)" in \
 	    PASS) echo 0 ;; FAIL) echo 1 ;; *) echo 2 ;; esac > $@; \
 	  echo "$*-open: $$(tail -1 $(@D)/open.log)"
+
+# The unrolled cases run the same miter through Yosys and ABC and keep 0 for
+# no difference in their cycles, 1 for one found and 2 for anything else.
+$(MUTANT_DIR)/%-frames/status: rtl/fte_pkg.sv rtl/rx_canceler.sv rtl/rx_seq.sv proofs/mutants.py \
+    proofs/rx_canceler_seen.sv
+	python3 proofs/mutants.py prepare $*-frames --dir $(MUTANT_DIR)
+	@start=$$(date +%s); \
+	  (cd $(@D)/open && timeout $(MUTANT_OPEN_WALL) yosys -q -l model.log -s proof.ys && \
+	    TMPDIR=/tmp timeout $(MUTANT_OPEN_WALL) yosys-abc -f proof.abc) > $(@D)/open.log 2>&1 || true; \
+	  echo $$(( $$(date +%s) - start )) > $(@D)/seconds; \
+	  if grep -q '^UNSATISFIABLE' $(@D)/open.log; then echo 0; \
+	  elif grep -q '^SATISFIABLE' $(@D)/open.log; then echo 1; else echo 2; fi > $@; \
+	  echo "$*-frames: $$(grep -E '^(UN)?SATISFIABLE' $(@D)/open.log | tail -1)"
 
 # CHECKS
 # The sign-off command empties its output folder, so every run gets one of

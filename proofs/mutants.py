@@ -47,12 +47,69 @@ CASES = {
 # The same pairs as a miter for SymbiYosys, bounded, where a counterexample is
 # wanted with every signal in its trace, or where the checker gave no answer.
 # Its depth counts the cycles from power-up, the reset's included.
+#
+# The frames cases unroll the same miter in ABC for depth cycles and sweep it
+# for equal nodes before the SAT call, so the two copies merge wherever their
+# logic agrees. SymbiYosys's engines, which leave that to the solver, gave no
+# answer beyond cycle 7 of the settled form. The once cases hold rst low after
+# the first RESET_EDGES edges.
 OPEN_CASES = {
     "95-open": dict(case="95", depth=8, expect="different"),
     "95-settled-open": dict(case="95-settled", depth=7, expect="no difference"),
     "104-settled-open": dict(case="104-settled", depth=7, expect="different"),
     "109-open": dict(case="109", depth=12, expect="different"),
+    "95-settled-frames": dict(case="95-settled", depth=7, expect="no difference"),
+    "95-settled-once-frames": dict(case="95-settled", depth=24, expect="no difference", once=True),
+    "104-settled-once-frames": dict(case="104-settled", depth=8, expect="different", once=True),
 }
+
+# The model steps of SymbiYosys's AIGER flow. Registers that no reset sets
+# are free at power-up, and bits that nothing drives are free in every cycle.
+FRAMES_MODEL = """read_slang --top proof {files}
+prep -top proof
+hierarchy -smtcheck
+scc -select
+simplemap
+select -clear
+memory_nordff
+async2sync
+chformal -assume -early
+opt_clean
+formalff -setundef -clk2ff -ff2anyinit -hierarchy
+chformal -live -fair -cover -remove
+opt_clean
+check
+setundef -undriven -anyseq
+opt -fast
+opt_clean
+delete */t:$print
+hierarchy -simcheck
+formalff -assume
+flatten
+setundef -undriven -anyseq
+setattr -unset keep
+delete -output
+opt -full
+techmap
+opt -fast
+memory_map -formal
+formalff -clk2ff -ff2anyinit
+simplemap
+dffunmap
+aigmap
+opt_clean
+write_aiger -I -B -zinit proof.aig
+"""
+
+FRAMES_CHECK = """read_aiger proof.aig
+fold
+strash
+frames -F {depth} -i
+strash
+fraig
+orpos
+dsat
+"""
 
 RESET_EDGES = 4
 
@@ -117,8 +174,24 @@ def prepare(case, folder):
         "\n".join(f"golden/{Path(s).name}" for s in case_sources(case)) + "\n")
 
 
+# WHOLE DESIGN
+def tree(case, folder):
+    """Every RTL file with the case's mutation, and the bench's file list on them."""
+    if folder.exists():
+        shutil.rmtree(folder)
+    (folder / "rtl").mkdir(parents=True)
+    for source in sorted((ROOT / "rtl").glob("*.sv")):
+        shutil.copy(source, folder / "rtl" / source.name)
+    mutation = CASES[case]["mutation"]
+    if mutation:
+        mutate(folder / mutation[0], mutation)
+    lines = (ROOT / "tb" / "bench.f").read_text().split("\n")
+    lines = [f"{folder}/{line}" if line.startswith("rtl/") else line for line in lines]
+    (folder / "bench.f").write_text("\n".join(lines))
+
+
 # MITER
-def miter(folder, case, depth):
+def miter(folder, case, depth, once=False):
     """A top with both copies on shared inputs, held in reset for the first
     RESET_EDGES edges, with an assertion on every output from then on."""
     top = (folder / "top.txt").read_text().strip()
@@ -147,7 +220,8 @@ def miter(folder, case, depth):
     lines.append(");")
     lines.append("  logic [2:0] edges = '0;")
     lines.append(f"  always_ff @(posedge clk) if (edges != 3'd{RESET_EDGES}) edges <= edges + 1'b1;")
-    lines.append(f"  logic unit_rst;\n  assign unit_rst = rst || edges != 3'd{RESET_EDGES};")
+    held = "" if once else "rst || "
+    lines.append(f"  logic unit_rst;\n  assign unit_rst = {held}edges != 3'd{RESET_EDGES};")
     for side, module in (("golden", top), ("mutant", f"{top}_mutant")):
         for name, w in outputs:
             lines.append(f"  logic {width(w)}{side}_{name};")
@@ -160,6 +234,8 @@ def miter(folder, case, depth):
     (open_folder / "proof.sv").write_text("\n".join(lines) + "\n")
     files.append("proof.sv")
 
+    (open_folder / "proof.ys").write_text(FRAMES_MODEL.format(files=" ".join(files)))
+    (open_folder / "proof.abc").write_text(FRAMES_CHECK.format(depth=depth))
     (open_folder / "proof.sby").write_text(
         f"[options]\nmode bmc\ndepth {depth}\n\n[engines]\nsmtbmc yices\n\n[script]\n"
         f"read_slang --top proof {' '.join(files)}\nprep -top proof\n\n[files]\n"
@@ -288,16 +364,20 @@ def verdict(folder, cases):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["prepare", "verdict"])
+    parser.add_argument("step", choices=["prepare", "tree", "verdict"])
     parser.add_argument("cases", nargs="+", choices=sorted(CASES) + sorted(OPEN_CASES))
     parser.add_argument("--dir", type=Path, required=True)
     args = parser.parse_args()
+    if args.step == "tree":
+        for case in args.cases:
+            tree(case, args.dir / case)
+        return 0
     if args.step == "prepare":
         for case in args.cases:
             if case in OPEN_CASES:
                 spec = OPEN_CASES[case]
                 prepare(spec["case"], args.dir / case)
-                miter(args.dir / case, spec["case"], spec["depth"])
+                miter(args.dir / case, spec["case"], spec["depth"], spec.get("once", False))
             else:
                 prepare(case, args.dir / case)
         return 0
