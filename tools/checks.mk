@@ -26,9 +26,11 @@ XCHECK_SEEDS ?= 1 2 3 4
 XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
-  check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract
+  check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
+  check-ltap-pair
 
-checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout
+checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout \
+  check-ltap-pair
 
 # FOUR-STATE RESET CHECK
 # Four-state runs find registers that no reset reaches. A clock gate whose
@@ -71,6 +73,21 @@ check-timeout:
 	fi; \
 	grep '^NOTE.*answered with code' $$log; \
 	echo "bin-read time-out: $$verdict"
+
+# LTAP PAIR
+# Two LTAP writes reach the lane three RCLK edges apart, the second in the
+# cycle after the first is applied. Every word is compared with the model.
+check-ltap-pair:
+	@mkdir -p $(CHECK_WORK)/ltap_pair
+	@log=$(CHECK_WORK)/ltap_pair/bench.log; \
+	timeout 900 $(CHECK_SIM) -f $(CHECK_BENCH_LIST) --top fte_tb --seed 1 +test=ltap_pair > $$log 2>&1; \
+	code=$$?; verdict=$$(tail -n 1 $$log); \
+	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	  grep -m 4 '^ERROR' $$log; \
+	  echo "LTAP pair: FAIL (code $$code) $$verdict, see $$log"; exit 1; \
+	fi; \
+	grep '^SUMMARY.*receive words' $$log; \
+	echo "LTAP pair: $$verdict"
 
 # SLVT SHARE
 check-slvt:
@@ -202,6 +219,11 @@ check-cases:
 	$(call expect,fail,power_garbled_annotation,$(call POWER_CASE,garbled_annotation))
 	$(call expect,fail,power_build_crash,$(call POWER_RUN,false,power_build_crash))
 	$(call expect,fail,power_build_hang,$(call POWER_RUN,sh -c "sleep 600",power_build_hang))
+	@python3 proofs/mutants.py tree 109 --dir $(CASE_LOGS)/mutants
+	$(call expect,fail,ltap_pair_mutant_109,$(MAKE) --no-print-directory -f tools/checks.mk check-ltap-pair \
+	  CHECK_BENCH_LIST=$(CASE_LOGS)/mutants/109/bench.f CHECK_WORK=$(CASE_LOGS)/ltap_pair_109)
+	@grep -q "ERROR .*pcs_rx_data word" $(CASE_LOGS)/ltap_pair_mutant_109.log || \
+	  { echo "not reported: pcs_rx_data against the model"; exit 1; }
 
 # HAND-OFF VIEWS
 # Each corner's views are read back in a router session of its own, at a
