@@ -278,7 +278,8 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 # The targets of tools/checks.mk are written for the plain shell, without
 # -e and pipefail, so they run in a make of their own.
 CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
-  check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract
+  check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract \
+  check-ltap-pair
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)
@@ -325,7 +326,7 @@ ci-flow: groute ir check-floorplan test-check-floorplan check-constraints check-
   test-flow-checks early
 
 ci-checks: $(BUILD)/netlist/placed.v
-	@$(CHECKS) check-xcheck check-slvt check-scan check-cases check-timeout CHECK_NETLIST=$<
+	@$(CHECKS) check-xcheck check-slvt check-scan check-cases check-timeout check-ltap-pair CHECK_NETLIST=$<
 
 clean:
 	rm -rf $(BUILD) build/be build/signoff-early build/ci build/checks
