@@ -7,7 +7,9 @@ scripts of our own. A sixth script checks the routed clock trunks against
 *Ubrique-FTE clocking*. One behaviour of the packet port, the bin-read
 time-out, takes too long for gate simulation to repeat. The sign-off
 command runs it as an extra bench for coverage and mutants only, and a
-seventh target runs that testbench test alone with its own verdict. Each script prints a table, ends with a
+seventh target runs that testbench test alone with its own verdict. An
+eighth runs the testbench test of two ``LTAP`` writes that reach the lane
+three RCLK edges apart, which the sign-off also runs as an extra bench. Each script prints a table, ends with a
 ``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing or
 unreadable input, a line
 that a script cannot read, a crash or a time-out is a failure, never a pass.
@@ -57,6 +59,12 @@ that a script cannot read, a crash or a time-out is a failure, never a pass.
      - code 2 taken 2^20 + 2 to 2^20 + 64 MCLK cycles after the read
      - RTL
      - ``check-timeout``
+   * - LTAP pair
+     - receive words and ``LSLOT[0]`` around two ``LTAP`` writes three RCLK
+       edges apart
+     - every word as the model gives it
+     - RTL
+     - ``check-ltap-pair``
 
 The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
 includes. Inputs are taken from ``build/flow/`` and can be given on the
@@ -299,3 +307,27 @@ With the scratch RTL below, the check failed each time (run 032).
      - no response in 2^20 + 64 MCLK cycles
    * - reply taken without its tag compared
      - the second read answered with the late reply's value, from the wrong epoch
+
+LTAP pair
+---------
+
+A changed ``LTAP`` entry is loaded on a word boundary a few cycles after it
+arrives in RCLK, with its delay and coefficient together (*Ubrique-FTE
+specification*, Canceler and Placement controller). The testbench test
+``ltap_pair`` sends two writes of ``LTAP[0]`` with RCLK stopped, lets RCLK
+run for the three edges that load the first image and stops it again while
+the second one crosses. The controller then changes slot 0 again in the
+cycle after it applied the first write, which RCLK running continuously
+cannot bring about. Every receive word is compared with the model, and
+``LSLOT[0]`` must read the second entry at the end. The case is made so
+that any word at which either write takes effect gives the same output, and
+a tap with the coefficient of one write at the delay of the other does not
+(run 038).
+
+``make check-ltap-pair`` runs the test in the simulator from ``tb/bench.f``
+and passes only when the log ends with ``BENCH PASS``. ``make check-cases``
+runs it on a copy of the RTL with mutation 109 of the sign-off
+(``proofs/mutants.py tree 109``) and requires it to fail with a
+``pcs_rx_data`` mismatch. Like the time-out test it is an extra bench of the
+sign-off configuration, so coverage and mutants include it and gate
+simulation does not.

@@ -310,6 +310,17 @@ router's marker count.
      - 16,758
      - same layout as run 030 bit for bit; SIGNOFF PASS in make signoff and
        with the release bars on commit 09eadfe; tag v1.0
+   * - 038
+     - 3
+     - bench test and bounded checks of the surviving mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 109 killed by the LTAP pair test; 95 bounded to 24 cycles with the
+       reset held once
    * - 039
      - 3
      - hand-off views and a one-instance top routed across the abstract
