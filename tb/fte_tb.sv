@@ -2299,6 +2299,80 @@ module fte_tb;
     wait_rx_down();
   endtask
 
+  // APPLY AGAINST A SEARCH RISE
+  // CTRL.search rises once an attempt, at a word swept across the apply of a
+  // pass. The slots emptied by the rise must read as the empty slots after a
+  // reset, and the manual taps must be in force again once search falls.
+  // An empty slot must read enable 0, delay 0 and coefficient 0. The RTL as
+  // built reads delay 100 there (run 041), which fails the test right after
+  // the reset; the reading after the reset is then taken as the empty one,
+  // so that a stale delay after a search rise is reported apart from it.
+  // A CTRL write issued APPLY_LEAD words ahead of an apply word reaches the
+  // controller two cycles before that word (measured in run 041). The
+  // attempts sweep 4 words either side, since the synchronizers move it.
+  localparam int APPLY_ATTEMPTS = 16;
+  localparam int APPLY_LEAD = 16;
+
+  task automatic check_lslots(string when, logic [31:0] expect_slots [TAPS]);
+    int tags [TAPS];
+    for (int k = 0; k < TAPS; k++) begin
+      read_request(REG_LSLOT + 8'(k), EXPECT_NONE, '0, 0, tags[k]);
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      wait_request(tags[k]);
+      if (requests[tags[k]].done && requests[tags[k]].data0[30:0] !== expect_slots[k][30:0]) begin
+        fail($sformatf("LSLOT[%0d] %s reads en %0d d %0d cfull 0x%03h, expected en %0d d %0d cfull 0x%03h",
+                       k, when, requests[tags[k]].data0[30], requests[tags[k]].data0[25:16],
+                       requests[tags[k]].data0[11:0], expect_slots[k][30], expect_slots[k][25:16],
+                       expect_slots[k][11:0]));
+      end
+    end
+  endtask
+
+  task automatic test_apply();
+    logic [31:0] empty [TAPS];
+    logic [31:0] manual [TAPS];
+    int apply_word;
+    int rise_word;
+    int rx_before;
+
+    power_up();
+    repeat (3) @(negedge mclk);
+    for (int k = 0; k < TAPS; k++) begin
+      reg_read(REG_LSLOT + 8'(k), empty[k]);
+      if (empty[k][30:0] !== '0) begin
+        fail($sformatf("LSLOT[%0d] after the reset reads en %0d d %0d cfull 0x%03h, expected an empty slot, all 0",
+                       k, empty[k][30], empty[k][25:16], empty[k][11:0]));
+      end
+    end
+
+    bring_up("apply", "", 1, 0);
+    for (int k = 0; k < TAPS; k++) begin
+      manual[k] = rx_cfg[RC_LTAP + k];
+    end
+    wait_rx_word(REFILL + 1);
+    rx_before = rx_compared;
+    for (int attempt = 0; attempt < APPLY_ATTEMPTS; attempt++) begin
+      apply_word = REFILL + rx_epoch_words * (2 * attempt + 1) + 3 * 32;
+      rise_word = apply_word - APPLY_LEAD + attempt % 8 - 4;
+      check_lslots($sformatf("before attempt %0d", attempt), manual);
+      wait_rx_word(rise_word);
+      reg_write(REG_CTRL, CTRL_RX | CTRL_SEARCH);
+      wait_rx_word(apply_word + 64);
+      check_lslots($sformatf("after the search rise of attempt %0d (word %0d, apply word %0d)", attempt,
+                             rise_word, apply_word), empty);
+      reg_write(REG_CTRL, CTRL_RX);
+      wait_rx_word(apply_word + 192);
+    end
+
+    if (rx_compared - rx_before < APPLY_ATTEMPTS * 2 * rx_epoch_words) begin
+      fail($sformatf("only %0d receive words compared", rx_compared - rx_before));
+    end
+    reg_write(REG_CTRL, '0);
+    rx_mode = RX_OFF;
+    wait_rx_down();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2333,6 +2407,7 @@ module fte_tb;
       "packets": test_packets();
       "timeout": test_timeout();
       "ltap_pair": test_ltap_pair();
+      "apply": test_apply();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(negedge mclk);

@@ -27,9 +27,11 @@ RX_PREFIX = 1               # receive prefix symbol
 TX_PREFIX = 3               # transmit prefix symbol, never a zero output
 PARTNER_DELAY = 64          # words from a partner slot change to its effect on the channel
 BIN_LIST_MAX = 16
+BIN_EPOCHS_MAX = 16         # epochs of bins kept, as in the testbench
 TAIL = 200                  # words beyond the last check, see RX_TAIL in the testbench
 SWEEP_ROUNDS = 50           # one enable per residue of d mod 50
 SWEEP_WORDS = 52
+APPLY_ATTEMPTS = 16         # search rises of the apply case, see APPLY_ATTEMPTS in the testbench
 OWN_SUFFIXES = {".cfg", ".rx", ".dec", ".bins", ".state", ".tx", ".outa", ".outb", ".pin", ".pout", ".taps"}
 
 
@@ -136,7 +138,7 @@ def receive_case(name, words, level=32, epoch=epoch_register(2), ctrl=0x1, ltaps
     """Run the receive model over a generated channel, or given samples, and write its files."""
     lane, ltap_words, samples_out, decisions_out, state_out = receive_stream(
         words, level, epoch, ctrl, ltaps, echoes, noise, seed, partner_loop, amplitude, given, writes)
-    epochs = list(range(max(0, (words - fm.REFILL) // lane.epoch_words)))
+    epochs = list(range(min(BIN_EPOCHS_MAX, max(0, (words - fm.REFILL) // lane.epoch_words))))
     bins_out = []
     for e in epochs:
         for acc_dec, acc_err in lane.final_bins(e):
@@ -637,6 +639,21 @@ def build():
     # review: a clean stream after stale bins
     lane = receive_case("clean", fm.REFILL + 3 * 128 + 60 + TAIL, ctrl=search_track, noise=2.0, seed=91, state=True)
     assert not placed_delays(lane)
+
+    # apply: CTRL.search toggles against manual taps of one LSB. Each tap moves
+    # y by at most 3, less than any sample's distance to a slicer threshold, so
+    # the decisions are the same whatever word the toggles take effect at.
+    apply_taps = [(1, 237, 16), (1, 611, -16), (1, 350, 16), (1, 420, 16), (1, 500, -16)][:TAPS]
+    apply_epoch = epoch_register(3)
+    apply_words = fm.REFILL + 256 * (2 * APPLY_ATTEMPTS + 2) + TAIL
+    receive_case("apply", apply_words, epoch=apply_epoch, ctrl=0x1, ltaps=apply_taps, noise=1.0, seed=141)
+    _, _, samples, with_taps, _ = receive_stream(apply_words, epoch=apply_epoch, ctrl=0x1, ltaps=apply_taps,
+                                                 noise=1.0, seed=141)
+    lane, _, _, searching, _ = receive_stream(apply_words, epoch=apply_epoch, ctrl=0x1 | 0x4, noise=1.0, seed=141)
+    assert with_taps == searching and not placed_delays(lane)
+    margin = min(min(abs(x - edge), abs(x - edge + 1)) for word in samples[fm.REFILL:]
+                 for x in fm.unpack_samples(word) for edge in (-64, 0, 64))
+    assert margin > 3 * TAPS, margin
 
     packet_case("packets", 160, seed=101)
 
