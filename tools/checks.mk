@@ -27,10 +27,10 @@ XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
   check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair
+  check-ltap-pair check-apply check-apply-109 check-empty-slots
 
 checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout \
-  check-ltap-pair
+  check-ltap-pair check-apply check-empty-slots
 
 # FOUR-STATE RESET CHECK
 # Four-state runs find registers that no reset reaches. A clock gate whose
@@ -88,6 +88,36 @@ check-ltap-pair:
 	fi; \
 	grep '^SUMMARY.*receive words' $$log; \
 	echo "LTAP pair: $$verdict"
+
+# APPLY AGAINST A SEARCH RISE
+# bench_verdict NAME LOG FILES TEST: one bench run of a test and its verdict
+define bench_verdict
+log=$(2); \
+timeout 900 $(CHECK_SIM) -f $(3) --top fte_tb --seed 1 +test=$(4) > $$log 2>&1; \
+code=$$?; verdict=$$(tail -n 1 $$log); \
+grep '^ERROR' $$log | head -6; \
+if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+  echo "$(1): FAIL (code $$code) $$verdict, see $$log"; exit 1; \
+fi; \
+echo "$(1): $$verdict"
+endef
+
+check-apply:
+	@mkdir -p $(CHECK_WORK)/apply
+	@$(call bench_verdict,search rise against an apply,$(CHECK_WORK)/apply/bench.log,$(CHECK_BENCH_LIST),apply)
+
+# The same run with mutant 109 in a copy of rx_seq. It is expected to pass,
+# because the repeated apply puts the emptied slots' delay right.
+check-apply-109:
+	@mkdir -p $(CHECK_WORK)/apply
+	@python3 proofs/mutants.py tree 109 --dir $(CHECK_WORK)/apply/mutants
+	@$(call bench_verdict,search rise against an apply with mutant 109,$(CHECK_WORK)/apply/109.log,$(CHECK_WORK)/apply/mutants/109/bench.f,apply)
+
+# EMPTY SLOTS
+# Every local slot after a reset must read enable 0, delay 0, coefficient 0.
+check-empty-slots:
+	@mkdir -p $(CHECK_WORK)/empty_slots
+	@$(call bench_verdict,empty slots after a reset,$(CHECK_WORK)/empty_slots/bench.log,$(CHECK_BENCH_LIST),empty_slots)
 
 # SLVT SHARE
 check-slvt:
