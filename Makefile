@@ -279,7 +279,7 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 # -e and pipefail, so they run in a make of their own.
 CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
   check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair
+  check-ltap-pair check-apply check-apply-109 check-empty-slots
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)
@@ -293,7 +293,7 @@ $(CHECK_TARGETS):
 # modes, and the project's own checks of the routed design.
 signoff: gds
 	$(SIGNOFF) --out build/signoff | tee build/signoff.log
-	@$(CHECKS) checks
+	@$(CHECKS) -k checks
 
 # CONTINUOUS INTEGRATION
 # Each step runs once the one before it has passed. The checks of a routed

@@ -2303,10 +2303,9 @@ module fte_tb;
   // CTRL.search rises once an attempt, at a word swept across the apply of a
   // pass. The slots emptied by the rise must read as the empty slots after a
   // reset, and the manual taps must be in force again once search falls.
-  // An empty slot must read enable 0, delay 0 and coefficient 0. The RTL as
-  // built reads delay 100 there (run 041), which fails the test right after
-  // the reset; the reading after the reset is then taken as the empty one,
-  // so that a stale delay after a search rise is reported apart from it.
+  // An empty slot reads delay 100 where the specification gives 0, which the
+  // test empty_slots reports, so the reading after the reset is taken as the
+  // empty one here.
   // A CTRL write issued APPLY_LEAD words ahead of an apply word reaches the
   // controller two cycles before that word (measured in run 041). The
   // attempts sweep 4 words either side, since the synchronizers move it.
@@ -2340,9 +2339,8 @@ module fte_tb;
     repeat (3) @(negedge mclk);
     for (int k = 0; k < TAPS; k++) begin
       reg_read(REG_LSLOT + 8'(k), empty[k]);
-      if (empty[k][30:0] !== '0) begin
-        fail($sformatf("LSLOT[%0d] after the reset reads en %0d d %0d cfull 0x%03h, expected an empty slot, all 0",
-                       k, empty[k][30], empty[k][25:16], empty[k][11:0]));
+      if (empty[k][30] !== 1'b0 || empty[k][11:0] !== '0) begin
+        fail($sformatf("LSLOT[%0d] after the reset reads 0x%08h, not an empty slot", k, empty[k]));
       end
     end
 
@@ -2371,6 +2369,22 @@ module fte_tb;
     reg_write(REG_CTRL, '0);
     rx_mode = RX_OFF;
     wait_rx_down();
+  endtask
+
+  // EMPTY SLOTS
+  // After a reset and before any search, every local slot is empty and must
+  // read enable 0, delay 0 and coefficient 0.
+  task automatic test_empty_slots();
+    logic [31:0] slot;
+    power_up();
+    repeat (3) @(negedge mclk);
+    for (int k = 0; k < TAPS; k++) begin
+      reg_read(REG_LSLOT + 8'(k), slot);
+      if (slot[30:0] !== '0) begin
+        fail($sformatf("LSLOT[%0d] after the reset reads en %0d d %0d cfull 0x%03h, expected 0",
+                       k, slot[30], slot[25:16], slot[11:0]));
+      end
+    end
   endtask
 
   // MAIN
@@ -2408,6 +2422,7 @@ module fte_tb;
       "timeout": test_timeout();
       "ltap_pair": test_ltap_pair();
       "apply": test_apply();
+      "empty_slots": test_empty_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(negedge mclk);
