@@ -27,7 +27,7 @@ XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
   check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair check-apply check-apply-109 check-empty-slots
+  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window
 
 checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout \
   check-ltap-pair check-apply check-empty-slots
@@ -118,6 +118,25 @@ check-apply-109:
 check-empty-slots:
 	@mkdir -p $(CHECK_WORK)/empty_slots
 	@$(call bench_verdict,empty slots after a reset,$(CHECK_WORK)/empty_slots/bench.log,$(CHECK_BENCH_LIST),empty_slots)
+
+# SLOTS AROUND A REQUESTED APPLY
+# Every bench run with proofs/apply_window.sv bound into fte. The bench's own
+# verdict is not judged here, only the window line and the exit code.
+WINDOW_TESTS ?= workload r1 r2 r3 r4 r5 r6 r7 r8 resets review packets apply
+
+apply-window:
+	@mkdir -p $(CHECK_WORK)/apply_window
+	@status=0; \
+	for test in $(WINDOW_TESTS); do \
+	  log=$(CHECK_WORK)/apply_window/$$test.log; \
+	  timeout 900 $(CHECK_SIM) -f $(CHECK_BENCH_LIST) proofs/apply_window.sv --top fte_tb --seed 1 \
+	    +test=$$test > $$log 2>&1; \
+	  code=$$?; line=$$(grep -a '^APPLY WINDOW: [0-9]' $$log); \
+	  if [ $$code -ne 0 ] || [ -z "$$line" ] || ! echo "$$line" | grep -q ' 0 with a slot change'; then \
+	    echo "$$test: FAIL (code $$code) $$line, see $$log"; status=1; \
+	  else echo "$$test: $$line"; fi; \
+	done; \
+	exit $$status
 
 # SLVT SHARE
 check-slvt:
