@@ -279,7 +279,7 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 # -e and pipefail, so they run in a make of their own.
 CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
   check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair check-apply check-apply-109 check-empty-slots
+  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)
