@@ -9,7 +9,10 @@ time-out, takes too long for gate simulation to repeat. The sign-off
 command runs it as an extra bench for coverage and mutants only, and a
 seventh target runs that testbench test alone with its own verdict. An
 eighth runs the testbench test of two ``LTAP`` writes that reach the lane
-three RCLK edges apart, which the sign-off also runs as an extra bench. Each script prints a table, ends with a
+three RCLK edges apart, which the sign-off also runs as an extra bench.
+Two more testbench tests read the local slots back against the
+specification, and both fail on the RTL as built (run 041). A monitor bound
+into the bench runs watches the slots around every requested apply. Each script prints a table, ends with a
 ``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing or
 unreadable input, a line
 that a script cannot read, a crash or a time-out is a failure, never a pass.
@@ -65,6 +68,23 @@ that a script cannot read, a crash or a time-out is a failure, never a pass.
      - every word as the model gives it
      - RTL
      - ``check-ltap-pair``
+   * - Empty slots
+     - ``LSLOT`` after a reset
+     - enable 0, delay 0, coefficient 0
+     - RTL
+     - ``check-empty-slots``
+   * - Apply against a search rise
+     - ``LSLOT`` after ``CTRL.search`` rises across a pass's apply, and every
+       receive word
+     - emptied slots read as after a reset, words equal to the model
+     - RTL
+     - ``check-apply``
+   * - Apply window
+     - local slots from two cycles before a requested apply to two after it,
+       in the twelve sign-off runs and ``apply``
+     - no change
+     - RTL
+     - ``apply-window``
 
 The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
 includes. Inputs are taken from ``build/flow/`` and can be given on the
@@ -331,3 +351,34 @@ runs it on a copy of the RTL with mutation 109 of the sign-off
 ``pcs_rx_data`` mismatch. Like the time-out test it is an extra bench of the
 sign-off configuration, so coverage and mutants include it and gate
 simulation does not.
+
+Local slots read back
+---------------------
+
+An empty or freed local slot reads as enable 0, delay 0 and coefficient 0,
+and all slots start empty when ``search`` rises (*Ubrique-FTE
+specification*, Placement controller). The testbench test ``empty_slots``
+reads every ``LSLOT`` after a reset. The RTL as built reads delay 100 there,
+so ``make check-empty-slots`` fails. A scratch ``cfg_regs`` that reads the
+delay as 0 for a disabled slot passed it (run 041).
+
+The test ``apply`` raises ``CTRL.search`` against three manual taps in 16
+attempts, 16 words ahead of a pass's apply word and swept from 4 words early
+to 3 late, so that some attempts meet the cycle in which ``rx_seq`` decides
+the apply. The emptied slots must then read as the slots read after the
+reset, which takes the delay of 100 as given, and the manual taps must read
+back once search falls. Every receive word is compared with the model. The
+RTL as built fails it where the rise meets the apply: the slots keep their
+old manual delay until the next pass. ``make check-apply-109`` runs the same
+test with mutant 109 in a copy of the RTL, which passes it. Neither test is
+an extra bench of the sign-off, because a bench that fails on the design as
+built leaves the coverage and mutants groups without a reference run. Both
+stand in ``signoff/pending`` as misses.
+
+``proofs/apply_window.sv`` is bound into ``fte`` in the twelve sign-off runs
+and ``apply``. It counts the requested slot applies of ``rx_seq`` and fails
+when the local or partner slots or ``lslot_load`` change from two cycles
+before one to two cycles after it. ``make apply-window`` passes when every
+run reports no such change. A scratch ``place_ctrl`` that compares ``LTAP``
+against a cleared copy of the delays failed it
+in r4, at all of its 1,209 requested applies (run 041).

@@ -343,3 +343,14 @@ router's marker count.
      - 16,758
      - views hold the block's derate, shift views added; outputs agree with
        the block within 0.6 ps with nothing set on the instance
+   * - 041
+     - 3
+     - local slots read back; monitor of requested applies
+     -
+     -
+     -
+     -
+     -
+     -
+     - LSLOT reads delay 100 for an empty slot and a stale delay after a
+       search rise at a pass apply; both listed as misses
