@@ -279,6 +279,14 @@ into that range when it is used. Read-only registers show the last status image
 from RCLK, so they lag the RCLK state by a few MCLK cycles, and hold their
 last value while RCLK is in reset or stopped.
 
+The RTL as built departs from the empty slot of *Ubrique-FTE
+specification*, Placement controller, in ``LSLOT`` (run 041). An empty
+local slot reads delay 100 with enable and coefficient 0, and where
+``CTRL.search`` rises in the cycle of a pass's apply the emptied slots read
+their old manual delay until the next pass. Software should take the delay
+of a slot whose enable is 0 as meaningless. The receive path is not
+affected.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 

@@ -309,7 +309,7 @@ router's marker count.
      - 0
      - 16,758
      - same layout as run 030 bit for bit; SIGNOFF PASS in make signoff and
-       with the release bars on commit 09eadfe; tag v1.0
+       with the release bars on commit 09eadfe (release 1.0)
    * - 038
      - 3
      - bench test and bounded checks of the surviving mutants
