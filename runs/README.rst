@@ -354,3 +354,14 @@ router's marker count.
      -
      - LSLOT reads delay 100 for an empty slot and a stale delay after a
        search rise at a pass apply; both listed as misses
+   * - 042
+     - 3
+     - clean rebuild from a fresh clone, sign-off, hand-off and release run
+     - +27.1
+     - 0
+     - +10.6
+     - 519
+     - 0
+     - 16,758
+     - same layout as run 030; SIGNOFF PASS in make signoff and with the
+       release bars on commit 326d4ef (release 1.1); two own checks fail
