@@ -20,6 +20,9 @@ tools-present:
 # synth_run OUT_DIR SDC MODE: a flat netlist, or cell counts by unit
 synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(RTL) > $(1)/synth_$(3).log 2>&1
 
+# synth_files OUT_DIR SDC MODE FILES: the same for another copy of the RTL
+synth_files = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(1)/synth_$(3).log 2>&1
+
 # pnr_run SCRIPT LOG
 pnr_run = $(PNR) $(1) > $(2) 2>&1
 
@@ -44,6 +47,7 @@ PATHS_SESSIONS ?= func:SS func:FF shift:FF
 PATHS_THREADS ?= 3
 PATHS_TIMER ?= laypnr -threads $(PATHS_THREADS) -no_splash -exit
 PATHS_SEQ_DIR ?=
+PATHS_THROUGH ?=
 
 .PHONY: worst-paths
 worst-paths:
@@ -51,7 +55,7 @@ worst-paths:
 	@for session in $(PATHS_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; name=$(PATHS_OUT)/$${mode}_$$corner; \
 	  PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF_DIR)/$$corner.spef PATHS_SDC=constraints/$$mode.sdc \
-	    PATHS_CORNER=$$corner PATHS_REPORT=$$name PATHS_SEQ_DIR=$(PATHS_SEQ_DIR) \
+	    PATHS_CORNER=$$corner PATHS_REPORT=$$name PATHS_SEQ_DIR=$(PATHS_SEQ_DIR) PATHS_THROUGH='$(PATHS_THROUGH)' \
 	    timeout 1800 $(PATHS_TIMER) scripts/worst_paths.tcl > $$name.log 2>&1 || \
 	    { tail -n 3 $$name.log; echo "timing session $$name failed, see $$name.log"; exit 1; }; \
 	  grep "worst slack" $$name.log; \
