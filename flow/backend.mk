@@ -74,20 +74,22 @@ $(BACKEND)/eco/fte.gds: $(BACKEND)/gds/inputs.sha256
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # PICTURE OF THE ROUTED BLOCK
-doc/layout.png: $(BACKEND)/eco/fte.def flow/layout_picture.tcl
+doc/layout.png: build/eco1/final/fte.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 \
 	  $(PICTURE) flow/layout_picture.tcl > $(BACKEND)/layout_picture.log 2>&1
 
 # HAND-OFF VIEWS
-# Timing views of both modes, shift at the slow and fast corners only. The
-# model writer's own views stay in the model folder.
+# Timing views of both modes, shift at the slow and fast corners only, of
+# the released layout, ECO 1. The model writer's own views stay in the
+# model folder.
 HANDOFF := build/handoff
+HANDOFF_FROM := build/eco1/final
 HANDOFF_MODEL := build/handoff_model
 HANDOFF_TIMING := func:SS func:TT func:FF shift:SS shift:FF
 
 handoff: $(HANDOFF)/fte.gds
 
-$(HANDOFF)/inputs.sha256: $(BACKEND)/eco/fte.gds $(BACKEND)/eco/fte.def constraints/func.sdc \
+$(HANDOFF)/inputs.sha256: $(HANDOFF_FROM)/fte.gds $(HANDOFF_FROM)/fte.def constraints/func.sdc \
     constraints/shift.sdc constraints/common.sdc constraints/instance.sdc flow/handoff.tcl \
     scripts/derate_view.py scripts/abstract_lef.py FORCE
 	$(call stage_hash)
@@ -99,11 +101,11 @@ $(HANDOFF)/fte.gds: $(HANDOFF)/inputs.sha256
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  name=fte_$$corner; [ $$mode = func ] || name=fte_$${mode}_$$corner; \
 	  echo "timing view $$mode $$corner"; \
-	  IN_DIR=$(BACKEND)/eco OUT_DIR=$(@D) MODEL_DIR=$(HANDOFF_MODEL) MODE=$$mode CORNER=$$corner \
+	  IN_DIR=$(HANDOFF_FROM) OUT_DIR=$(@D) MODEL_DIR=$(HANDOFF_MODEL) MODE=$$mode CORNER=$$corner \
 	    $(call pnr_run,flow/handoff.tcl,$(@D)/handoff_$${mode}_$$corner.log) || exit 1; \
 	  python3 scripts/derate_view.py $(HANDOFF_MODEL)/$$name.lib $(@D)/$$name.lib \
 	    --derate constraints/common.sdc --mode constraints/$$mode.sdc || exit 1; \
 	done
-	cp $(BACKEND)/eco/fte.v $(BACKEND)/eco/fte.spef $(@D)/
+	cp $(HANDOFF_FROM)/fte.v $(HANDOFF_FROM)/fte.spef $(@D)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/instance.sdc $(@D)/
-	cp $(BACKEND)/eco/fte.gds $@
+	cp $(HANDOFF_FROM)/fte.gds $@

@@ -69,6 +69,17 @@ if {[llength $macros] == 0} {
   exit 1
 }
 
+# PATHS_THROUGH can name cells, such as the gates of an ECO, whose worst
+# paths are reported as well.
+set patch {}
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+  set patch [get_pins -quiet -of_objects [get_cells -quiet $::env(PATHS_THROUGH)] -filter "direction == output"]
+  if {[llength $patch] == 0} {
+    puts "PATHS FAIL: no cell output matches $::env(PATHS_THROUGH)"
+    exit 1
+  }
+}
+
 proc line {path} {
   format "%9.2f %s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]
@@ -102,6 +113,16 @@ foreach {side name} {max setup min hold} {
     } else {
       puts $summary "worst $direction a register file: none"
     }
+  }
+  if {[llength $patch] > 0} {
+    set path [find_timing_paths -path_delay $side -through $patch -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path] == 0} {
+      puts "PATHS FAIL: no $name path through $::env(PATHS_THROUGH)"
+      exit 1
+    }
+    puts $summary "worst through $::env(PATHS_THROUGH): [line [lindex $path 0]]"
+    report_checks -path_delay $side -through $patch -format full_clock_expanded \
+      -fields {input_pin slew cap fanout} -digits 2 > $report.$name.through.rpt
   }
   close $summary
   puts [format "%s %s: worst slack %.2f ps" [file tail $report] $name $worst]
