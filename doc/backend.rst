@@ -139,8 +139,8 @@ router has finished without markers in every run so far.
 Fill is plain filler cells in every gap. Decap cells carry metal that can
 come too close to wires that are already routed.
 
-ECO
----
+Threshold-voltage ECO
+---------------------
 
 The last setup misses are closed on the routed database by swapping the
 threshold voltage of cells on the late paths. A regular or low-Vt logic
@@ -156,6 +156,40 @@ runs up to eight rounds and lists every swap in ``eco_cells.txt``.
 The 15 ps margin covers the gap between the router's extraction and the
 sign-off command's. In run 024 the router read +0.3 ps of setup where
 sign-off read -5.4 ps on one input path.
+
+Functional ECO
+--------------
+
+A change of function after release is made on the routed database of the
+base, the output of its last stage (``build/be/eco``), which stays as it
+is. ECO 1 is the first. Its patch of the RTL and testbench lies in ``eco/``
+and is applied to copies under ``build/eco1``, which are synthesized and
+counted against the base's synthesis before any layout work. The stage
+(``eco/eco1.mk``) then runs these steps, each with a database of its own.
+
+* ``eco/edit.tcl`` finds the registers that the patch gates by their
+  names in the netlist, takes their read-back loads apart from their own
+  load-enable loop and the scan chain, and adds the new gates at the loads.
+  The fill gives way. Every start cell is locked while the new cells are
+  legalised, and each stretch of a row under another net's M1 or M2 wire or
+  V1 or V2 cut within 10 um of the patch is blocked for that step, so that
+  no new pin lies under a wire that the router would have to move. The
+  wires of the nets whose pins change are removed and routed again
+  globally, incrementally.
+* The edited netlist is proved equal to the synthesized patched RTL before
+  any detailed routing (``make eco1-equiv``).
+* ``eco/route.tcl`` routes the changed nets in detail. Every other net with
+  a wire within 10 um of their pins is held as a special net meanwhile: its
+  wire is copied into special wires and detached, and put back after the
+  route, so the router can reroute nothing else.
+* ``flow/finish.tcl``, the base's own stage, fills, extracts and writes the
+  DEF, netlist and SPEF, and ``flow/gds.py`` streams the GDS.
+
+The sign-off configuration of the ECO, ``signoff/fte_eco1.toml``, holds
+the base's DEF as the start of ``[frozen]``: ports, pins and their order,
+outline, clock tree and placement must be unchanged, and so must every
+shape on M8, M9, V7 and V8. Its goals bound the cells added and removed
+and the nets rerouted.
 
 GDS
 ---

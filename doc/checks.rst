@@ -11,8 +11,10 @@ seventh target runs that testbench test alone with its own verdict. An
 eighth runs the testbench test of two ``LTAP`` writes that reach the lane
 three RCLK edges apart, which the sign-off also runs as an extra bench.
 Two more testbench tests read the local slots back against the
-specification, and both fail on the RTL as built (run 041). A monitor bound
-into the bench runs watches the slots around every requested apply. Each script prints a table, ends with a
+specification. Both fail on the base design, release 1.1 (run 041), and
+pass on ECO 1, the released design, whose netlist runs them as well. A
+monitor bound into the bench runs watches the slots around every requested
+apply. Each script prints a table, ends with a
 ``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing or
 unreadable input, a line
 that a script cannot read, a crash or a time-out is a failure, never a pass.
@@ -76,9 +78,14 @@ that a script cannot read, a crash or a time-out is a failure, never a pass.
    * - Apply against a search rise
      - ``LSLOT`` after ``CTRL.search`` rises across a pass's apply, and every
        receive word
-     - emptied slots read as after a reset, words equal to the model
+     - emptied slots read 0, words equal to the model
      - RTL
      - ``check-apply``
+   * - Slot read-back on the netlist
+     - ``empty_slots`` and ``apply`` on the routed netlist
+     - as on the RTL
+     - final netlist of ECO 1
+     - ``check-gate-slots``
    * - Apply window
      - local slots from two cycles before a requested apply to two after it,
        in the twelve sign-off runs and ``apply``
@@ -92,6 +99,11 @@ command line, for example ``make check-slvt CHECK_NETLIST=build/flow/synth/fte.v
 Work files go to ``build/checks/``. ``make check-cases`` runs every bad input
 in ``tests/cases/`` and fails unless each one is caught and each control case
 passes.
+
+The targets take the base design unless told otherwise. ``make
+eco1-checks``, which ``make signoff`` runs, gives them ECO 1: its routed
+netlist, DEF and parasitics, and its patched RTL and testbench under
+``build/eco1``, with work files in ``build/eco1/checks/``.
 
 Four-state reset
 ----------------
@@ -358,22 +370,28 @@ Local slots read back
 An empty or freed local slot reads as enable 0, delay 0 and coefficient 0,
 and all slots start empty when ``search`` rises (*Ubrique-FTE
 specification*, Placement controller). The testbench test ``empty_slots``
-reads every ``LSLOT`` after a reset. The RTL as built reads delay 100 there,
-so ``make check-empty-slots`` fails. A scratch ``cfg_regs`` that reads the
-delay as 0 for a disabled slot passed it (run 041).
+reads every ``LSLOT`` after a reset. The base design reads delay 100 there,
+so ``make check-empty-slots`` fails on it (run 041).
 
 The test ``apply`` raises ``CTRL.search`` against three manual taps in 16
 attempts, 16 words ahead of a pass's apply word and swept from 4 words early
 to 3 late, so that some attempts meet the cycle in which ``rx_seq`` decides
-the apply. The emptied slots must then read as the slots read after the
-reset, which takes the delay of 100 as given, and the manual taps must read
+the apply. The emptied slots must then read 0, and the manual taps must read
 back once search falls. Every receive word is compared with the model. The
-RTL as built fails it where the rise meets the apply: the slots keep their
-old manual delay until the next pass. ``make check-apply-109`` runs the same
-test with mutant 109 in a copy of the RTL, which passes it. Neither test is
-an extra bench of the sign-off, because a bench that fails on the design as
-built leaves the coverage and mutants groups without a reference run. Both
-stand in ``signoff/pending`` as misses.
+base design fails it where the rise meets the apply: the slots keep their
+old manual delay until the next pass. ``make check-apply-109`` runs the
+test of the base with mutant 109 in a copy of the RTL, which passes it.
+Both stand in ``signoff/pending`` as misses of the base design.
+
+ECO 1 makes a slot whose enable is 0 read 0 in every field. Its testbench
+patch makes ``apply`` expect 0 where the base's test took the reading after
+the reset, and adds to ``r4`` a read of the manual entries written with
+enable 0, which must read 0 too. With the RTL patched to gate only the delay,
+``r4`` failed at its first such read (``0x00000500``, the coefficient 80).
+In the sign-off of ECO 1 both tests are extra benches. ``make
+check-gate-slots`` runs them on the routed netlist with the kit's cell
+models and no timing, and ``make test-check-gate-slots`` runs it on the
+base's netlist, where it must fail (run 043).
 
 ``proofs/apply_window.sv`` is bound into ``fte`` in the twelve sign-off runs
 and ``apply``. It counts the requested slot applies of ``rx_seq`` and fails

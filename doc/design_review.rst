@@ -203,3 +203,30 @@ Review of the revised architecture
        larger by the margin MG, and the Free step frees slots below TH
        (Ranking pass).
      - ``review``
+
+Findings after release
+----------------------
+
+The finding below came from the search for mutant 109 after release 1.1
+(run 041). Its tests ran and passed in the sign-off of ECO 1 (run 043), on
+the patched RTL and on the ECO's routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``LSLOT`` of an empty local slot read delay 100 where the
+       specification gives 0. Where ``CTRL.search`` rose in the cycle of a
+       pass's apply, the emptied slots read their old manual delay for an
+       epoch. The receive words were right in both cases.
+     - minor
+     - ECO 1: the register read-back gives 0 in every field of a slot whose
+       enable is 0 (interface, Registers).
+     - ``empty_slots``, ``apply``, ``r4`` (manual entries with enable 0),
+       and ``make check-gate-slots`` on the netlist

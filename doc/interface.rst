@@ -268,7 +268,8 @@ domain a few cycles of each clock later, through the crossing of its image.
    * - 0x30 + k
      - ``LSLOT[k]``
      - ro
-     - local slot k in force: [30] enable, [25:16] d, [11:0] cfull
+     - local slot k in force: [30] enable, [25:16] d, [11:0] cfull, or 0
+       for an empty slot
    * - 0x38 + k
      - ``PSLOT[k]``
      - ro
@@ -279,13 +280,14 @@ into that range when it is used. Read-only registers show the last status image
 from RCLK, so they lag the RCLK state by a few MCLK cycles, and hold their
 last value while RCLK is in reset or stopped.
 
-The RTL as built departs from the empty slot of *Ubrique-FTE
-specification*, Placement controller, in ``LSLOT`` (run 041). An empty
-local slot reads delay 100 with enable and coefficient 0, and where
-``CTRL.search`` rises in the cycle of a pass's apply the emptied slots read
-their old manual delay until the next pass. Software should take the delay
-of a slot whose enable is 0 as meaningless. The receive path is not
-affected.
+A local slot whose enable is 0 is empty, and ``LSLOT`` reads it as 0 in
+every field (*Ubrique-FTE specification*, Placement controller). That holds
+for a slot that no pass has placed, one that a pass frees, every slot after
+``CTRL.search`` rises, also in the cycle of a pass's apply, and a manual
+``LTAP`` entry written with enable 0. Release 1.1, the base design without
+ECO 1, read an empty slot as delay 100 and could read an emptied slot with
+its old manual delay for an epoch (run 041). The receive path is the same
+in both.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -491,3 +491,10 @@ of its window registers for the east banks, under the east gate. No
 function changes. With the reset inputs also left out of synthesis timing
 (run 030), synthesis gives 90,599 cells (14,538 registers, 14,096 um2), and
 the outline above is kept.
+
+A third change, for the failing tests ``empty_slots`` and ``apply`` of run
+041, is ECO 1 (run 043). It is not made in ``rtl/``, which keeps the RTL of
+release 1.1, but as a patch in ``eco/`` to a copy of it: ``cfg_regs`` reads
+an ``LSLOT`` entry whose enable is 0 as 0. Synthesis of the patched RTL
+gives 90,680 cells (14,538 registers, 14,114 um2), and the routed layout of
+release 1.1 takes the change by a functional ECO.

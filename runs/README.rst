@@ -365,3 +365,14 @@ router's marker count.
      - 16,758
      - same layout as run 030; SIGNOFF PASS in make signoff and with the
        release bars on commit 326d4ef (release 1.1); two own checks fail
+   * - 043
+     - 3
+     - ECO 1 on the routed database of release 1.1, sign-off of both
+     - +27.1
+     - 0
+     - +10.6
+     - 519 (base)
+     - 0
+     - 16,764
+     - empty local slots read 0; 69 cells added, 138 nets rerouted, frozen
+       keep list unchanged; SIGNOFF PASS for ECO 1
