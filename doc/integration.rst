@@ -8,6 +8,16 @@ its short edges abut the adjacent lanes. The outline is frozen at RTL freeze
 and given in *Ubrique-FTE floorplan*. Every figure below is of the layout
 of run 030, and those read from the hand-off views were read in run 040.
 
+Release 1.2 hands off ECO 1, the layout of run 030 with 69 gates added on
+the register read-back (run 043). Pins, outline, clock tree and the M8 and
+M9 grid are unchanged, and the abstract LEF is the same file. The wires
+around the new gates were extracted again, so the Liberty views move
+slightly: against views written from the base layout in the same session,
+988 arcs differ, by 2.7 ps at most (the setup of ``pkt_in_data[20]`` at
+SS), and by 1.1 ps at most on an output (``serdes_tx_data[70]``). The
+tables below keep the figures of run 040, and the views of release 1.2
+agree with the routed ECO 1 within 0.6 ps (run 044).
+
 Pins and edges
 --------------
 

@@ -376,3 +376,15 @@ router's marker count.
      - 16,764
      - empty local slots read 0; 69 cells added, 138 nets rerouted, frozen
        keep list unchanged; SIGNOFF PASS for ECO 1
+   * - 044
+     - 3
+     - fresh clone, sign-off of the base and of ECO 1, hand-off and release
+       run
+     - +27.1
+     - 0
+     - +10.6
+     - 519 (base)
+     - 0
+     - 16,764
+     - release 1.2 on commit 7046047: SIGNOFF PASS for ECO 1 with the
+       release bars and for the base; every own check passes on ECO 1
