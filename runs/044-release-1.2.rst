@@ -52,13 +52,17 @@ apart from the last five minutes of the CI run below.
    * - ``.ci/run`` (``make ci``) on 7046047, in a clone of its own
      - 5 passed, 0 failed
      - 21.6 min
+   * - ``.ci/run`` again, on 9e69a77 (documents only after 7046047), alone
+     - 5 passed, 0 failed
+     - 18.9 min
 
 The CI run started at 00:01, beside the sign-off of the base in run 043's
 build, which it ended by taking memory (below), and the first minutes of
 this run, so it took longer than it would alone. Its sign-off step took
 13.1 minutes, 12.3 of them in the base's mutants group; the lock, design
 and bench groups of ECO 1 took 42 s and its two read-back tests about a
-minute.
+minute. Alone on the machine after the release run, CI took 18.9 minutes,
+11.1 of them in the sign-off step and 10.5 in the base's mutants group.
 
 Sign-off
 --------
