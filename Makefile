@@ -279,8 +279,7 @@ doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 # -e and pipefail, so they run in a make of their own.
 CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
   check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-gate-slots \
-  test-check-gate-slots
+  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)
@@ -288,18 +287,12 @@ CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 $(CHECK_TARGETS):
 	@$(CHECKS) $@
 
-# ECO 1
-include eco/eco1.mk
-
-
 # SIGN-OFF
-# The base from a clean checkout to GDS and its sign-off, then ECO 1 on the
-# base's routed database and its sign-off, both modes each, and the
-# project's own checks of ECO 1, the released design.
-signoff: gds eco1-gds
+# From a clean checkout to GDS, the sign-off of both modes, and the
+# project's own checks of the routed design.
+signoff: gds
 	$(SIGNOFF) --out build/signoff | tee build/signoff.log
-	$(SIGNOFF_ECO1) --out $(ECO1)/signoff | tee $(ECO1)/signoff.log
-	@$(ECO1_CHECKS) -k checks check-gate-slots test-check-gate-slots
+	@$(CHECKS) -k checks
 
 # CONTINUOUS INTEGRATION
 # Each step runs once the one before it has passed. The checks of a routed
@@ -321,17 +314,12 @@ ci:
 ci-model:
 	python3 model/test_model.py
 
-# The verdict must be SIGNOFF PARTIAL, and no check may fail or stand open,
-# for the base and for ECO 1 on its patched copy of the RTL and testbench.
-ci-signoff: $(ECO1)/design.json
+# The verdict must be SIGNOFF PARTIAL, and no check may fail or stand open.
+ci-signoff:
 	@mkdir -p build/ci
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/ci/signoff | tee build/ci/signoff.log
 	@grep -q "^SIGNOFF PARTIAL" build/ci/signoff.log || { echo "verdict is not SIGNOFF PARTIAL"; exit 1; }
 	@! grep -E "^(FAIL|OPEN|ERROR)" build/ci/signoff.log
-	$(SIGNOFF_ECO1) --only lock,design,bench --out build/ci/signoff_eco1 | tee build/ci/signoff_eco1.log
-	@grep -q "^SIGNOFF PARTIAL" build/ci/signoff_eco1.log || { echo "ECO 1 verdict is not SIGNOFF PARTIAL"; exit 1; }
-	@! grep -E "^(FAIL|OPEN|ERROR)" build/ci/signoff_eco1.log
-	@$(ECO1_CHECKS) CHECK_WORK=build/ci/eco1_checks check-empty-slots check-apply
 
 ci-flow: groute ir check-floorplan test-check-floorplan check-constraints check-supply \
   test-flow-checks early

@@ -74,16 +74,16 @@ $(BACKEND)/eco/fte.gds: $(BACKEND)/gds/inputs.sha256
 	  --allow-empty 'fakeregfile_.*' --out $@
 
 # PICTURE OF THE ROUTED BLOCK
-doc/layout.png: build/eco1/final/fte.def flow/layout_picture.tcl
+doc/layout.png: $(BACKEND)/eco/fte.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 \
 	  $(PICTURE) flow/layout_picture.tcl > $(BACKEND)/layout_picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Timing views of both modes, shift at the slow and fast corners only, of
-# the released layout, ECO 1. The model writer's own views stay in the
+# the released layout. The model writer's own views stay in the
 # model folder.
 HANDOFF := build/handoff
-HANDOFF_FROM := build/eco1/final
+HANDOFF_FROM := $(BACKEND)/eco
 HANDOFF_MODEL := build/handoff_model
 HANDOFF_TIMING := func:SS func:TT func:FF shift:SS shift:FF
 

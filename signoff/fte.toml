@@ -91,3 +91,15 @@ plusargs = ["+test=timeout"]
 top = "fte_tb"
 files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv"]
 plusargs = ["+test=ltap_pair"]
+
+# The two slot read-back tests: an empty slot reads 0, after a reset and
+# after a search rise in the cycle of a pass apply.
+[[extra_bench]]
+top = "fte_tb"
+files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv"]
+plusargs = ["+test=empty_slots"]
+
+[[extra_bench]]
+top = "fte_tb"
+files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv"]
+plusargs = ["+test=apply"]

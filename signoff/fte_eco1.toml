@@ -1,136 +1,0 @@
-include = "signoff/fte.limits.toml"
-name = "fte_eco1"
-design = "build/eco1/design.json"
-patience = 4
-
-# ECO 1: an empty local slot reads 0 in LSLOT. The RTL and testbench are
-# the base's with eco/rtl.patch and eco/tb.patch applied under build/eco1.
-[vars]
-synth = "build/eco1/synth/fte.v"
-layout = "build/eco1/final"
-eco = "build/eco1"
-
-[files]
-synth = "$synth"
-def = "$layout/fte.def"
-gds = "$layout/fte.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
-
-# POWER
-[power]
-workload = "test=workload"
-from_ns = "search_start_ns"
-to_ns = "idle_end_ns"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rrst_n"]
-to = ["u_rrst_sync.u_stage1", "u_rrst_sync.u_stage2", "u_rrst_mclk_sync.u_stage1", "u_rrst_mclk_sync.u_stage2"]
-modes = ["func"]
-reason = "the receive reset is released through a two-flop synchronizer in RCLK and in MCLK, for the far end of the handshakes"
-
-[[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-to = ["u_trst_sync.u_stage1", "u_trst_sync.u_stage2", "u_trst_mclk_sync.u_stage1", "u_trst_mclk_sync.u_stage2"]
-modes = ["func"]
-reason = "the transmit reset is released through a two-flop synchronizer in TCLK and in MCLK"
-
-[[crossing]]
-scheme = "reset"
-from = ["mrst_n"]
-to = ["u_mrst_sync.u_stage1", "u_mrst_sync.u_stage2", "u_mrst_rclk_sync.u_stage1", "u_mrst_rclk_sync.u_stage2", "u_mrst_tclk_sync.u_stage1", "u_mrst_tclk_sync.u_stage2"]
-modes = ["func"]
-reason = "the packet-side reset is released through a two-flop synchronizer in MCLK, and in RCLK and TCLK for the far ends"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_handshake.request", "u_config_handshake.acknowledge", "u_transmit_handshake.request", "u_transmit_handshake.acknowledge", "u_status_handshake.request", "u_status_handshake.acknowledge", "u_transmit_handshake.dst_data[51]"]
-reason = "toggle request and acknowledge of each handshake, and the transmit-enabled flag, each taken by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_handshake.held", "u_transmit_handshake.held", "u_status_handshake.held"]
-to = ["u_config_handshake.dst_data", "u_transmit_handshake.dst_data", "u_status_handshake.dst_data"]
-reason = "held images, taken only after the synchronized toggle request shows that they have stopped changing"
-
-[[crossing]]
-scheme = "other"
-from = ["rrst_n", "mrst_n"]
-modes = ["func"]
-reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises"
-
-# EXTRA BENCH
-# The bin-read time-out waits 2^20 MCLK cycles (10 s in the simulator), too
-# long for gate simulation to repeat from every start.
-[[extra_bench]]
-top = "fte_tb"
-files = ["$eco/tb/fte_tb_pkg.sv", "$eco/tb/fte_tb.sv"]
-plusargs = ["+test=timeout"]
-
-# The twelve bench runs are at their limit, so the LTAP pair, two LTAP writes
-# that reach the lane three RCLK edges apart, runs here.
-[[extra_bench]]
-top = "fte_tb"
-files = ["$eco/tb/fte_tb_pkg.sv", "$eco/tb/fte_tb.sv"]
-plusargs = ["+test=ltap_pair"]
-
-# The two slot read-back tests of the patch.
-[[extra_bench]]
-top = "fte_tb"
-files = ["$eco/tb/fte_tb_pkg.sv", "$eco/tb/fte_tb.sv"]
-plusargs = ["+test=empty_slots"]
-
-[[extra_bench]]
-top = "fte_tb"
-files = ["$eco/tb/fte_tb_pkg.sv", "$eco/tb/fte_tb.sv"]
-plusargs = ["+test=apply"]
-
-# FROZEN
-# Everything of the base's routed database that the patch needs not touch.
-[frozen]
-start = "build/be/eco/fte.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "ECO 1 adds gates on the register read-back of the local slots to the routed block of release 1.1; cells, clock tree, pins and the supply grid above M7 stay as they are"
-
-# ECO GOALS
-# Synthesis of the patched RTL has 81 cells more than the base's and the
-# same 14,538 registers. The ECO gates each of the 66 held delay and
-# coefficient bits of the local slots with one OR2 and buffers the three
-# held enables: 69 cells.
-[[goal]]
-figure = "cells_added"
-max = 81.0
-
-# No start cell is taken out.
-[[goal]]
-figure = "cells_removed"
-max = 0.0
-
-# 138 nets change pins: the 66 held bits, 66 new gate outputs, 3 enables
-# and 3 buffer outputs.
-[[goal]]
-figure = "nets_rerouted"
-max = 138.0
