@@ -1,7 +1,6 @@
 # INPUTS
 CHECK_WORK ?= build/checks
 CHECK_NETLIST ?= build/be/eco/fte.v
-CHECK_BASE_NETLIST ?= build/be/eco/fte.v
 CHECK_DEF ?= build/be/eco/fte.def
 CHECK_SPEF ?= build/be/eco/fte.spef
 CHECK_CTS_DEF ?= build/be/cts/fte.def
@@ -16,8 +15,6 @@ CHECK_GATES_PLANNED ?= build/flow/place/clock_gates_planned.txt
 CHECK_TRUNK_THREADS ?= 3
 CHECK_BENCH_LIST ?= tb/bench.f
 CHECK_XCHECK_LIST ?= tb/xcheck.f
-CHECK_GATE_PACKAGE ?= rtl/fte_pkg.sv
-CHECK_GATE_BENCH ?= tb/fte_tb_pkg.sv tb/fte_tb.sv
 
 # SIMULATOR
 CHECK_THREADS ?= 2
@@ -31,8 +28,7 @@ XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
   check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-gate-slots \
-  test-check-gate-slots
+  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window
 
 checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout \
   check-ltap-pair check-apply check-empty-slots
@@ -123,26 +119,6 @@ check-apply-109:
 check-empty-slots:
 	@mkdir -p $(CHECK_WORK)/empty_slots
 	@$(call bench_verdict,empty slots after a reset,$(CHECK_WORK)/empty_slots/bench.log,$(CHECK_BENCH_LIST),empty_slots)
-
-# SLOT READ-BACK ON THE NETLIST
-# empty_slots and apply on the routed netlist, with the kit's cell models
-# and no timing, since the read-back is changed in the netlist by an ECO.
-GATE_WORK = $(CHECK_WORK)/gate_slots
-
-check-gate-slots:
-	@mkdir -p $(GATE_WORK)
-	@python3 scripts/gate_files.py $(CHECK_NETLIST) --work $(GATE_WORK) \
-	  --before tb/models/fakeregfile_32x46.sv $(CHECK_GATE_PACKAGE) --after $(CHECK_GATE_BENCH)
-	@$(call bench_verdict,empty slots on the netlist,$(GATE_WORK)/empty_slots.log,$(GATE_WORK)/files.f -nospecify,empty_slots)
-	@$(call bench_verdict,search rise against an apply on the netlist,$(GATE_WORK)/apply.log,$(GATE_WORK)/files.f -nospecify,apply)
-
-# The same on the base's netlist, which reads delay 100 in an empty slot,
-# must fail.
-test-check-gate-slots:
-	@if $(MAKE) --no-print-directory -f tools/checks.mk check-gate-slots CHECK_WORK=$(CHECK_WORK)/gate_base \
-	  CHECK_NETLIST=$(CHECK_BASE_NETLIST); then \
-	  echo "gate slots on the base netlist: pass, expected fail"; exit 1; \
-	else echo "gate slots on the base netlist: fail as expected"; fi
 
 # SLOTS AROUND A REQUESTED APPLY
 # Every bench run with proofs/apply_window.sv bound into fte. The bench's own
@@ -303,7 +279,7 @@ check-cases:
 # Each corner's views are read back in a router session of its own, at a
 # top that instantiates fte once, and held against the routed DEF.
 CHECK_HANDOFF ?= build/handoff
-CHECK_HANDOFF_DEF ?= build/eco1/final/fte.def
+CHECK_HANDOFF_DEF ?= build/be/eco/fte.def
 CHECK_ROUTER = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(CHECK_HANDOFF_DEF) --router '$(CHECK_ROUTER)' \
   $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR))

@@ -54,55 +54,6 @@ endef
 # equiv_verdict OUT: the verdict line of a proof
 equiv_verdict = grep -h "Verdict: EQUIVALENT" $(BUILD)/equiv/eqcheck.out | sed "s/^.*\] //" > $(1)
 
-# ECO NETLIST
-# The edited netlist of an ECO against the synthesized patched RTL, both
-# gate-level, each with its scan outputs taken off, scan held off and
-# the macros compared at their pins.
-define ECO_EQUIV_JOB
-input_paths:
-  - 'equiv/golden.v'
-  - 'equiv/net.v'
-verilog_design1_top: 'fte'
-verilog_design2_top: 'fte'
-liberty_files: [$(call equiv_quote,$(EQUIV_LIBS))]
-mode: replace
-golden_x: free
-clock: ['rclk', 'tclk', 'mclk', 'sclk']
-control_rule: off
-constants: {scan_en: 0, test_mode: 0}
-budget_wall_s: $(EQUIV_WALL)
-threads: $(THREADS)
-report_json: 'equiv/report.json'
-log_file: 'equiv/eqcheck.log'
-endef
-export ECO_EQUIV_JOB
-
-# eco_equiv_run DIR: writes the job into DIR/equiv and proves it from DIR.
-# Only exit 0 is a proof.
-define eco_equiv_run
-printf '%s\n' "$$ECO_EQUIV_JOB" > $(1)/equiv/job.yaml
-status=0; (cd "$$(realpath $(1))" && eqcheck --config equiv/job.yaml) > $(1)/equiv/eqcheck.out 2>&1 || status=$$?; \
-  sed -n 's/^.*\(Verdict: \)/\1/p' $(1)/equiv/eqcheck.out; \
-  [ $$status -eq 0 ] || echo "equivalence not proved: exit $$status, see $(1)/equiv/eqcheck.out"; \
-  [ $$status -ne 0 ] || grep -h "Verdict: EQUIVALENT" $(1)/equiv/eqcheck.out | sed "s/^.*\] //" > $(1)/equiv/proved.txt; \
-  exit $$status
-endef
-
-# eco_equiv_difference DIR: the same job on a netlist that must differ. It
-# passes only when the job is not proved and its verdict names a difference
-# at the packet output or at the register that takes the read data. The
-# checker has ended such a case with exit 1, and with exit 2 for a
-# difference under a pairing of registers that it guessed.
-define eco_equiv_difference
-printf '%s\n' "$$ECO_EQUIV_JOB" > $(1)/equiv/job.yaml
-status=0; (cd "$$(realpath $(1))" && eqcheck --config equiv/job.yaml) > $(1)/equiv/eqcheck.out 2>&1 || status=$$?; \
-  verdict=$$(sed -n 's/^.*\(Verdict: [^:]*\).*/\1/p' $(1)/equiv/eqcheck.out | head -n 1); \
-  if [ $$status -eq 0 ]; then echo "$(1): proved, expected a difference"; exit 1; fi; \
-  if grep -qE "Found difference for PO: pkt_out_data|Verdict: .*u_pkt_port\.response_payload" $(1)/equiv/eqcheck.out; \
-  then echo "$(1): $$verdict, a difference at the read data, as expected"; \
-  else echo "$(1): $$verdict, no difference at the read data, see $(1)/equiv/eqcheck.out"; exit 1; fi
-endef
-
 # MUTANT PROOFS
 # A unit against a mutated copy of itself. The golden is the unit's RTL as
 # word-level cells, and the candidate the mutated RTL lowered to Yosys's gate

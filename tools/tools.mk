@@ -20,9 +20,6 @@ tools-present:
 # synth_run OUT_DIR SDC MODE: a flat netlist, or cell counts by unit
 synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(RTL) > $(1)/synth_$(3).log 2>&1
 
-# synth_files OUT_DIR SDC MODE FILES: the same for another copy of the RTL
-synth_files = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(1)/synth_$(3).log 2>&1
-
 # pnr_run SCRIPT LOG
 pnr_run = $(PNR) $(1) > $(2) 2>&1
 
