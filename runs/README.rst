@@ -388,3 +388,25 @@ router's marker count.
      - 16,764
      - release 1.2 on commit 7046047: SIGNOFF PASS for ECO 1 with the
        release bars and for the base; every own check passes on ECO 1
+   * - 045
+     - 3
+     - sign-off of the RTL with ECO 1 folded in
+     - +33.6
+     - 0
+     - +5.0
+     -
+     - 0
+     - 16,846
+     - baseline of release 1.3: 141.33 mW, 15,113.6 um2 of cells; sign-off
+       fails only its record of release 1.2's figures
+   * - 046
+     - 3
+     - power breakdown of run 045
+     -
+     -
+     -
+     -
+     -
+     -
+     - the register files take 90.0 mW by function; 5,342 registers that
+       seldom change take 4.75 mW, the placer's repair buffers 3.5 mW
