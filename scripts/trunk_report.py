@@ -4,6 +4,7 @@ the two timing sessions of trunk_report.tcl, the DEF and the gate lists."""
 
 import argparse
 import json
+import re
 import sys
 
 CLOCKS = ("rclk", "tclk")
@@ -34,6 +35,7 @@ RULE_FACTOR = 2.0
 FIELDS = {
     "corner": 1, "def": 1, "spef": 1, "die": 4, "layer": 5, "loose_gate": 1,
     "enable": 9, "mux": 7, "gate": 6, "tap": 4, "trunk": 2, "feed": 2, "sinks": 7, "middle": 3, "insertion": 2, "end": 0,
+    "local": 9,
 }
 
 
@@ -479,6 +481,68 @@ def report(args):
         ["gate", "launching register", "distance (um)", "setup SS (ps)", "hold FF (ps)", "met"], rows)]
     out.append("")
 
+    # LOCAL CLOCK GATES
+    local_gates = {}
+    for session, label, where in ((ss, "SS", args.ss), (ff, "FF", args.ff)):
+        for clock, gate, region, clock_in, clock_out, registers, slack, launcher, clock_pin in session["local"]:
+            if clock_pin != f"{gate}/CLK":
+                failures.append(f"the {label} check of {gate} is taken at {clock_pin}")
+            local_gates.setdefault(gate, {})[label] = {
+                "clock": clock, "region": region, "in": number(clock_in, where), "out": number(clock_out, where),
+                "registers": int(number(registers, where)), "slack": number(slack, where), "launcher": launcher}
+    local_met = 0
+    by_region = {}
+    rows = []
+    for gate in sorted(local_gates, key=natural):
+        if len(local_gates[gate]) < 2:
+            found = next(iter(local_gates[gate]))
+            failures.append(f"local gate {gate} is in the {found} session and not in the "
+                            f"{'FF' if found == 'SS' else 'SS'} one")
+            continue
+        setup = local_gates[gate]["SS"]
+        hold = local_gates[gate]["FF"]
+        clock = setup["clock"]
+        region = setup["region"]
+        if (hold["clock"], hold["region"]) != (clock, region):
+            failures.append(f"local gate {gate} is below {region} at SS and below {hold['region']} at FF")
+        known = clock in CLOCKS and ((region in gates and gates[region]["clock"] == clock)
+                                     or (region.startswith("tap:") and region[4:] in taps[clock]))
+        if not known:
+            failures.append(f"local gate {gate} is below {region}, which is neither a gate nor a tap of {clock}")
+        if setup["slack"] < 0:
+            failures.append(f"local gate {gate} misses its enable setup at SS by {-setup['slack']:.1f} ps, "
+                            f"launched by {setup['launcher']}")
+        if hold["slack"] < 0:
+            failures.append(f"local gate {gate} misses its enable hold at FF by {-hold['slack']:.1f} ps, "
+                            f"launched by {hold['launcher']}")
+        good = setup["slack"] >= 0 and hold["slack"] >= 0
+        local_met += good
+        by_region.setdefault((clock, region), []).append((gate, setup, hold))
+        rows.append([gate, clock, region.replace("tap:", "tap "), f"{setup['in']:.1f}", f"{setup['out']:.1f}",
+                     setup["registers"], f"{setup['slack']:.1f}", f"{hold['slack']:.1f}", "yes" if good else "no"])
+    out.append("LOCAL CLOCK GATES (ps; clock arrivals at SS without derates, enable slack at the gate's own clock pin")
+    out.append("with propagated clocks and the derates of the SDC)")
+    if not local_gates:
+        out.append("  none")
+    summary = []
+    for (clock, region), members in sorted(by_region.items()):
+        worst_setup = min(members, key=lambda member: member[1]["slack"])
+        worst_hold = min(members, key=lambda member: member[2]["slack"])
+        summary.append([clock, region.replace("tap:", "tap "), len(members),
+                        sum(setup["registers"] for _, setup, _ in members),
+                        f"{min(setup['in'] for _, setup, _ in members):.1f}",
+                        f"{max(setup['in'] for _, setup, _ in members):.1f}",
+                        f"{worst_setup[1]['slack']:.1f}", worst_setup[0],
+                        f"{worst_hold[2]['slack']:.1f}", worst_hold[0]])
+    if summary:
+        out += ["  " + line for line in table(
+            ["clock", "region", "gates", "registers", "earliest input", "latest input", "worst setup SS", "gate",
+             "worst hold FF", "gate"], summary)]
+        out.append("")
+        out += ["  " + line for line in table(
+            ["gate", "clock", "region", "input", "gate out", "registers", "setup SS", "hold FF", "met"], rows)]
+    out.append("")
+
     # VERDICT
     out.append(f"GATED RCLK REGIONS: {regions['rclk']} (at least {RCLK_REGIONS}); TCLK: {regions['tclk']}")
     out.append("")
@@ -495,9 +559,14 @@ def report(args):
                f"tclk insertion {insertion['tclk']:.1f} ps, skew {skew['tclk']:.1f} ps "
                f"(limits {INSERTION_PS:.0f}, {SKEW_PS:.0f}); {regions['rclk']} gated rclk regions "
                f"(at least {RCLK_REGIONS}); {met} of {len(gates)} enables met; {sites_within} of "
-               f"{len(PLAN_SITES)} gate sites within {SITE_TOLERANCE_UM:.0f} um")
+               f"{len(PLAN_SITES)} gate sites within {SITE_TOLERANCE_UM:.0f} um; "
+               + (f"{local_met} of {len(local_gates)} local gate enables met" if local_gates else "no local gates"))
     out.append(("TRUNK FAIL: " if failures else "TRUNK PASS: ") + figures)
     return out, failures
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def region_row(name, clock_in, clock_out, registers, macros):

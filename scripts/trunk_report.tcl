@@ -1,6 +1,7 @@
 set judged_clocks {rclk tclk}
 set root_muxes {rclk u_rclk_mux.u_mux tclk u_tclk_mux.u_mux}
 set gate_cells {ICG*}
+set regional_gates {u_loop_gate u_corr_west_gate u_corr_east_gate u_control_gate u_tx_west_gate u_tx_east_gate}
 set macro_cells {fakeregfile*}
 
 proc fail {message} {
@@ -109,6 +110,12 @@ proc is_gate {cell} {
   return 0
 }
 
+# The gates of the plan are known by their wrapper instance, because a local
+# gate below a tap also reaches the root mux through buffers alone.
+proc is_regional {name} {
+  expr {[lindex [split $name .] 0] in $::regional_gates}
+}
+
 proc driver_of {net} {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} {
@@ -137,9 +144,8 @@ proc arrival_ps {pin property} {
   return [expr {$value * [sta::unit_scale time] / 1e-12}]
 }
 
-# Gates, their clock and the trunk nets from the root mux output to each
-# gate input, walked back through the trunk buffers.
-set gates {}
+# Gates of the plan, their clock and the trunk nets from the root mux
+# output to each gate input, walked back through the trunk buffers.
 foreach {clock mux} $root_muxes {
   set cell [get_cells -quiet $mux]
   if {$cell eq ""} {
@@ -150,8 +156,23 @@ foreach {clock mux} $root_muxes {
   set trunk($clock) [list $mux_net($clock)]
   set gates_of($clock) {}
 }
+set local_candidates {}
 foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $cell]
+
+  # MCLK has no trunk, so its gates are not judged here.
+  set judged 0
+  foreach clock [get_property [get_pins $name/CLK] clocks] {
+    if {[get_name $clock] in $judged_clocks} {
+      set judged 1
+    }
+  }
+  if {!$judged} continue
+
+  if {![is_regional $name]} {
+    lappend local_candidates $name
+    continue
+  }
   set walked {}
   set net [get_nets -quiet -of_objects [get_pins $name/CLK]]
   set owner ""
@@ -183,34 +204,41 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 
 # Taps: every load on a trunk net that leads neither on along the trunk
-# nor into a gate feeds ungated registers.
+# nor into a gate of the plan feeds ungated registers. A local gate right on
+# the trunk is a tap of its own.
 foreach clock $judged_clocks {
   set taps($clock) {}
   foreach net_name $trunk($clock) {
     set trunk_net($net_name) $clock
+  }
+  foreach gate $gates_of($clock) {
+    set region_clock($gate) $clock
   }
 }
 foreach clock $judged_clocks {
   foreach net_name $trunk($clock) {
     foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[is_gate $cell]} continue
+      if {[is_gate $cell] && [is_regional [get_full_name $cell]]} continue
       if {[is_buffer $cell]} {
         set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         if {$output ne "" && [info exists trunk_net([get_full_name $output])]} continue
       }
       lappend taps($clock) [get_full_name $pin]
       set tap_net([get_full_name $pin]) $net_name
+      set region_clock(tap:[get_full_name $pin]) $clock
     }
   }
 }
 
 # REGION OF A SINK
 # Walk back from a clock pin through buffers. A gate output names the gate,
-# a trunk net names the tap that was entered from it.
+# a trunk net names the tap that was entered from it, and a local gate hands
+# on the region above it. Returns the region and the local gate passed.
 proc region_of {pin} {
   set walked {}
   set region ""
+  set local ""
   for {set depth 0} {$depth < 100 && $region eq ""} {incr depth} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
@@ -223,7 +251,7 @@ proc region_of {pin} {
       break
     }
     if {[info exists ::region_of_net($net_name)]} {
-      set region $::region_of_net($net_name)
+      lassign $::region_of_net($net_name) region local
       break
     }
     lappend walked $net_name
@@ -235,6 +263,10 @@ proc region_of {pin} {
     set cell [get_cells -of_objects $driver]
     if {[is_gate $cell]} {
       set region [get_full_name $cell]
+      if {[info exists ::local_region($region)]} {
+        set local $region
+        set region $::local_region($local)
+      }
     } elseif {![is_buffer $cell]} {
       set region "outside"
     } else {
@@ -245,9 +277,29 @@ proc region_of {pin} {
     fail "clock path to [get_full_name $pin] is deeper than 100 cells"
   }
   foreach net_name $walked {
-    set ::region_of_net($net_name) $region
+    set ::region_of_net($net_name) [list $region $local]
   }
-  return $region
+  list $region $local
+}
+
+# LOCAL GATES
+# All are classified before any is known as local, so each walk stops at the
+# first gate and a local gate below another local gate is loose. The walks
+# are dropped afterwards because they name the local gates as regions.
+set classified {}
+foreach name $local_candidates {
+  set region [lindex [region_of [get_pins $name/CLK]] 0]
+  if {[info exists region_clock($region)]} {
+    lappend classified $name $region
+  } else {
+    puts $out "loose_gate $name"
+  }
+}
+array unset region_of_net
+foreach {name region} $classified {
+  set local_region($name) $region
+  set local_clock($name) $region_clock($region)
+  set local_registers($name) 0
 }
 
 set macro_pins {}
@@ -298,24 +350,34 @@ foreach clock $judged_clocks {
     }
   }
 }
+foreach gate [array names local_region] {
+  if {[dict exists $unannotated $gate/GCLK]} {
+    fail "$gate/GCLK has no extracted parasitics in $spef_file"
+  }
+}
 
 # GATE ENABLES
 # Timed with the derates of the SDC, as sign-off does. The check is the
 # gate's own, at its clock pin.
 set path_delay [expr {$corner eq "SS" ? "max" : "min"}]
+
+proc enable_path {gate} {
+  set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay $::path_delay]
+  if {[llength $paths] == 0} {
+    fail "no timed path into $gate/ENA"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    fail "$gate/ENA is not constrained"
+  }
+  list $path [expr {$slack * [sta::unit_scale time] / 1e-12}]
+}
+
 foreach clock $judged_clocks {
   foreach gate $gates_of($clock) {
-    set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay $path_delay]
-    if {[llength $paths] == 0} {
-      fail "no timed path into $gate/ENA"
-    }
-    set path [lindex $paths 0]
+    lassign [enable_path $gate] path slack
     set start [get_property $path startpoint]
-    set slack [get_property $path slack]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      fail "$gate/ENA is not constrained"
-    }
-    set slack [expr {$slack * [sta::unit_scale time] / 1e-12}]
     set register [get_full_name [get_cells -of_objects $start]]
     lassign [location $register] - - register_x register_y
     lassign [location $gate] - - gate_x gate_y
@@ -323,6 +385,18 @@ foreach clock $judged_clocks {
     puts $out [format "enable %s %s %s %.3f %.3f %.2f %s %.1f %s" $clock $gate $register \
       $register_x $register_y $distance $path_delay $slack [get_full_name [get_property $path endpoint_clock_pin]]]
   }
+}
+
+# A local enable comes from ordinary logic, or from a port.
+foreach gate [array names local_region] {
+  lassign [enable_path $gate] path slack
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    set launcher [get_full_name $start]
+  } else {
+    set launcher [get_full_name [get_cells -of_objects $start]]
+  }
+  set local_enable($gate) [format "%.1f %s %s" $slack $launcher [get_full_name [get_property $path endpoint_clock_pin]]]
 }
 
 # INSERTION
@@ -377,7 +451,10 @@ foreach clock $judged_clocks {
   foreach pin $sinks($clock) {
     set name [get_full_name $pin]
     set kind [expr {[info exists is_macro_pin($name)] ? "macro" : "register"}]
-    set region [region_of $pin]
+    lassign [region_of $pin] region local
+    if {$local ne "" && $kind eq "register"} {
+      incr local_registers($local)
+    }
     lappend members($region,$kind) [list [arrival_ps $pin arrival_min_rise] \
       [arrival_ps $pin arrival_max_rise]]
     lappend sink_x($region) [lindex [location [get_full_name [get_cells -of_objects $pin]]] 2]
@@ -410,8 +487,16 @@ foreach clock $judged_clocks {
       $early [expr {$sum / [llength $members($key)]}] $late]
   }
   puts $out [format "insertion %s %.1f" $clock $insertion($clock)]
+
+  foreach gate [lsort [array names local_region]] {
+    if {$local_clock($gate) ne $clock} continue
+    puts $out [format "local %s %s %s %.1f %.1f %d %s" $clock $gate $local_region($gate) \
+      [arrival_ps [get_pins $gate/CLK] arrival_max_rise] [arrival_ps [get_pins $gate/GCLK] arrival_max_rise] \
+      $local_registers($gate) $local_enable($gate)]
+  }
 }
 puts $out "end"
 close $out
-puts "TRUNK SESSION $corner: [llength $gates_of(rclk)] rclk and [llength $gates_of(tclk)] tclk gates, written to $out_file"
+puts "TRUNK SESSION $corner: [llength $gates_of(rclk)] rclk and [llength $gates_of(tclk)] tclk gates,\
+  [array size local_region] local gates, written to $out_file"
 exit 0
