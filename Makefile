@@ -24,7 +24,7 @@ UNIT_MODULES := rx_front rx_history rx_tap_select rx_canceler rx_seq corr_shift 
   place_ctrl tx_front tx_history tx_tap_select tx_fir pkt_port cfg_regs cdc_handshake
 export UNIT_MODULES
 
-.PHONY: all synth synth-units floorplan scan place netlist timing groute ir equiv early \
+.PHONY: gate-proofs all synth synth-units floorplan scan place netlist timing groute ir equiv early \
   check-floorplan test-check-floorplan check-constraints check-supply test-flow-checks picture \
   ci ci-model ci-signoff ci-flow ci-checks cts route final gds signoff clean mutant-proofs FORCE
 
@@ -157,6 +157,22 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 	$(call equiv_run)
 	@$(call equiv_verdict,$@)
 
+# GATE PROOFS
+# Every unit whose RTL gained local clock gates for power stores at each
+# edge what the same unit of release 1.2 stored, and the copies with one
+# term taken out of a gate's enable must differ.
+GATE_UNITS := cdc_handshake rx_tap_select rx_canceler place_ctrl
+GATE_DIR := build/gate-proofs
+GATE_CASES := $(GATE_UNITS) $(GATE_UNITS:%=%-bad)
+
+gate-proofs: $(GATE_CASES:%=$(GATE_DIR)/%/status)
+	python3 proofs/gate_proofs.py verdict $(GATE_CASES) --dir $(GATE_DIR)
+
+$(GATE_DIR)/%/status: $(RTL) proofs/gate_proofs.py scripts/unit_reference.py tools/equiv.mk
+	python3 proofs/gate_proofs.py prepare $(patsubst %-bad,%,$*) $(if $(filter %-bad,$*),--bad) --dir $(GATE_DIR)
+	$(call gate_reference,$(@D))
+	@$(call gate_equiv,$(@D))
+
 # MUTANT PROOFS
 # The four mutants that the sign-off of run 031 left alive, each against its
 # own unit from reset, with the unchanged units and a mutant that the bench
@@ -204,9 +220,11 @@ $(MUTANT_DIR)/%-frames/status: rtl/fte_pkg.sv rtl/rx_canceler.sv rtl/rx_seq.sv p
 
 # CHECKS
 # The sign-off command empties its output folder, so every run gets one of
-# its own. SIGNOFF_CORES, where set, limits the cores it takes.
+# its own. SIGNOFF_CORES, where set, limits the cores it takes, and
+# SIGNOFF_FLAGS adds options such as --record.
 SIGNOFF_CORES ?=
-SIGNOFF = signoff run signoff/fte.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run signoff/fte.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
 
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) --early $(BUILD)/place/placed.def --out build/signoff-early
@@ -288,11 +306,14 @@ $(CHECK_TARGETS):
 	@$(CHECKS) $@
 
 # SIGN-OFF
-# From a clean checkout to GDS, the sign-off of both modes, and the
-# project's own checks of the routed design.
+# From a clean checkout to GDS, the sign-off of both modes, the project's
+# own checks of the routed design and the proofs of the gated units. Each
+# runs whatever the one before it gave, and the target fails if any did.
 signoff: gds
-	$(SIGNOFF) --out build/signoff | tee build/signoff.log
-	@$(CHECKS) -k checks
+	@status=0; $(SIGNOFF) --out build/signoff | tee build/signoff.log || status=1; \
+	  $(CHECKS) -k checks || status=1; \
+	  $(MAKE) --no-print-directory gate-proofs || status=1; \
+	  exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs once the one before it has passed. The checks of a routed

@@ -160,36 +160,127 @@ sign-off read -5.4 ps on one input path.
 Functional ECO
 --------------
 
-A change of function after release is made on the routed database of the
-base, the output of its last stage (``build/be/eco``), which stays as it
-is. ECO 1 is the first. Its patch of the RTL and testbench lies in ``eco/``
-and is applied to copies under ``build/eco1``, which are synthesized and
-counted against the base's synthesis before any layout work. The stage
-(``eco/eco1.mk``) then runs these steps, each with a database of its own.
+Release 1.2 changed the read-back of empty local slots as ECO 1, a script
+on the routed database of release 1.1 with its own sign-off
+configuration, which held ports, pins, outline, clock tree, placement and
+M8 and M9 as they were (run 043). Its stage and patch stay in commit
+7046047, from which release 1.2 still builds in a clone (run 044). From
+release 1.3 on the change is part of the RTL, and the flow builds it from
+synthesis like every other line (run 045).
 
-* ``eco/edit.tcl`` finds the registers that the patch gates by their
-  names in the netlist, takes their read-back loads apart from their own
-  load-enable loop and the scan chain, and adds the new gates at the loads.
-  The fill gives way. Every start cell is locked while the new cells are
-  legalised, and each stretch of a row under another net's M1 or M2 wire or
-  V1 or V2 cut within 10 um of the patch is blocked for that step, so that
-  no new pin lies under a wire that the router would have to move. The
-  wires of the nets whose pins change are removed and routed again
-  globally, incrementally.
-* The edited netlist is proved equal to the synthesized patched RTL before
-  any detailed routing (``make eco1-equiv``).
-* ``eco/route.tcl`` routes the changed nets in detail. Every other net with
-  a wire within 10 um of their pins is held as a special net meanwhile: its
-  wire is copied into special wires and detached, and put back after the
-  route, so the router can reroute nothing else.
-* ``flow/finish.tcl``, the base's own stage, fills, extracts and writes the
-  DEF, netlist and SPEF, and ``flow/gds.py`` streams the GDS.
+Power and area recovery
+-----------------------
 
-The sign-off configuration of the ECO, ``signoff/fte_eco1.toml``, holds
-the base's DEF as the start of ``[frozen]``: ports, pins and their order,
-outline, clock tree and placement must be unchanged, and so must every
-shape on M8, M9, V7 and V8. Its goals bound the cells added and removed
-and the nets rerouted.
+Release 1.2 draws 140.87 mW at the workload and has 15,025.5 um2 of
+standard cells. The baseline of 1.3, the same RTL with ECO 1 folded in,
+draws 141.33 mW in 15,113.6 um2 (run 045). The targets of 1.3 are at most
+133.9 mW and 14,280 um2. The register files take 90.0 mW by their clock
+pins and fixed power, which the correlator's read and write in every
+search cycle set, so the 7 mW come from the 51.4 mW of the standard
+cells. Run 046 gives the breakdown that the plan below starts from.
+
+.. list-table:: Recovery plan, with the estimates of run 046
+   :header-rows: 1
+
+   * - Step
+     - Figure it should move
+     - Estimate
+     - Target at risk
+   * - Clock gates from synthesis in front of registers that share a load
+       enable, at least 8 bits a gate, test enable on ``scan_en``
+     - register clock-pin power, clock tree leaves, enable multiplexers
+     - -1.0 mW, -110 um2 (994 bits of the placement controller in a trial
+       synthesis, 135 gates)
+     - RCLK skew and insertion through two gates, hold at FF, the trunk
+       report
+   * - No netlist repair during global placement; repair after placement,
+       after the tree and after global routing stays
+     - repair buffers, hold buffers
+     - -0.5 mW, -160 um2 (trial layout)
+     - setup slack, SLVT share (timing repair swaps more cells to faster
+       flavours)
+   * - Clock gates in the RTL for the handshake images, whose data crosses
+       clocks under an exception, so that synthesis leaves their
+       multiplexers
+     - register clock-pin power (799 bits, 0.63 mW at the registers)
+     - -0.8 mW
+     - the crossing check's qualified scheme, the resets of both ends
+   * - Clock gates in the RTL for registers that load an unchanged value
+       in most cycles (canceler products, offsets and thresholds; transmit
+       tap codes), opened only when the value would change
+     - register clock-pin power (2,237 such bits take 2.2 mW)
+     - -1.5 mW, +100 um2 of compare logic
+     - cell area, setup on the new enables, mutants in the new logic
+   * - Inverters behind registers, taken into the logic they feed
+     - 11,000 inverters, 2.95 mW, 507 um2
+     - only those before enable multiplexers go with the gates above;
+       4,830 sit between registers, where the stored value is needed as
+       it is
+     - none beyond the gates
+   * - Hold buffers at their cause (port paths, scan paths at FF)
+     - 3,689 hold buffers, 1.0 mW, 318 um2
+     - -0.3 mW, -100 um2
+     - hold WNS (+5.0 ps in run 045), port budgets
+   * - Sizing and threshold recovery on paths with slack
+     - leakage (2.2 mW), internal power of oversized cells
+     - -0.3 mW
+     - setup WNS; the SLVT share stays under 28%
+
+The register files and the inverters between registers stay as they are.
+The gates opened only on a change of value were dropped after the review
+of the local gates (*Ubrique-FTE design review*, C13 to C16), which found
+that their compare logic alone would cost about 300 um2 and that a register
+without a reset would stay unknown behind one in a four-state run.
+
+Three attempts were made, each with its run record:
+
+.. list-table:: Recovery attempts, sign-off figures
+   :header-rows: 1
+
+   * - Run
+     - Steps
+     - Power (mW)
+     - Cell area (um2)
+     - Result
+   * - 045
+     - baseline
+     - 141.33
+     - 15,113.6
+     -
+   * - 047
+     - gates from synthesis (994 bits of ``place_ctrl``), no repair in
+       global placement
+     - 138.89
+     - 14,879.1
+     - signs off, but the flow's equivalence check cannot prove the
+       synthesized gates
+   * - 048
+     - 047 and sizing and flavour recovery after the tree
+     - not measured
+     - 16,636 (router)
+     - the router took the recovery back for want of slack
+   * - 049
+     - gates in the RTL (handshake images, receive tap codes, the ranked
+       coefficients, the controller's windows and estimates), no repair in
+       global placement
+     - 137.54
+     - 14,765.4
+     - the release 1.3 layout
+
+Run 049 saves 3.8 mW and 348 um2 against the baseline, and 3.3 mW and
+260 um2 against release 1.2. Both targets are missed: power by 3.6 mW and
+cell area by 485 um2. What limits them:
+
+* About 3,200 registers that seldom change load every cycle without an
+  enable in the RTL (the canceler's products, offsets and thresholds, the
+  transmit tap codes and coefficients), and take 2.2 mW. Gating them needs
+  a compare in front of each, which the review turned down.
+* The register files' 90 mW and the 9,300 registers that change in most
+  cycles (16 mW) are set by the function.
+* The inverters behind registers (2.7 mW, 451 um2) mostly feed other
+  registers' data pins, where the stored value is needed as it is.
+* Cell area is mostly logic (7,931 um2) and registers (5,301 um2). The
+  buffers that repair and hold add are 812 um2 after the changes.
 
 GDS
 ---

@@ -11,13 +11,13 @@ seventh target runs that testbench test alone with its own verdict. An
 eighth runs the testbench test of two ``LTAP`` writes that reach the lane
 three RCLK edges apart, which the sign-off also runs as an extra bench.
 Two more testbench tests read the local slots back against the
-specification. Both fail on the base design, release 1.1 (run 041), and
-pass on ECO 1, the released design, whose netlist runs them as well. A
-monitor bound into the bench runs watches the slots around every requested
-apply. Each script prints a table, ends with a
-``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing or
-unreadable input, a line
-that a script cannot read, a crash or a time-out is a failure, never a pass.
+specification, which release 1.1 failed (run 041), and the sign-off runs
+them as extra benches too. A monitor bound into the bench runs watches the
+slots around every requested apply. A last target proves each unit that
+gained local clock gates against release 1.2. Each script prints a table,
+ends with a ``PASS`` or ``FAIL`` line and exits non-zero on a failure. A
+missing or unreadable input, a line that a script cannot read, a crash or a
+time-out is a failure, never a pass.
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +81,12 @@ that a script cannot read, a crash or a time-out is a failure, never a pass.
      - emptied slots read 0, words equal to the model
      - RTL
      - ``check-apply``
-   * - Slot read-back on the netlist
-     - ``empty_slots`` and ``apply`` on the routed netlist
-     - as on the RTL
-     - final netlist of ECO 1
-     - ``check-gate-slots``
+   * - Gated units
+     - each unit with local clock gates against the same unit of release
+       1.2, from a reset; copies with one term taken out of an enable
+     - equal; the copies differ
+     - RTL of this commit and of release 1.2
+     - ``gate-proofs``
    * - Apply window
      - local slots from two cycles before a requested apply to two after it,
        in the twelve sign-off runs and ``apply``
@@ -100,10 +101,24 @@ Work files go to ``build/checks/``. ``make check-cases`` runs every bad input
 in ``tests/cases/`` and fails unless each one is caught and each control case
 passes.
 
-The targets take the base design unless told otherwise. ``make
-eco1-checks``, which ``make signoff`` runs, gives them ECO 1: its routed
-netlist, DEF and parasitics, and its patched RTL and testbench under
-``build/eco1``, with work files in ``build/eco1/checks/``.
+``make signoff`` runs ``checks`` and ``gate-proofs`` after the sign-off
+command, whatever its verdict.
+
+Gated units
+-----------
+
+``proofs/gate_proofs.py`` takes each unit whose RTL gained local clock
+gates (``cdc_handshake``, ``rx_tap_select``, ``rx_canceler`` and
+``place_ctrl``) from release 1.2 by ``git show``, adds the unread
+``scan_en`` input that the new unit has (``scripts/unit_reference.py``),
+and writes it as word-level cells. The unit as it is now is lowered to
+gate cells by Yosys, with the gate cell from the kit's Liberty. The
+checker compares the two from a reset of 4 edges with ``scan_en`` held at
+0, with the registers free, and must find them equal. Each unit also has a
+bad copy with one term of one enable taken out (the reset, or the start of
+a ranking), which must differ. The handshake is proved with a width of 4
+bits. The candidate's unused constant x bits are tied to 0, which the
+checker needs.
 
 Four-state reset
 ----------------
@@ -204,9 +219,9 @@ Clock trunks
 ``scripts/trunk_report.tcl`` runs in the router once at SS and once at FF,
 each session with that corner's Liberty and sign-off parasitics alone
 (``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``). Each writes a record of the gates,
-the trunk nets, the taps, the arrivals by region and the timing of every
-enable at its gate's clock pin, with the median x of the cells behind each
-gate, and ends it with an ``end`` line.
+the local gates, the trunk nets, the taps, the arrivals by region and the
+timing of every enable at its gate's clock pin, with the median x of the
+cells behind each gate, and ends it with an ``end`` line.
 ``scripts/trunk_report.py`` joins the two records with the routed lengths
 and rules of the trunk nets from the DEF, the floorplan's ``plan.json``
 (``CHECK_PLAN``) and the planned and placed gate lists (``CHECK_GATES_PLANNED``,
@@ -217,9 +232,33 @@ record without its end line or one of its sections, a line it cannot read,
 a die that differs from the plan's, or a placed gate list that disagrees
 with the DEF fails the check. The sign-off parasitics exist only after a
 sign-off run into ``build/signoff``, so ``make checks`` fails without one.
+
+Synthesis also puts local clock gates in front of groups of registers that
+have a load enable. The six gates of the plan are known by their wrapper
+instances (``u_loop_gate`` and the others), because a local gate below a
+tap reaches the root multiplexer through buffers just as they do. Every
+other clock gate is local when its clock comes through buffers alone from
+the output of a gate of the plan or from a tap. A local gate that sits
+right on a trunk net is a tap of its own. The registers behind a local
+gate count in the arrivals, insertion, skew and site of the region above
+it. For each local gate the record gives its region, the arrival at its
+clock pin and output, the registers behind it and the slack of its enable
+at its own clock pin, setup at SS and hold at FF with the derates of the
+SDC. The report lists every local gate and sums them up by clock and
+region, with the earliest and latest gate clock arrival and the worst setup
+and hold. The check fails on:
+
+* a local enable that misses setup or hold, or has no timed path
+* a local gate found in one session and not the other
+* a local gate below a region that is neither a gate of the plan nor a tap
+* a clock gate below a local gate, or on no trunk (an MCLK gate included)
+
 The cases in ``tests/cases/trunk_report`` hold hand-written records of a
 layout that meets the plan, with a moved gate, a truncated record and a
-missing section beside it.
+missing section beside it. A second layout adds local gates below three of
+the gates and below the RCLK tap, and it is repeated with one local enable
+missing setup at SS, one missing hold at FF and one local gate on neither
+trunk.
 
 Hand-off views
 --------------

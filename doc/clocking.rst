@@ -167,6 +167,82 @@ Two rules apply to all six gates, RCLK and TCLK alike:
   been cleared, and the transmit gates until ``serdes_tx_data`` is all zero,
   because registers behind a closed gate hold whatever they had.
 
+Local clock gates
+-----------------
+
+Registers that load only now and then are clocked through local gates
+below the regional gates and the taps. A local gate opens in exactly the
+cycles in which its registers may change, so every register stores the
+same value at every edge as it did with a multiplexer in front of it. The
+gates are ``clock_gate`` instances in the RTL, each with its test enable
+on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Enable
+     - Clock
+   * - ``u_config_handshake.u_held_gate``, ``u_transmit_handshake.u_held_gate``,
+       ``u_status_handshake.u_held_gate``
+     - the image at the source end, ``held``
+     - the image's take, outside the source reset
+     - MCLK, MCLK, RCLK (tap)
+   * - ``u_*_handshake.u_data_gate``
+     - the image at the destination, ``dst_data``
+     - its reset or its take
+     - RCLK (tap), TCLK (tap), MCLK
+   * - ``g_rx_tap[k].u_rx_tap_select.u_code_gate``
+     - the word, wrap, coarse and fine codes of tap k
+     - reset or ``slot_apply``
+     - RCLK, loop gate
+   * - ``u_rx_canceler.u_rank_gate``
+     - ``rank_cfull``, the coefficients as ranked
+     - reset or the snapshot
+     - RCLK, loop gate
+   * - ``u_place_ctrl.u_window_gate``
+     - the magnitudes beside each slot (``own_mag``, ``own_neg``,
+       ``side_mag``)
+     - a valid row of a ranking
+     - RCLK, controller gate
+   * - ``u_place_ctrl.u_estimate_gate``
+     - the estimates, figures and weakest slots of a pass
+     - the start, the cycles and the last sum of a ranking, and any
+       operation in flight
+     - RCLK, controller gate
+
+Where a synchronous reset has priority over the load, the same reset net
+is part of the enable, so the gate is open while that reset is asserted
+and the reset reaches the registers at the same edges as before. ``held``
+has no reset. An enable may open its gate in more cycles than its
+registers change in, since the registers keep their own load conditions
+behind it, but never in fewer. Each gated unit is proved to store what
+the same unit of release 1.2 stored (``make gate-proofs``).
+
+Synthesis can infer such gates itself. It gated 994 bits of
+``place_ctrl`` in run 047, but left the handshake images and the receive
+tap codes with their multiplexers, and the flow's equivalence check could
+not prove its netlist, so the gates stand in the RTL, where both sides of
+that proof hold them.
+
+The other rules follow those of the regional gates.
+
+* The enable is timed at the gate's own clock pin, setup at SS and hold at
+  FF with the derates of the SDC. The gate's clock pin sees the clock about
+  one gate delay (about 50 ps at SS) before its registers, and the gate
+  wants about 45 ps more setup than a register. The trunk report lists
+  every local gate on RCLK and TCLK with its region and enable slack. MCLK
+  has no trunk, and its gates are timed by the sign-off alone.
+* ``scan_en`` opens every local gate in shift, as it opens the regional
+  gates.
+* Registers behind a local gate count in the region above it, and the
+  350 ps insertion and the 80 ps skew hold through both gates. The tree
+  builder takes the gate's delay out of the local tree below the regional
+  gate, so the gate needs no padding elsewhere.
+* Local gates stand beside their registers. They are not on the trunk,
+  have no site and take no non-default rule.
+
 Latency and skew
 ----------------
 

@@ -230,3 +230,133 @@ the patched RTL and on the ECO's routed netlist.
        enable is 0 (interface, Registers).
      - ``empty_slots``, ``apply``, ``r4`` (manual entries with enable 0),
        and ``make check-gate-slots`` on the netlist
+
+Review of the local clock gates
+-------------------------------
+
+Before the first layout with local clock gates, the clocking plan's section
+Local clock gates and the recovery plan of *Ubrique-FTE back end* were
+reviewed against the requirements alone, case by case (C1 to C12 on the
+gates as built, C13 to C16 on gates opened only by a change of value, a
+step that was then not taken). The fixes below stand in *Ubrique-FTE
+clocking*, Local clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The rule "the reset is part of the enable" is wrong where the load
+       has priority over the reset: a gate opened by the reset clears a
+       register that the RTL keeps while its enable is 0.
+     - serious
+     - A gate opens exactly when its registers may change. The RTL gates
+       are all on registers whose reset has priority, with the same reset
+       net in the enable.
+     - ``make gate-proofs`` against the units of release 1.2; the copies
+       without the reset term differ
+   * - C2
+     - A register at the latest leaf behind an unbalanced local gate
+       arrives about 50 ps late, over the 350 ps insertion, and skew
+       grows by as much.
+     - serious
+     - The gate's delay comes out of the local tree below the regional
+       gate.
+     - trunk report and clock check of runs 047 and 049
+   * - C3
+     - A source reset in mid-transfer would leave ``held`` at its old
+       value behind its gate where a reset of ``held`` clears it.
+     - serious
+     - ``held`` has no reset, before and after; its gate opens on its load
+       alone, as its multiplexer did.
+     - ``make gate-proofs`` (``cdc_handshake``), ``resets``
+   * - C4
+     - 135 gates of at least 8 bits cannot hold 994 bits, and the trial's
+       earliest arrival is not comparable with the plan's figures.
+     - minor
+     - Sets are split over gates by drive; figures are now those of the
+       trunk report on the sign-off's extraction.
+     - run 047
+   * - C5
+     - An enable with little estimated slack fails setup at its gate,
+       which sees the clock about 50 ps early and needs about 45 ps more
+       setup than a register.
+     - serious
+     - About 100 ps of estimated slack is asked of an enable; every local
+       enable is timed at its own clock pin.
+     - trunk report (local gates), sign-off slack
+   * - C6
+     - Paths into registers behind a gate lose the multiplexer's delay and
+       may miss hold.
+     - minor
+     - Hold repair at both corners in every stage, as for other paths.
+     - sign-off slack at FF
+   * - C7
+     - A four-state model of a gate with an unknown enable may pass or
+       block an edge, so RTL and netlist runs can differ.
+     - minor
+     - Every RTL gate on a register with a reset is open in reset; the
+       four-state check runs on the RTL and the sign-off runs the bench on
+       the netlist.
+     - ``make check-xcheck``, sign-off gatesim
+   * - C8
+     - The handshake's qualifier moves from the data multiplexer to the
+       gate enable.
+     - minor
+     - The sign-off's qualified scheme takes a clock gate whose enable
+       follows from the listed synchronizer.
+     - sign-off crossings
+   * - C9
+     - A proof of the netlist against the gated RTL cannot see a wrong
+       enable in that RTL.
+     - serious
+     - Each gated unit is proved against its RTL of release 1.2.
+     - ``make gate-proofs``
+   * - C10
+     - The flow's timer passes no edge through a gate whose test enable
+       is held at 1, so shift paths through local gates are timed by the
+       sign-off alone, and a gate whose test enable missed ``scan_en`` but
+       whose enable happens to be 1 would pass the shift simulation.
+     - minor
+     - Every RTL gate takes ``scan_en`` through ``clock_gate``. No
+       structural check of the test enables was added.
+     - sign-off slack in shift, ``make check-scan``
+   * - C11
+     - One ``ICGx1`` meets the clock slew limit at about 12 register pins.
+     - minor
+     - The RTL gates are ``ICGx2``, and the tree builder buffers below
+       them.
+     - sign-off electrical
+   * - C12
+     - The site rule of the trunk report has no site for a local gate.
+     - minor
+     - Local gates are listed and timed, and have no site.
+     - ``make check-trunk``
+   * - C13
+     - A gate opened only when D differs from Q keeps an unknown register
+       unknown in a four-state run.
+     - serious
+     - Step not taken.
+     - none
+   * - C14
+     - Such an enable is the data path, a compare and the gate's setup:
+       a late one keeps the old value.
+     - serious
+     - Step not taken.
+     - none
+   * - C15
+     - The compare must see the exact D on one clock.
+     - serious
+     - Step not taken.
+     - none
+   * - C16
+     - The compare costs at least 293 um2 of XOR gates for 2,237 bits,
+       and a forced enable is a mutant that no test kills.
+     - minor
+     - Step not taken.
+     - none

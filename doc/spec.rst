@@ -493,8 +493,13 @@ function changes. With the reset inputs also left out of synthesis timing
 the outline above is kept.
 
 A third change, for the failing tests ``empty_slots`` and ``apply`` of run
-041, is ECO 1 (run 043). It is not made in ``rtl/``, which keeps the RTL of
-release 1.1, but as a patch in ``eco/`` to a copy of it: ``cfg_regs`` reads
-an ``LSLOT`` entry whose enable is 0 as 0. Synthesis of the patched RTL
-gives 90,680 cells (14,538 registers, 14,114 um2), and the routed layout of
-release 1.1 takes the change by a functional ECO.
+041, was ECO 1 of release 1.2 (run 043), a patch to a copy of the RTL of
+release 1.1: ``cfg_regs`` reads an ``LSLOT`` entry whose enable is 0 as 0.
+Release 1.3 takes it into ``rtl/`` (run 045), and synthesis gives 90,664
+cells (14,538 registers).
+
+A fourth change, for power, follows the breakdown of run 046: local clock
+gates in front of registers that load only now and then (*Ubrique-FTE
+clocking*, Local clock gates). Every register keeps its value at every
+edge, which ``make gate-proofs`` proves for each changed unit against the
+RTL of release 1.2. No function changes, and the outline is kept.

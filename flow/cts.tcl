@@ -160,13 +160,15 @@ puts [format "mclk: %d delay buffers, mean arrival %.1f ps against %.1f ps" $del
 detailed_placement
 
 # TRUNK RULE
-# Every net from a clock pin through its root multiplexer to a gate input
-# takes double spacing. Wider wires are not in the width tables of the
-# kit's layers, and the router turns them back to the least width.
+# Every net from a clock pin through its root multiplexer to a regional
+# gate's input takes double spacing, and the local gates stay in the leaf
+# nets. Wider wires are not in the width tables of the kit's layers, and
+# the router turns them back to the least width.
 create_ndr -name trunk -spacing {M2:M7 *2}
+set regional_gates {u_loop_gate u_corr_west_gate u_corr_east_gate u_control_gate u_tx_west_gate u_tx_east_gate}
 set trunk_nets {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+foreach region $regional_gates {
+  set inst [$block findInst $region.u_icg]
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && ![$net isSpecial]} {
     lappend trunk_nets [$net getName]

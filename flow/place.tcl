@@ -13,7 +13,11 @@ place_gates $gate_sites $::env(OUT_DIR)/clock_gates_planned.txt 0
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Timing weights the nets, but the netlist is left alone. Buffers that the
+# placer's own repair keeps are sized for places far from the final ones,
+# and took 7,400 cells and 3.5 mW in run 046.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow 0
 
 # CLOCK GATES ON THE TRUNK
 place_gates $gate_sites $::env(OUT_DIR)/clock_gates.txt 1

@@ -14,7 +14,9 @@ module cdc_handshake #(
   input  logic             dst_rst,       // own or far reset, synchronous to dst_clk
   input  logic             dst_data_rst,  // own reset only
   output logic [WIDTH-1:0] dst_data,
-  output logic             dst_load       // dst_data took a new image
+  output logic             dst_load,      // dst_data took a new image
+
+  input  logic             scan_en
 );
 
   logic [WIDTH-1:0] held;
@@ -25,6 +27,8 @@ module cdc_handshake #(
   logic             pending;
   logic             source_take;
   logic             destination_take;
+  logic             held_clk;
+  logic             data_clk;
 
   // SOURCE END
   // A reset of either end leaves pending set, so the whole image is sent
@@ -49,10 +53,16 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge src_clk) begin
-    if (source_take && !src_rst) begin
-      held <= src_data;
-    end
+  // Both images are clocked only in the cycles that load them.
+  clock_gate u_held_gate (
+    .clk       (src_clk),
+    .enable    (source_take && !src_rst),
+    .scan_en,
+    .clk_gated (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= src_data;
   end
 
   // DESTINATION END
@@ -72,12 +82,15 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge dst_clk) begin
-    if (dst_data_rst) begin
-      dst_data <= RESET_VALUE;
-    end else if (destination_take) begin
-      dst_data <= held;
-    end
+  clock_gate u_data_gate (
+    .clk       (dst_clk),
+    .enable    (dst_data_rst || destination_take),
+    .scan_en,
+    .clk_gated (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    dst_data <= dst_data_rst ? RESET_VALUE : held;
   end
 
   always_ff @(posedge dst_clk) begin

@@ -1,7 +1,7 @@
-// Integrated clock gate of one clock region.
+// Integrated clock gate with its test enable on scan_en.
 module clock_gate (
   input  logic clk,
-  input  logic enable,                    // from a register on the ungated trunk
+  input  logic enable,
   input  logic scan_en,
   output logic clk_gated
 );

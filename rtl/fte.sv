@@ -159,7 +159,8 @@ module fte
     .dst_rst      (!(rrst_sync_n && mrst_in_rclk_n)),
     .dst_data_rst (rclk_rst),
     .dst_data     (config_held),
-    .dst_load     (config_load)
+    .dst_load     (config_load),
+    .scan_en
   );
 
   cdc_handshake #(
@@ -173,7 +174,8 @@ module fte
     .dst_rst      (!(trst_sync_n && mrst_in_tclk_n)),
     .dst_data_rst (tclk_rst),
     .dst_data     (transmit_held),
-    .dst_load     (transmit_load)
+    .dst_load     (transmit_load),
+    .scan_en
   );
 
   // The status image is sent again as soon as the last one is acknowledged.
@@ -188,7 +190,8 @@ module fte
     .dst_rst      (!(mrst_sync_n && rrst_in_mclk_n)),
     .dst_data_rst (mclk_rst),
     .dst_data     (status_held),
-    .dst_load     (status_load)
+    .dst_load     (status_load),
+    .scan_en
   );
 
   sync_2ff u_tx_enabled_sync (.clk(mclk_root), .d(transmit_held.tx_enable), .q(tx_enabled_mclk));
@@ -360,7 +363,8 @@ module fte
       .load     (slot_apply),
       .delay    (select_delay[k]),
       .history  (dec_history[SELECT_WORDS-1:0]),
-      .selected (rx_selected[k])
+      .selected (rx_selected[k]),
+      .scan_en
     );
   end
 
@@ -385,7 +389,8 @@ module fte
     .tap_en         (status_source.lslot_en),
     .tap_d          (status_source.lslot_d),
     .tap_cfull      (status_source.lslot_cfull),
-    .rank_cfull
+    .rank_cfull,
+    .scan_en
   );
 
   rx_history u_rx_history (
@@ -516,7 +521,8 @@ module fte
     .pslot_d        (status_source.pslot_d),
     .pslot_t        (status_source.pslot_t),
     .stat_epochs    (status_source.epochs),
-    .stat_mean      (status_source.mean)
+    .stat_mean      (status_source.mean),
+    .scan_en
   );
 
   assign status_source.rx_enabled = lane_enable;

@@ -50,7 +50,9 @@ module place_ctrl
   output logic [TAPS-1:0][DELAY_BITS-1:0] pslot_d,
   output logic [TAPS-1:0][TX_COEF_BITS-1:0] pslot_t,
   output logic [EPOCH_BITS-1:0]         stat_epochs,
-  output logic [MEAN_BITS-1:0]          stat_mean
+  output logic [MEAN_BITS-1:0]          stat_mean,
+
+  input  logic                          scan_en
 );
 
   // Outside a pass the slots change when the lane is enabled, when search
@@ -225,28 +227,36 @@ module place_ctrl
 
   assign row_padded = {row_mag[0], row_mag, row_mag[BANKS-1]};
 
-  always_ff @(posedge clk) begin
-    if (ranking && rank_valid) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        logic [2:0][MAG_BITS-1:0] window;
-        logic [3:0]               bank;
-        logic [PHASE_BITS-1:0]    slot_row;
-        bank     = work_bin[s][3:0];
-        slot_row = work_bin[s][BIN_BITS-1:4];
-        window   = row_padded[bank +: 3];
-        if (row == slot_row) begin
-          own_mag[s] <= window[1];
-          own_neg[s] <= row_neg[bank];
-          if (bank != 4'd0)
-            side_mag[s][0] <= window[0];
-          if (bank != 4'd15)
-            side_mag[s][1] <= window[2];
-        end
-        if (bank == 4'd0 && row + 1'b1 == slot_row)
-          side_mag[s][0] <= row_mag[BANKS-1];
-        if (bank == 4'd15 && row == slot_row + 1'b1)
-          side_mag[s][1] <= row_mag[0];
+  // The magnitudes around each slot change only on the rows of a ranking.
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (ranking && rank_valid),
+    .scan_en,
+    .clk_gated (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [2:0][MAG_BITS-1:0] window;
+      logic [3:0]               bank;
+      logic [PHASE_BITS-1:0]    slot_row;
+      bank     = work_bin[s][3:0];
+      slot_row = work_bin[s][BIN_BITS-1:4];
+      window   = row_padded[bank +: 3];
+      if (row == slot_row) begin
+        own_mag[s] <= window[1];
+        own_neg[s] <= row_neg[bank];
+        if (bank != 4'd0)
+          side_mag[s][0] <= window[0];
+        if (bank != 4'd15)
+          side_mag[s][1] <= window[2];
       end
+      if (bank == 4'd0 && row + 1'b1 == slot_row)
+        side_mag[s][0] <= row_mag[BANKS-1];
+      if (bank == 4'd15 && row == slot_row + 1'b1)
+        side_mag[s][1] <= row_mag[0];
     end
   end
 
@@ -540,7 +550,18 @@ module place_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The estimates and the figures of a pass change only while it ranks,
+  // in the cycle after its last sum, and at its start.
+  logic estimate_clk;
+
+  clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (rank_start || ranking || sum_valid || issue_op == OP_OWN || result_op != OP_NONE),
+    .scan_en,
+    .clk_gated (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
     if (rank_start)
       for (int k = 0; k < TAPS; k++)
         est[k] <= EST_BITS'($signed(rank_cfull[k]));
@@ -564,6 +585,17 @@ module place_ctrl
       default: ;
     endcase
 
+    if (sum_valid) begin
+      est[sum_slot]   <= estimate;
+      below[sum_slot] <= estimate < EST_BITS'(threshold);
+      if (sum_slot == '0 || sum_slot == SLOT_BITS'(TAPS) || estimate < weakest[sum_partner]) begin
+        weakest[sum_partner]      <= estimate;
+        weakest_slot[sum_partner] <= sum_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     last_product <= product;
     reach        <= (EST_BITS+1)'(reach_est) + (EST_BITS+1)'(margin);
 
@@ -573,15 +605,6 @@ module place_ctrl
       sum <= $signed(result_est) - EST_BITS'(product);
     else
       sum <= $signed(result_est) + EST_BITS'(product);
-
-    if (sum_valid) begin
-      est[sum_slot]   <= estimate;
-      below[sum_slot] <= estimate < EST_BITS'(threshold);
-      if (sum_slot == '0 || sum_slot == SLOT_BITS'(TAPS) || estimate < weakest[sum_partner]) begin
-        weakest[sum_partner]      <= estimate;
-        weakest_slot[sum_partner] <= sum_slot;
-      end
-    end
   end
 
   // MOVE DECISION

@@ -32,7 +32,9 @@ module rx_canceler
   output logic [TAPS-1:0]                     tap_en,
   output logic [TAPS-1:0][DELAY_BITS-1:0]     tap_d,
   output logic [TAPS-1:0][CFULL_BITS-1:0]     tap_cfull,
-  output logic [TAPS-1:0][CFULL_BITS-1:0]     rank_cfull
+  output logic [TAPS-1:0][CFULL_BITS-1:0]     rank_cfull,
+
+  input  logic                                scan_en
 );
 
   localparam int Y_BITS = 12;
@@ -124,12 +126,17 @@ module rx_canceler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rank_cfull <= '0;
-    end else if (cfull_snapshot) begin
-      rank_cfull <= tap_cfull;
-    end
+  logic rank_clk;
+
+  clock_gate u_rank_gate (
+    .clk       (clk),
+    .enable    (rst || cfull_snapshot),
+    .scan_en,
+    .clk_gated (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    rank_cfull <= rst ? '0 : tap_cfull;
   end
 
   // PRODUCT MAGNITUDES

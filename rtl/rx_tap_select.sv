@@ -8,7 +8,9 @@ module rx_tap_select
   input  logic                                    load,      // slot_apply: the next word uses delay
   input  logic [DELAY_BITS-1:0]                   delay,     // clamped, stable two edges before load
   input  logic [SELECT_WORDS-1:0][2*SYMBOLS-1:0]  history,   // word h holds a(w - 2 - h)
-  output logic [2*SYMBOLS-1:0]                    selected   // a(50w + j - d) at [2j +: 2]
+  output logic [2*SYMBOLS-1:0]                    selected,  // a(50w + j - d) at [2j +: 2]
+
+  input  logic                                    scan_en
 );
 
   // The rotation by r = d mod 50 is split into a coarse step of 5c on the
@@ -75,13 +77,23 @@ module rx_tap_select
   logic [COARSE-1:0]       coarse_code;
   logic [FINE-1:0]         fine_code;
 
-  always_ff @(posedge clk) begin
+  // The codes are clocked only at a reset or a load.
+  logic code_clk;
+
+  clock_gate u_code_gate (
+    .clk       (clk),
+    .enable    (rst || load),
+    .scan_en,
+    .clk_gated (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
     if (rst) begin
       word_code <= WORD_CHOICES'(1);
       wrap_code <= '0;
       coarse_code <= COARSE'(1);
       fine_code <= FINE'(1);
-    end else if (load) begin
+    end else begin
       word_code <= word_code_next;
       wrap_code <= wrap_code_next;
       coarse_code <= coarse_code_next;

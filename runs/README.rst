@@ -410,3 +410,37 @@ router's marker count.
      -
      - the register files take 90.0 mW by function; 5,342 registers that
        seldom change take 4.75 mW, the placer's repair buffers 3.5 mW
+   * - 047
+     - 3
+     - sign-off with gates from synthesis and no repair in global
+       placement
+     - +27.8
+     - 0
+     - +6.3
+     -
+     - 0
+     - 16,611
+     - 138.89 mW and 14,879.1 um2; the flow's equivalence check cannot
+       prove the synthesized gates
+   * - 048
+     - 3
+     - GDS, sizing and flavour recovery after the tree
+     -
+     -
+     -
+     -
+     -
+     - 16,636
+     - the router took the recovery back; not kept
+   * - 049
+     - 3
+     - sign-off with local gates in the RTL and no repair in global
+       placement
+     - 
+     - 0
+     - 
+     -
+     - 0
+     - 16,498
+     - 137.54 mW and 14,765.4 um2; both recovery goals missed, the
+       layout of release 1.3

@@ -32,6 +32,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# RECOVERY TARGETS
+# Release 1.3's own goals against release 1.2 (140.87 mW, 15,025.5 um2 of
+# cells): 7 mW less power and 5% less cell area.
+[[goal]]
+figure = "power_mw"
+max = 133.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14280.0
+
 # POWER
 [power]
 workload = "test=workload"
@@ -73,9 +84,9 @@ reason = "held images, taken only after the synchronized toggle request shows th
 
 [[crossing]]
 scheme = "other"
-from = ["rrst_n", "mrst_n"]
+from = ["rrst_n", "mrst_n", "trst_n"]
 modes = ["func"]
-reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises"
+reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises; where that reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
 
 # EXTRA BENCH
 # The bin-read time-out waits 2^20 MCLK cycles (10 s in the simulator), too
