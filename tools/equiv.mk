@@ -103,3 +103,55 @@ status=0; start=$$(date +%s); \
   echo $$status > $(1)/status; \
   echo "$(notdir $(1)): exit $$status, $$(sed -n 's/^.*Verdict: //p' $(1)/result/checker.out | cut -c1-160)"
 endef
+
+# GATE PROOFS
+# Each unit with local clock gates in its RTL against the same unit of
+# release 1.2 (proofs/gate_proofs.py), both from a reset of
+# GATE_RESET_CYCLES edges with scan_en held at 0. The golden is the old RTL
+# as word-level cells and the candidate the new RTL lowered by Yosys with
+# the gate cells kept, since the candidate has to be a netlist. Registers
+# are free, because the checker pairs no register with a gate's latch.
+GATE_WALL ?= 900
+GATE_RESET_CYCLES ?= 4
+
+# gate_reference DIR
+gate_reference = gatesyn ref --top $$(cat $(1)/top.txt) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(THREADS) \
+  $$(cat $(1)/parameters.txt) -o $(1)/golden/ref.v $$(sed 's|^|$(1)/|' $(1)/golden/sources.txt) \
+  > $(1)/golden/ref.log 2>&1
+
+define GATE_JOB
+input_paths:
+  - ['golden/ref.v', 'golden/ref.v.boxes']
+  - ['candidate/net.v']
+verilog_design1_top: '@TOP@'
+verilog_design2_top: '@TOP@'
+liberty_files: [$(call equiv_quote,$(EQUIV_LIBS))]
+mode: replace
+reset: @RESET@
+reset_cycles: $(GATE_RESET_CYCLES)
+coarse_cells: true
+fine_cells: both
+golden_x: free
+clock: @CLOCKS@
+control_rule: off
+constants: {scan_en: 0}
+budget_wall_s: $(GATE_WALL)
+threads: $(THREADS)
+report_json: 'result/report.json'
+log_file: 'result/checker.log'
+trace_vcd: 'result/diff.vcd'
+endef
+export GATE_JOB
+
+# gate_equiv DIR: keeps the exit status (0 equivalent, 1 a difference, 2 no
+# answer) and the wall time for the verdict step.
+define gate_equiv
+printf '%s\n' "$$GATE_JOB" | sed -e "s/@TOP@/$$(cat $(1)/top.txt)/" -e "s/@RESET@/$$(cat $(1)/reset.txt)/" \
+  -e "s/@CLOCKS@/$$(cat $(1)/clocks.txt)/" > $(1)/job.yaml
+status=0; start=$$(date +%s); \
+  (cd "$$(realpath $(1))" && timeout $$(( $(GATE_WALL) + 120 )) eqcheck --config job.yaml) \
+  > $(1)/result/checker.out 2>&1 || status=$$?; \
+  echo $$(( $$(date +%s) - start )) > $(1)/seconds; \
+  echo $$status > $(1)/status; \
+  echo "$(notdir $(1)): exit $$status, $$(sed -n 's/^.*Verdict: //p' $(1)/result/checker.out | cut -c1-160)"
+endef
