@@ -171,7 +171,7 @@ synthesis like every other line (run 045).
 Power and area recovery
 -----------------------
 
-Release 1.2 draws 140.87 mW at the workload and has 15,025.5 um2 of
+Release 1.2 draws 140.87 mW at the workload and has 15,031.5 um2 of
 standard cells. The baseline of 1.3, the same RTL with ECO 1 folded in,
 draws 141.33 mW in 15,113.6 um2 (run 045). The targets of 1.3 are at most
 133.9 mW and 14,280 um2. The register files take 90.0 mW by their clock
@@ -268,7 +268,7 @@ Three attempts were made, each with its run record:
      - the release 1.3 layout
 
 Run 049 saves 3.8 mW and 348 um2 against the baseline, and 3.3 mW and
-260 um2 against release 1.2. Both targets are missed: power by 3.6 mW and
+266 um2 against release 1.2. Both targets are missed: power by 3.6 mW and
 cell area by 485 um2. What limits them:
 
 * About 3,200 registers that seldom change load every cycle without an

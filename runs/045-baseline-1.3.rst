@@ -39,13 +39,13 @@ are the sign-off's.
      - 140.87
      - 141.33
    * - Cell area (um2)
-     - 15,025.5
+     - 15,031.5
      - 15,113.6
    * - Cells after synthesis
-     - 90,680
+     - 90,664
      - 90,664
    * - Placed cells
-     - 104,645
+     - 104,714
      - 105,397
    * - Setup WNS (ps)
      - +27.1

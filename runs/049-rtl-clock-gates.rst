@@ -8,8 +8,10 @@ as ``clock_gate`` instances like the regional gates, so that both sides of
 that proof hold the same cells, and takes in the registers that synthesis
 had left with their multiplexers. Global placement keeps no repair, as in
 run 047, and synthesis infers no gates. The layout was built from an empty
-build folder at 4 threads and signed off here at 10 cores; both used the
-inputs of the commit of this record.
+build folder at 4 threads and signed off at 10 cores. Its inputs are
+those of commit 4aefc1e, except that the sign-off configuration had
+neither the crossing entry below nor the recovery goals when the run
+started.
 
 RTL
 ---
@@ -99,3 +101,45 @@ Power and area
 The quiet registers with an enable fell from 2.59 to 1.10 mW. Those without
 one (3,169 bits, 2.23 mW) are now the largest share that a gate could
 reach, and the plan leaves them as they are.
+
+Sign-off
+--------
+
+Every group that finished passed but one, ``crossings``:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 200 s
+           fail unlisted/func: 493 crossings with no [[crossing]] entry: trst_n (asynchronous) to u_tx_front.g_half[1].valid (tclk).
+
+The transmit handshake's destination gate has ``tclk_rst`` in its enable,
+and ``tclk_rst`` comes from the last stage of the ``trst_n`` synchronizer,
+whose asynchronous set makes the assertion reach the gate. The crossing
+check then follows ``trst_n`` through the gated clock to every TCLK register
+behind the image. The same path from ``rrst_n`` and ``mrst_n`` was already
+listed, as the reset entry of scheme ``other`` with its reason, and
+``trst_n`` joined that entry with a sentence on the gate's latch. The
+crossings group alone then passed (8 of 8).
+
+The slack from the sign-off's own timing sessions was +24.7 ps of setup
+(func, SS) and +8.5 ps of hold (shift, FF). The run was stopped during its
+last timing audits to make room for the release run, so the clock, SDC and
+exception groups and the goals and record did not report here; run 050
+runs them all. Mutants passed, with control mutants 96, 104 and 109
+surviving (80% by the bench alone) and, of all mutants, 19, a test-mode
+input of the RCLK root multiplexer stuck at 1 (96.7%). The mutant numbers
+moved with the new lines of the RTL.
+
+The own checks on this layout passed: four-state reset (4 seeds and 8
+random starts), SLVT share 14.41%, idle power 5.75% of full search, scan
+shift through 16 chains, clock insertion and skew, the bin-read time-out,
+the LTAP pair, the empty slots and the apply test. The trunk report:
+
+.. code-block:: text
+
+   TRUNK PASS: rclk insertion 319.6 ps, skew 57.3 ps; tclk insertion 264.6 ps, skew 22.3 ps (limits 350, 80);
+   4 gated rclk regions (at least 4); 6 of 6 enables met; 6 of 6 gate sites within 31 um; 9 of 9 local gate enables met
+
+The nine local gates on RCLK and TCLK have at least +253.0 ps of enable
+setup at SS and +89.0 ps of hold at FF. The three MCLK gates are timed by
+the sign-off alone.

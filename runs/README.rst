@@ -435,10 +435,10 @@ router's marker count.
    * - 049
      - 3
      - sign-off with local gates in the RTL and no repair in global
-       placement
-     - 
+       placement, stopped in its last timing audits
+     - +24.7
      - 0
-     - 
+     - +8.5
      -
      - 0
      - 16,498

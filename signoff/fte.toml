@@ -33,7 +33,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 # RECOVERY TARGETS
-# Release 1.3's own goals against release 1.2 (140.87 mW, 15,025.5 um2 of
+# Release 1.3's own goals against release 1.2 (140.87 mW, 15,031.5 um2 of
 # cells): 7 mW less power and 5% less cell area.
 [[goal]]
 figure = "power_mw"
