@@ -382,41 +382,55 @@ crossing search covers functional mode only.
 Results
 -------
 
-Run 030 is the current layout. Slacks are those of the sign-off command
-(its own extraction, each mode and corner in a session of its own), and
-the clock figures those of the clock check at SS.
+Run 050, release 1.3, is the current layout, and the figures of run 030,
+the layout of releases 1.0 to 1.2, stand beside it. Slacks are those of the
+sign-off command (its own extraction, each mode and corner in a session of
+its own), and the clock figures those of the clock check at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Run 030
+     - Run 050
    * - Setup WNS, worst of both modes and the SS, TT and FF corners
      - +27.1 ps (func SS)
+     - +24.7 ps (func SS)
    * - Hold WNS, worst of both modes and the SS, TT and FF corners
      - +10.6 ps (FF)
+     - +8.5 ps (shift FF)
    * - RCLK insertion / skew
      - 322.3 / 53.4 ps
+     - 320.4 / 56.8 ps
    * - TCLK insertion / skew
      - 268.7 / 22.4 ps
+     - 265.6 / 23.5 ps
    * - Global-route overflow after placement
      - 519 tracks
+     - 392 tracks
    * - Router markers
      - 0
-   * - Wire length, router / sign-off
-     - 829,024 / 827,897 um
+     - 0
+   * - Wire length, sign-off
+     - 827,897 um
+     - 779,719 um
    * - Cell area, router's design area / sign-off
-     - 16,758 um2 / 15,025 um2 (sign-off counts no macro, fill, decap or
-       tap)
+     - 16,758 um2 / 15,025 um2
+     - 16,498 um2 / 14,765 um2
    * - Utilization, sign-off
      - 60.0%
+     - 59.1%
    * - Hold buffers
-     - 3,677 (47 ahead of register-file inputs)
+     - 3,677
+     - 3,684
    * - ECO swaps
      - 45
+     - 0
 
-The router's own extraction in the final stage read +7.6 ps of setup and
-+10.7 ps of hold, and +15.4 ps and +10.7 ps after the ECO stage.
+The sign-off counts no macro, fill, decap or tap in the cell area. In run
+030 the router's own extraction in the final stage read +7.6 ps of setup
+and +10.7 ps of hold, and +15.4 ps and +10.7 ps after the ECO stage; in run
+050 it read +16.7 ps and +10.1 ps after the ECO stage.
 
 ``make worst-paths`` times a routed layout in one session for each mode and
 corner, with ``scripts/worst_paths.tcl``, and splits each of the worst

@@ -409,28 +409,19 @@ Local slots read back
 An empty or freed local slot reads as enable 0, delay 0 and coefficient 0,
 and all slots start empty when ``search`` rises (*Ubrique-FTE
 specification*, Placement controller). The testbench test ``empty_slots``
-reads every ``LSLOT`` after a reset. The base design reads delay 100 there,
-so ``make check-empty-slots`` fails on it (run 041).
+reads every ``LSLOT`` after a reset. Release 1.1 read delay 100 there
+(run 041).
 
 The test ``apply`` raises ``CTRL.search`` against three manual taps in 16
 attempts, 16 words ahead of a pass's apply word and swept from 4 words early
 to 3 late, so that some attempts meet the cycle in which ``rx_seq`` decides
 the apply. The emptied slots must then read 0, and the manual taps must read
-back once search falls. Every receive word is compared with the model. The
-base design fails it where the rise meets the apply: the slots keep their
-old manual delay until the next pass. ``make check-apply-109`` runs the
-test of the base with mutant 109 in a copy of the RTL, which passes it.
-Both stand in ``signoff/pending`` as misses of the base design.
-
-ECO 1 makes a slot whose enable is 0 read 0 in every field. Its testbench
-patch makes ``apply`` expect 0 where the base's test took the reading after
-the reset, and adds to ``r4`` a read of the manual entries written with
-enable 0, which must read 0 too. With the RTL patched to gate only the delay,
-``r4`` failed at its first such read (``0x00000500``, the coefficient 80).
-In the sign-off of ECO 1 both tests are extra benches. ``make
-check-gate-slots`` runs them on the routed netlist with the kit's cell
-models and no timing, and ``make test-check-gate-slots`` runs it on the
-base's netlist, where it must fail (run 043).
+back once search falls. Every receive word is compared with the model.
+Release 1.1 failed it where the rise met the apply, and the slots kept
+their old manual delay until the next pass. ``make check-apply-109`` runs
+the test with mutant 109 in a copy of the RTL, which passes it. ``r4`` also
+reads the manual entries written with enable 0, which must read 0 too. Both
+tests are extra benches of the sign-off.
 
 ``proofs/apply_window.sv`` is bound into ``fte`` in the twelve sign-off runs
 and ``apply``. It counts the requested slot applies of ``rx_seq`` and fails

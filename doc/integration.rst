@@ -8,15 +8,22 @@ its short edges abut the adjacent lanes. The outline is frozen at RTL freeze
 and given in *Ubrique-FTE floorplan*. Every figure below is of the layout
 of run 030, and those read from the hand-off views were read in run 040.
 
-Release 1.2 hands off ECO 1, the layout of run 030 with 69 gates added on
-the register read-back (run 043). Pins, outline, clock tree and the M8 and
-M9 grid are unchanged, and the abstract LEF is the same file. The wires
-around the new gates were extracted again, so the Liberty views move
-slightly: against views written from the base layout in the same session,
-988 arcs differ, by 2.7 ps at most (the setup of ``pkt_in_data[20]`` at
-SS), and by 1.1 ps at most on an output (``serdes_tx_data[70]``). The
-tables below keep the figures of run 040, and the views of release 1.2
-agree with the routed ECO 1 within 0.6 ps (run 044).
+Release 1.3 hands off a new layout of the same function, with local clock
+gates added for power (run 050). The outline, the pins and their order, the
+macro places and the M8 and M9 grid are those of releases 1.0 to 1.2, and
+the PIN sections of the abstract LEF equal those of release 1.2, so the
+chip's floorplan and its routes to the block stay as they are. The timing
+views, netlist, parasitics and GDS are new, and the chip reads them in place
+of the old ones. Against the views of release 1.2 the arcs move with the new
+layout, and the largest changes at SS are 12.9 ps on the clock tree paths,
+94.1 ps on the packet port's hold arcs, 295.0 ps on the setup of the reset
+inputs and 526 ps on the output transition of ``scan_out[0]`` at the largest
+load of its table (``scripts/compare_views.py``, run 050). The power at the
+workload falls from 140.87 to 137.54 mW, all of it in the standard cells.
+The figures below are those of run 040 on the layout of run 030 where not
+marked otherwise, and the views of release 1.3 agree with its routed layout
+within 0.6 ps on every port that the read-back compares but the resets and
+the scan ports, as did those of release 1.2 (run 050).
 
 Pins and edges
 --------------

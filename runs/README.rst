@@ -444,3 +444,14 @@ router's marker count.
      - 16,498
      - 137.54 mW and 14,765.4 um2; both recovery goals missed, the
        layout of release 1.3
+   * - 050
+     - 3
+     - fresh clone, sign-off, hand-off and release run
+     - +24.7
+     - 0
+     - +8.5
+     - 392
+     - 0
+     - 16,498
+     - release 1.3 on commit 4aefc1e: 137.54 mW, 14,765.4 um2; every group
+       but the two recovery goals passes, with the release bars too
