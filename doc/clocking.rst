@@ -466,12 +466,15 @@ arrival at the fast one. The report gives:
   to the gate inputs and taps, with its routed length on each layer and its
   routing rule, taken from the DEF;
 * each gate's enable register, its distance from the gate, and the setup
-  slack at SS and the hold slack at FF at the gate's own clock pin.
+  slack at SS and the hold slack at FF at the gate's own clock pin;
+* each local gate on RCLK and TCLK with the region above it, its clock
+  arrival, the registers behind it and its enable slack, at its own clock
+  pin like the regional gates.
 
 Its verdict covers the insertion (350 ps with the derates of the SDC), the
 skew (80 ps over all sinks of a clock, without derates), at least four
-gated RCLK regions, every enable met and every gate within 31 um of its
-site. The skew is computed from the arrivals at the clock pins, not taken
+gated RCLK regions, every enable met, local ones included, and every
+regional gate within 31 um of its site. The skew is computed from the arrivals at the clock pins, not taken
 from the timer's skew report, which can read well above the actual spread.
 The stage allowances, the trunk layers and the rule are reported but not
 judged. A missing or unreadable input, a session that ends early and a

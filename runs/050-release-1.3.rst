@@ -122,7 +122,10 @@ From ``scripts/power_breakdown.py`` on each release run's own power table:
 
 Continuous integration on commit 8b3e187, whose inputs are those of
 4aefc1e but for a comment in the sign-off configuration, passed in 1,229 s
-(20.5 minutes) beside this run's own checks: the sign-off step took 720 s,
-the equivalence proof 39 s.
+(20.5 minutes) beside this run's own checks, and in 1,218 s (20.3 minutes)
+alone on the machine afterwards, just over the 20 minutes aimed at. Alone,
+the sign-off step took 776 s, 774 of them in the mutants group (10.5
+minutes in run 044), the flow step 332 s, the equivalence proof 32 s and
+the own checks 76 s.
 
 The picture ``doc/layout.png`` is drawn from this run's final DEF.
