@@ -44,11 +44,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_false_path -from [get_ports {rrst_n trst_n mrst_n}]
 
 # The stages of the flat netlist guide the equivalence proof. They do not
-# change the netlist.
+# change the netlist. Effort max also builds at high and medium and keeps
+# the best by gatesyn's estimate (FLOW-047): in run 051 it took the flat
+# netlist from 13,884.7 to 13,684.7 um2 at the same estimated slack, in
+# about 4 minutes at 4 threads against 1 at medium.
+set effort max
 if {$mode eq "flat"} {
-  synthesize -effort medium -stages $out_dir/stages
+  synthesize -effort $effort -stages $out_dir/stages
 } else {
-  synthesize -effort medium
+  synthesize -effort $effort
 }
 
 # REPORTS
