@@ -35,6 +35,14 @@ proc mode_of {file} {
   file rootname [file tail $file]
 }
 
+# Hold repair alone may use the delay cells (HBnxp67), which the rule
+# against fractional drives otherwise bars: each gives two to three times
+# the delay of a BUFx2 at the fast corner for 0.8 to 1.4 times its area, on
+# paths with setup slack to spare. In run 051 they took hold repair from
+# 3,684 buffers in 313 um2 and 0.94 mW to 3,515 cells in 228 um2 and
+# 0.44 mW, with no routing fault.
+set ::hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 proc read_stage {odb} {
   read_db $odb
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

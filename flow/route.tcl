@@ -24,7 +24,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 report_cells $out/cells_repair.txt
+unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $::hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 estimate_parasitics -global_routing
