@@ -265,11 +265,27 @@ Three attempts were made, each with its run record:
        global placement
      - 137.54
      - 14,765.4
-     - the release 1.3 layout
+     - the first release 1.3 layout (run 050)
+   * - 051
+     - 049 with synthesis at effort max and the delay cells for hold
+       repair
+     - 136.70
+     - 14,470.5
+     - the release 1.3 layout (run 052)
 
-Run 049 saves 3.8 mW and 348 um2 against the baseline, and 3.3 mW and
-266 um2 against release 1.2. Both targets are missed: power by 3.6 mW and
-cell area by 485 um2. What limits them:
+A fourth attempt (run 051) took the two figures that the flow and not the
+RTL sets: synthesis at effort max builds 200 um2 less logic than at medium,
+and hold repair with the platform's delay cells pads the same paths in
+3,515 cells, 228 um2 and 0.44 mW, where buffers took 3,684 cells, 313.5 um2
+and 0.94 mW. A smaller slew margin in placement saved little once the
+timing repair after the tree had run, and was not kept.
+
+Run 051 saves 4.6 mW and 643 um2 against the baseline, and 4.2 mW and
+561 um2 against release 1.2. Both targets are missed: power by 2.8 mW and
+cell area by 190 um2. The two goals are listed in the testbench's pending
+list with these figures, so the sign-off's verdict is OPEN on them, and the
+release bars, under which nothing may be open, fail on them. What limits
+them:
 
 * About 3,200 registers that seldom change load every cycle without an
   enable in the RTL (the canceler's products, offsets and thresholds, the
@@ -277,10 +293,13 @@ cell area by 485 um2. What limits them:
   a compare in front of each, which the review turned down.
 * The register files' 90 mW and the 9,300 registers that change in most
   cycles (16 mW) are set by the function.
-* The inverters behind registers (2.7 mW, 451 um2) mostly feed other
-  registers' data pins, where the stored value is needed as it is.
-* Cell area is mostly logic (7,931 um2) and registers (5,301 um2). The
-  buffers that repair and hold add are 812 um2 after the changes.
+* The inverters behind registers (2.4 mW, 450 um2 in run 051): of the
+  10,352 in the netlist synthesized at medium effort, 5,110 drive
+  register data pins, where the stored value is needed as it is, and
+  3,565 drive logic that also reads the QN pin itself; 1,159 drive logic
+  alone, and synthesis did not take them into it.
+* Cell area is mostly logic (7,768 um2) and registers (5,301 um2). The
+  buffers that repair, hold and the ports add are 765 um2 in run 051.
 
 GDS
 ---
@@ -512,7 +531,10 @@ cells grew by 15.5% and their area by 17.6%. Scan took 1,058 um2, placement
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold repair names its buffers ``hold*``. ``scripts/hold_buffers.py`` reads a
+Hold repair names its buffers ``hold*``. From run 051 on it may also use
+the platform's delay cells, HB1xp67 to HB4xp67, which every other step of
+the flow still leaves out; in run 051 they are 3,499 of its 3,515 cells.
+``scripts/hold_buffers.py`` reads a
 DEF, follows each hold buffer forward through any further buffers to the
 pins that it reaches, and classes it by those pins, in this order:
 

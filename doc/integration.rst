@@ -9,21 +9,23 @@ and given in *Ubrique-FTE floorplan*. Every figure below is of the layout
 of run 030, and those read from the hand-off views were read in run 040.
 
 Release 1.3 hands off a new layout of the same function, with local clock
-gates added for power (run 050). The outline, the pins and their order, the
+gates added for power (run 052). The outline, the pins and their order, the
 macro places and the M8 and M9 grid are those of releases 1.0 to 1.2, and
 the PIN sections of the abstract LEF equal those of release 1.2, so the
 chip's floorplan and its routes to the block stay as they are. The timing
 views, netlist, parasitics and GDS are new, and the chip reads them in place
-of the old ones. Against the views of release 1.2 the arcs move with the new
-layout, and the largest changes at SS are 12.9 ps on the clock tree paths,
-94.1 ps on the packet port's hold arcs, 295.0 ps on the setup of the reset
-inputs and 526 ps on the output transition of ``scan_out[0]`` at the largest
-load of its table (``scripts/compare_views.py``, run 050). The power at the
-workload falls from 140.87 to 137.54 mW, all of it in the standard cells.
-The figures below are those of run 040 on the layout of run 030 where not
-marked otherwise, and the views of release 1.3 agree with its routed layout
-within 0.6 ps on every port that the read-back compares but the resets and
-the scan ports, as did those of release 1.2 (run 050).
+of the old ones; the netlist now holds the platform's delay cells
+(HB1xp67 to HB4xp67) from hold repair. Against the views of release 1.2 the
+arcs move with the new layout, and the largest changes at SS are 16.8 ps on
+the clock tree paths, 149.4 ps on the packet port's hold arcs, 217.1 ps on
+the setup of ``pkt_out_ready`` and 503.9 ps on the output transition of
+``scan_out[15]`` at the largest load of its table
+(``scripts/compare_views.py``, run 052). The power at the workload falls
+from 140.87 to 136.70 mW, all of it in the standard cells. The figures
+below are those of run 040 on the layout of run 030 where not marked
+otherwise, and the views of release 1.3 agree with its routed layout within
+0.6 ps on every port that the read-back compares but the resets and the
+scan ports, as did those of release 1.2 (run 052).
 
 Pins and edges
 --------------

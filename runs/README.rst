@@ -455,3 +455,26 @@ router's marker count.
      - 16,498
      - release 1.3 on commit 4aefc1e: 137.54 mW, 14,765.4 um2; every group
        but the two recovery goals passes, with the release bars too
+   * - 051
+     - 3
+     - synthesis at effort max and delay cells for hold repair, with
+       partial sign-off (size, power, slack, electrical)
+     - +30.6
+     - 0
+     - +9.7
+     -
+     - 0
+     - 16,203
+     - 136.70 mW and 14,470.5 um2, both goals still missed and listed in
+       the pending list; kept
+   * - 052
+     - 3
+     - fresh clone, sign-off, hand-off and release run
+     - +30.6
+     - 0
+     - +9.7
+     - 407
+     - 0
+     - 16,203
+     - release 1.3 on commit cd367e1: SIGNOFF OPEN on the two listed
+       goals, FAIL on them alone with the release bars
