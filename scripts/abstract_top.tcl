@@ -70,9 +70,9 @@ foreach pin_net $pin_nets {
 }
 
 # TOP SUPPLY GRID
-# Straps on M9 run over the block on its own M9 straps, which joins them,
-# and cross the straps on M8 in the margins with via arrays. The margins
-# are where the chip's own grid lies, so no top via is put over the block.
+# The straps carry the block's supply shapes out to the margins and join
+# them by overlap. Their vias lie in the margins, where the chip's own grid
+# lies, so no top via is put over the block.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

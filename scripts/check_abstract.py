@@ -1,11 +1,13 @@
-"""Route a one-instance top across the abstract of fte and count the free tracks over the block."""
+"""Count the free tracks over the abstract of fte and route a chip bus across it at a one-instance top."""
 
 import argparse
+import math
 import os
 import re
 import shlex
 import subprocess
 import sys
+import time
 
 import klayout.db as kdb
 
@@ -15,10 +17,19 @@ OVER_BLOCK = {"M8", "M9", "V8"}             # layers that a chip route may use o
 MARGIN_X = 8.0                              # um west and east of the block
 MARGIN_Y = 12.0                             # um south and north of the block
 ACROSS_NETS = 8                             # north-south nets, pinned on M7 so that an open M7 draws them
-MAX_ALONG_NETS = 16                         # west-east nets, one a free M8 track up to this many
 BLOCKED_MARGIN = ["M6", "M8"]               # horizontal layers closed in the margins north and south
 TRACK_LAYERS = ["M5", "M7", "M8", "M9"]    # layers that take the block's tracks, shifted to its origin
 NEIGHBOUR_GAP = 0.04                        # um from the block's edge to a neighbour's metal, the M8 spacing
+STRAP_OVERLAP = 0.1                         # um of a top strap over the end of the block's strap that it carries
+
+# ROUTING OVER THE BLOCK
+# Targets of release 1.5, from Ubrique-FTE floorplan, "Power grid". A free
+# track counts only in a band of at least MIN_BAND adjacent free tracks,
+# because the chip routes buses, not single nets, along the row of lanes.
+MIN_BAND = 16
+M8_TARGET = 476                             # free M8 tracks in bands, of 951 over the outline
+M9_SHARE = 0.5                              # free M9 tracks in bands, share of those over the outline
+BUS_NETS = 32                               # west-east chip bus on the M8 bands
 
 
 class Checks:
@@ -77,7 +88,7 @@ def spacing(rule, width, length):
 
 # BLOCK
 def read_lef(path):
-    """Outline, shapes of the supply pins on M8 and M9 and of the signal pins, in um, from the LEF text."""
+    """Outline, supply pin and obstruction shapes on M8 and M9 and signal pin shapes, in um, from the LEF text."""
     text = open(path).read()
     size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
     if size is None:
@@ -96,7 +107,16 @@ def read_lef(path):
                 supplies.setdefault(pin.group(1), []).append((layer, *map(float, words[1:5])))
             elif words[:1] == ["RECT"] and not supply:
                 signals.setdefault(pin.group(1), []).append((layer, *map(float, words[1:5])))
-    return (float(size.group(1)), float(size.group(2))), supplies, signals
+    obstructions = []
+    for section in re.finditer(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S):
+        layer = None
+        for line in section.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer in OPEN:
+                obstructions.append((layer, *map(float, words[1:5])))
+    return (float(size.group(1)), float(size.group(2))), supplies, signals, obstructions
 
 
 def read_tracks(path):
@@ -116,32 +136,34 @@ def read_tracks(path):
     return tracks
 
 
-def free_tracks(checks, tech, size, supplies, tracks):
-    """Tracks over the block that a minimum-width wire can take beside the supply straps."""
+def free_tracks(checks, tech, size, shapes, tracks):
+    """Tracks over the block that a minimum-width wire can take along the whole crossing."""
     free = {}
     checks.say("Free tracks over the block (minimum-width wire along the whole crossing)")
-    checks.say(f"  {'layer':5s} {'direction':10s} {'pitch':>6s} {'crossing':>8s} {'straps':>6s} "
+    checks.say(f"  {'layer':5s} {'direction':10s} {'pitch':>6s} {'crossing':>8s} {'shapes':>6s} "
                f"{'spacing':>7s} {'blocked':>7s} {'free':>5s}")
     for layer in OPEN:
         rule = tech["layers"][layer]
         horizontal = rule["direction"] == "HORIZONTAL"
-        axis, extent, length = ("Y", size[1], size[0]) if horizontal else ("X", size[0], size[1])
+        axis, extent = ("Y", size[1]) if horizontal else ("X", size[0])
         positions = tracks.get((layer, axis))
         if not checks.expect(positions, f"block DEF has no {axis} tracks on {layer}"):
             continue
         crossing = [position for position in positions if 0 < position < extent]
-        straps = [shape for pins in supplies.values() for shape in pins if shape[0] == layer]
+
+        # Spacing by the shape's width and its parallel run with the wire, which spans the outline.
         halo = []
-        for _, x0, y0, x1, y1 in straps:
+        for _, x0, y0, x1, y1 in (shape for shape in shapes if shape[0] == layer):
             low, high = (y0, y1) if horizontal else (x0, x1)
-            clearance = spacing(rule, high - low, length) + rule["width"] / 2
+            along = (min(x1, size[0]) - max(x0, 0)) if horizontal else (min(y1, size[1]) - max(y0, 0))
+            clearance = spacing(rule, min(x1 - x0, y1 - y0), along) + rule["width"] / 2
             halo.append((low - clearance, high + clearance, clearance))
         blocked = [position for position in crossing
                    if any(low + 1e-6 < position < high - 1e-6 for low, high, _ in halo)]
         free[layer] = [position for position in crossing if position not in blocked]
         pitch = positions[1] - positions[0]
-        worst = max(clearance for _, _, clearance in halo) - rule["width"] / 2
-        checks.say(f"  {layer:5s} {rule['direction'].lower():10s} {pitch:6.3f} {len(crossing):8d} {len(straps):6d} "
+        worst = max((clearance for _, _, clearance in halo), default=rule["width"] / 2) - rule["width"] / 2
+        checks.say(f"  {layer:5s} {rule['direction'].lower():10s} {pitch:6.3f} {len(crossing):8d} {len(halo):6d} "
                    f"{worst:7.3f} {len(blocked):7d} {len(free[layer]):5d}")
     return free
 
@@ -155,6 +177,34 @@ def runs(positions, pitch):
         else:
             bands.append((position, position, 1))
     return bands
+
+
+def judge_bands(checks, tech, free, tracks, size):
+    """Bands of each open layer against the targets; returns the counted bands by layer."""
+    counted = {}
+    checks.say("")
+    checks.say(f"Bands of free tracks (counted from {MIN_BAND} adjacent tracks)")
+    for layer in OPEN:
+        horizontal = tech["layers"][layer]["direction"] == "HORIZONTAL"
+        axis, extent = ("Y", size[1]) if horizontal else ("X", size[0])
+        positions = tracks.get((layer, axis), [])
+        if len(positions) < 2:
+            continue
+        bands = runs(free.get(layer, []), positions[1] - positions[0])
+        counted[layer] = [band for band in bands if band[2] >= MIN_BAND]
+        total = sum(1 for position in positions if 0 < position < extent)
+        in_bands = sum(count for _, _, count in counted[layer])
+        target = M8_TARGET if layer == "M8" else math.ceil(total * M9_SHARE)
+        coordinate = axis.lower()
+        checks.say(f"  {layer}: {len(free.get(layer, []))} free of {total}, {in_bands} in {len(counted[layer])} "
+                   f"bands, target {target}")
+        checks.say(f"    {'first ' + coordinate:>10s} {'last ' + coordinate:>10s} {'tracks':>6s}")
+        for first, last, count in bands:
+            note = "" if count >= MIN_BAND else "  narrow, not counted"
+            checks.say(f"    {first:10.3f} {last:10.3f} {count:6d}{note}")
+        checks.expect(in_bands >= target, f"{layer} has {in_bands} free tracks in bands of at least {MIN_BAND}, "
+                                          f"the target is {target} ({len(free.get(layer, []))} free in all)")
+    return counted
 
 
 # TOP
@@ -172,7 +222,49 @@ def edge_pins(size, signals):
     return chosen
 
 
-def write_top(work, tech, size, supplies, signals, free, tracks):
+def bus_tracks(free, counted):
+    """M8 tracks of the chip bus: the middle of the widest band, or else the bands, widest first."""
+    positions = free.get("M8", [])
+    bands = sorted(counted.get("M8", []), key=lambda band: -band[2])
+    if bands and bands[0][2] >= BUS_NETS:
+        start = positions.index(bands[0][0]) + (bands[0][2] - BUS_NETS) // 2
+        return positions[start:start + BUS_NETS], BUS_NETS
+    chosen = []
+    for first, _, count in bands:
+        start = positions.index(first)
+        chosen += positions[start:start + count]
+    chosen = chosen[:BUS_NETS]
+    on_bands = len(chosen)
+
+    # Short of band tracks the bus takes any free track, so that the router
+    # still judges the layers over the block.
+    chosen += [position for position in positions if position not in chosen][:BUS_NETS - len(chosen)]
+    return sorted(chosen), on_bands
+
+
+def band_text(positions, pitch):
+    """Runs of adjacent bus tracks as first to last."""
+    return [f"{first:.3f} to {last:.3f}" for first, last, _ in runs(positions, pitch)] or ["none"]
+
+
+def subtract(box, cut):
+    """Pieces of a box outside a cut, each wider and taller than the minimum width."""
+    if cut[2] <= box[0] or box[2] <= cut[0] or cut[3] <= box[1] or box[3] <= cut[1]:
+        return [box]
+    pieces = [(box[0], box[1], box[2], cut[1]), (box[0], cut[3], box[2], box[3]),
+              (box[0], max(box[1], cut[1]), cut[0], min(box[3], cut[3])),
+              (cut[2], max(box[1], cut[1]), box[2], min(box[3], cut[3]))]
+    return [piece for piece in pieces if piece[2] - piece[0] > 0.04 and piece[3] - piece[1] > 0.04]
+
+
+def via_centres(low, high):
+    """Cut centres of a VIA89 array across one side of a strap crossing, 0.3 um apart and 0.1 um in."""
+    count = max(1, int((high - low - 0.2) / 0.3 + 1e-6) + 1)
+    start = (low + high) / 2 - (count - 1) * 0.15
+    return [start + 0.3 * index for index in range(count)]
+
+
+def write_top(work, tech, size, supplies, signals, free, tracks, bus):
     """Netlist and plan of the top: die, block origin, nets and supply grid."""
     dbu = tech["dbu"]
     first, second = tracks[("M8", "Y")][:2]
@@ -189,35 +281,51 @@ def write_top(work, tech, size, supplies, signals, free, tracks):
                          tuple(round(value * dbu) for value in (MARGIN_X + x0, MARGIN_Y + y0,
                                                                 MARGIN_X + x1, MARGIN_Y + y1))))
     nets = []
-    for index, y in enumerate(free["M8"][:MAX_ALONG_NETS]):
-        nets.append((f"along_{index}", "M8", "M8", (0, MARGIN_Y + y), (die_width, MARGIN_Y + y)))
-    bands = [band for band in runs(free["M9"], second - first) if band[2] >= 3]
+    for index, y in enumerate(bus):
+        nets.append((f"bus_{index}", "M8", "M8", (0, MARGIN_Y + y), (die_width, MARGIN_Y + y)))
+    bands = [band for band in runs(free.get("M9", []), second - first) if band[2] >= 3]
     step = max(1, len(bands) // ACROSS_NETS)
     for index, band in enumerate(bands[::step][:ACROSS_NETS]):
         middle = free["M9"][free["M9"].index(band[0]) + band[2] // 2]
         nets.append((f"across_{index}", "M7", "M9", (MARGIN_X + middle, 0), (MARGIN_X + middle, die_height)))
 
-    # Margin straps on M8, VSS outside and VDD inside, and the block's M9 straps carried over the die.
     def units(value):
         return round(value * dbu)
 
-    margin = {"VSS": [(2.0, 3.6), (die_height - 3.6, die_height - 2.0)],
-              "VDD": [(4.8, 6.4), (die_height - 6.4, die_height - 4.8)]}
+    # TOP SUPPLY GRID
+    # M8 rows in the margins north and south and M9 columns in the margins
+    # west and east, VSS outside and VDD inside. Every supply shape of the
+    # block on M8 is carried from its ends west and east to the columns, and
+    # every one on M9 north and south over the rows, so the grid joins the
+    # block's pins wherever the LEF puts them. Vias go only where two straps
+    # of one net cross outside the outline.
+    block = (MARGIN_X, MARGIN_Y, MARGIN_X + size[0], MARGIN_Y + size[1])
+    margin_rows = {"VSS": [(2.0, 3.6), (die_height - 3.6, die_height - 2.0)],
+                   "VDD": [(4.8, 6.4), (die_height - 6.4, die_height - 4.8)]}
+    margin_columns = {"VSS": [(2.0, 3.6), (die_width - 3.6, die_width - 2.0)],
+                      "VDD": [(4.8, 6.4), (die_width - 6.4, die_width - 4.8)]}
     straps = {}
     vias = {}
     for supply in ("VDD", "VSS"):
-        rows = [("M8", 2.0, low, die_width - 2.0, high) for low, high in margin[supply]]
-        columns = [("M9", MARGIN_X + x0, 2.0, MARGIN_X + x1, die_height - 2.0)
-                   for layer, x0, y0, x1, y1 in supplies.get(supply, []) if layer == "M9"]
-        straps[supply] = [(layer, *map(units, box)) for layer, *box in rows + columns]
+        rows = [(2.0, low, die_width - 2.0, high) for low, high in margin_rows[supply]]
+        rows += [piece for layer, x0, y0, x1, y1 in supplies.get(supply, []) if layer == "M8"
+                 for piece in ((2.0, MARGIN_Y + y0, MARGIN_X + x0 + STRAP_OVERLAP, MARGIN_Y + y1),
+                               (MARGIN_X + x1 - STRAP_OVERLAP, MARGIN_Y + y0, die_width - 2.0, MARGIN_Y + y1))]
+        columns = [(left, 2.0, right, die_height - 2.0) for left, right in margin_columns[supply]]
+        columns += [(MARGIN_X + x0, 2.0, MARGIN_X + x1, die_height - 2.0)
+                    for layer, x0, y0, x1, y1 in supplies.get(supply, []) if layer == "M9"]
+        straps[supply] = [("M8", *map(units, box)) for box in rows] + [("M9", *map(units, box)) for box in columns]
         vias[supply] = []
-        for _, _, low, _, high in rows:
-            for _, left, _, right, _ in columns:
-                for column in range(4):
-                    for row in range(4):
-                        vias[supply].append((units(left + 0.35 + 0.3 * column), units(low + 0.35 + 0.3 * row)))
+        for row in rows:
+            for column in columns:
+                left, right = max(row[0], column[0]), min(row[2], column[2])
+                low, high = max(row[1], column[1]), min(row[3], column[3])
+                if right <= left or high <= low or inside((left, low, right, high), block):
+                    continue
+                vias[supply] += [(units(x), units(y)) for x in via_centres(left, right)
+                                 for y in via_centres(low, high)]
     supply_pins = {supply: ("M8", *map(units, (2.0, low, 3.6, high)))
-                   for supply, ((low, high), _) in margin.items()}
+                   for supply, ((low, high), _) in margin_rows.items()}
 
     # The margins stand for the lane's neighbours north and south, so the
     # horizontal layers are blocked there but for a window at each net
@@ -228,7 +336,7 @@ def write_top(work, tech, size, supplies, signals, free, tracks):
     blockages = []
     windows = sorted(start[0] for name, _, _, start, _ in nets if name.startswith("across"))
     edges = [0.0] + [edge for x in windows for edge in (x - 1.5, x + 1.5)] + [die_width]
-    rows = sorted((low - 1.0, high + 1.0) for bands in margin.values() for low, high in bands)
+    rows = sorted((low - 1.0, high + 1.0) for bands in margin_rows.values() for low, high in bands)
     for low, high in ((0, MARGIN_Y - NEIGHBOUR_GAP), (MARGIN_Y + size[1] + NEIGHBOUR_GAP, die_height)):
         for layer in BLOCKED_MARGIN:
             spans = [(low, high)]
@@ -239,7 +347,20 @@ def write_top(work, tech, size, supplies, signals, free, tracks):
                              if piece[1] - piece[0] > 0.04]
             for span_low, span_high in spans:
                 for left, right in zip(edges[::2], edges[1::2]):
-                    blockages.append((layer, *map(units, (left, span_low, right, span_high))))
+                    blockages.append((layer, left, span_low, right, span_high))
+
+    # The neighbours keep the wide-metal spacing from the block's M8 straps
+    # too, because the top's pieces of a strap make one shape with it. What
+    # this opens lies within that spacing, so no way round the block opens.
+    rule = tech["layers"]["M8"]
+    for layer, x0, y0, x1, y1 in (shape for pins in supplies.values() for shape in pins):
+        if layer != "M8":
+            continue
+        clearance = spacing(rule, y1 - y0, die_width)
+        cut = (0.0, MARGIN_Y + y0 - clearance, die_width, MARGIN_Y + y1 + clearance)
+        blockages = [(blockage[0], *piece) for blockage in blockages
+                     for piece in (subtract(blockage[1:], cut) if blockage[0] == "M8" else [blockage[1:]])]
+    blockages = [(layer, *map(units, box)) for layer, *box in blockages]
 
     with open(os.path.join(work, "top.v"), "w") as out:
         out.write("module top ();\n  fte u_fte ();\nendmodule\n")
@@ -270,8 +391,7 @@ def write_top(work, tech, size, supplies, signals, free, tracks):
         out.write("set supply_pins [dict create]\n")
         for supply, pin in supply_pins.items():
             out.write(f"dict set supply_pins {supply} {{{' '.join(map(str, pin))}}}\n")
-    block = tuple(units(value) for value in (MARGIN_X, MARGIN_Y, MARGIN_X + size[0], MARGIN_Y + size[1]))
-    return nets, pin_nets, block
+    return nets, pin_nets, tuple(map(units, block))
 
 
 def run_router(router, script, env, log, timeout):
@@ -319,10 +439,11 @@ def check_shapes(checks, path, size, dbu):
     for name, shapes in sorted(pins.items()):
         layers = {layer for _, layer, *_ in shapes}
         if name in supply:
-            checks.expect(set(OPEN) <= layers, f"supply pin {name} has no shape on {sorted(set(OPEN) - layers)}")
+            checks.expect(layers & set(OPEN), f"supply pin {name} has no shape on {' or '.join(OPEN)}")
         else:
             checks.expect(not layers & set(OPEN), f"signal pin {name} has a shape on {sorted(layers & set(OPEN))}")
-    checks.say(f"Abstract as read by the router: {len(pins)} pins, {sorted(supply)} on M8 and M9, "
+    checks.say(f"Abstract as read by the router: {len(pins)} pins, {sorted(supply)} on "
+               f"{sorted({layer for name in supply for _, layer, *_ in pins[name]}, key=layer_order)}, "
                f"obstructions on {', '.join(sorted(obstructions, key=layer_order))}")
 
 
@@ -534,27 +655,28 @@ def main():
     # FREE TRACKS
     tech = read_tech(tech_lef)
     try:
-        size, supplies, signals = read_lef(args.lef)
+        size, supplies, signals, obstructions = read_lef(args.lef)
     except (OSError, ValueError) as error:
         checks.fail(f"LEF {args.lef}: {error}")
         return finish(checks, work)
-    checks.say(f"LEF: macro {size[0]} x {size[1]} um, supply pins {sorted(supplies)}")
+    checks.say(f"LEF: macro {size[0]} x {size[1]} um, supply pins {sorted(supplies)}, "
+               f"{len(obstructions)} obstructions on M8 and M9")
     check_klayout(checks, args.lef, tech_lef, size)
     tracks = read_tracks(args.def_file)
-    free = free_tracks(checks, tech, size, supplies, tracks)
-    for layer in OPEN:
-        bands = runs(free.get(layer, []), tracks[(layer, "X")][1] - tracks[(layer, "X")][0])
-        checks.say(f"  {layer}: {len(bands)} bands of free tracks, "
-                   + ", ".join(f"{first:.3f} to {last:.3f} ({count})" for first, last, count in bands[:4])
-                   + (" ..." if len(bands) > 4 else ""))
-    if not checks.expect(free.get("M8") and free.get("M9"), "no free track on M8 or M9"):
-        return finish(checks, work)
+    shapes = [shape for pins in supplies.values() for shape in pins] + obstructions
+    free = free_tracks(checks, tech, size, shapes, tracks)
+    counted = judge_bands(checks, tech, free, tracks, size)
     checks.say("")
 
     # TOP IN THE ROUTER
-    nets, pin_nets, block = write_top(work, tech, size, supplies, signals, free, tracks)
+    bus, on_bands = bus_tracks(free, counted)
+    checks.expect(on_bands >= BUS_NETS, f"the M8 bands take {on_bands} of the {BUS_NETS} nets of the chip bus, "
+                                        f"{len(bus)} are laid on free tracks")
+    nets, pin_nets, block = write_top(work, tech, size, supplies, signals, free, tracks, bus)
+    pitch = tracks[("M8", "Y")][1] - tracks[("M8", "Y")][0]
     checks.say(f"Top: die {size[0] + 2 * MARGIN_X:.2f} x {size[1] + 2 * MARGIN_Y:.2f} um, fte at "
-               f"({MARGIN_X}, {MARGIN_Y}), {sum(1 for net in nets if net[1] == 'M8')} nets west to east on M8 pins, "
+               f"({MARGIN_X}, {MARGIN_Y}), a bus of {len(bus)} nets west to east on M8 pins "
+               f"({on_bands} on band tracks, y {', '.join(band_text(bus, pitch))} um in the block), "
                f"{sum(1 for net in nets if net[1] == 'M7')} north to south on M7 pins, "
                f"{len(pin_nets)} to edge pins of the block")
     for stale in ("abstract_shapes.txt", "top.def", "route_drc.rpt", "check_drc.rpt"):
@@ -562,8 +684,10 @@ def main():
             os.remove(os.path.join(work, stale))
     env = {"WORK_DIR": work, "TECH_LEF": tech_lef, "SITE_LEF": site_lef, "VIEW_LEF": os.path.abspath(args.lef)}
     log = os.path.join(work, "top.log")
+    started = time.monotonic()
     router_error = run_router(args.router, os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                         "abstract_top.tcl"), env, log, args.timeout)
+    checks.say(f"Router session: {time.monotonic() - started:.0f} s")
     if router_error:
         checks.fail(f"the router's session on the top failed ({router_error}), see {log}")
     try:
