@@ -390,10 +390,15 @@ test-check-handoff:
 	done
 
 # ABSTRACT AT A TOP THAT ROUTES OVER IT
-# The LEF is placed once at a top whose nets cross the block on M8 and M9
-# and whose grid joins the block's straps; the router must route them with
+# The free M8 and M9 tracks over the block are counted in bands of at least
+# 16, and the LEF is placed once at a top whose chip bus of 32 nets crosses
+# the block west to east on the M8 bands, whose other nets cross on M9 and
+# whose grid joins the block's supply pins; the router must route them with
 # no marker. The bad cases are the LEF that obstructs the whole outline, as
-# release 1.0 had it, and the LEF with its M7 obstruction taken out.
+# release 1.0 had it, the LEF with its M7 obstruction taken out, one whose
+# M8 straps leave gaps of 10 or 11 tracks only, and a missing LEF. The
+# control case keeps the M8 straps of the LEF only over y 0.5 to 10 and
+# 56 to 76 um.
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(CHECK_HANDOFF_DEF) --router '$(CHECK_ROUTER)' \
   $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR))
 ABSTRACT_CASES = $(CHECK_WORK)/abstract_cases
@@ -404,15 +409,26 @@ check-abstract:
 test-check-abstract:
 	@rm -rf $(ABSTRACT_CASES) && mkdir -p $(ABSTRACT_CASES)
 	python3 $(CASES)/abstract/drop_obstruction.py $(CHECK_HANDOFF)/fte.lef M7 $(ABSTRACT_CASES)/no_m7.lef
+	python3 $(CASES)/abstract/m8_straps.py $(CHECK_HANDOFF)/fte.lef $(ABSTRACT_CASES)/narrow_gaps.lef pitch 4.46 1.9 1.6
+	python3 $(CASES)/abstract/m8_straps.py $(CHECK_HANDOFF)/fte.lef $(ABSTRACT_CASES)/band_plan.lef keep 0.5:10 56:76
+	$(call expect,pass,abstract_band_plan,$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASES)/band_plan.lef \
+	  --work $(ABSTRACT_CASES)/band_plan)
 	$(call expect,fail,abstract_whole_outline,$(ABSTRACT_CHECK) --lef $(CHECK_HANDOFF)/fte_occupied.lef \
 	  --work $(ABSTRACT_CASES)/whole_outline)
-	@for fault in "OBS on M8 over" "OBS on M9 over" "the router's session on the top failed"; do \
+	@for fault in "OBS on M8 over" "OBS on M9 over" "M8 has 0 free tracks in bands of at least 16" \
+	  "M9 has 0 free tracks in bands of at least 16"; do \
 	  grep -q "$$fault" $(CASE_LOGS)/abstract_whole_outline.log || { echo "not reported: $$fault"; exit 1; }; \
 	done
 	$(call expect,fail,abstract_no_m7,$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASES)/no_m7.lef --work $(ABSTRACT_CASES)/no_m7)
 	@for fault in "M7 is not obstructed over the outline" "runs on \['M7'\] over the block"; do \
 	  grep -q "$$fault" $(CASE_LOGS)/abstract_no_m7.log || { echo "not reported: $$fault"; exit 1; }; \
 	done
+	$(call expect,fail,abstract_narrow_gaps,$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASES)/narrow_gaps.lef \
+	  --work $(ABSTRACT_CASES)/narrow_gaps)
+	@for fault in "M8 has 0 free tracks in bands of at least 16" "the M8 bands take 0 of the 32 nets"; do \
+	  grep -q "$$fault" $(CASE_LOGS)/abstract_narrow_gaps.log || { echo "not reported: $$fault"; exit 1; }; \
+	done
+	@grep -q "narrow, not counted" $(CASE_LOGS)/abstract_narrow_gaps.log || { echo "not reported: narrow bands"; exit 1; }
 	$(call expect,fail,abstract_missing,$(ABSTRACT_CHECK) --lef $(ABSTRACT_CASES)/missing.lef \
 	  --work $(ABSTRACT_CASES)/missing)
 	@grep -q "missing.lef is missing" $(CASE_LOGS)/abstract_missing.log || { echo "not reported: missing LEF"; exit 1; }
