@@ -242,7 +242,10 @@ check-floorplan: $(BUILD)/place/placed.odb
 
 # The bad case holds a macro turned the wrong way, one in another's halo,
 # pins on a short edge and on M4, a bus out of order and a routing layer
-# above M7. Each must be named.
+# above M7. The second holds three clock gates, whose test enables come
+# from scan_en through a buffer and a hold buffer, from a TIELO cell and
+# from scan_en through an inverter. Each fault must be named, and the first
+# gate must not be.
 test-check-floorplan:
 	@mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def \
@@ -251,7 +254,13 @@ test-check-floorplan:
 	  "bit order" "above M7"; do \
 	  grep -q "$$fault" $(BUILD)/check_floorplan_bad.txt || { echo "not reported: $$fault"; exit 1; }; \
 	done
-	@echo "floorplan check fails on the bad case, as it must"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/gate_tied.def \
+	  --flow flow > $(BUILD)/check_floorplan_gate_tied.txt
+	@for fault in "clock gate u_gate_tied is on net tied_low" "clock gate u_gate_inverted is on net scan_en_inverted"; do \
+	  grep -q "$$fault" $(BUILD)/check_floorplan_gate_tied.txt || { echo "not reported: $$fault"; exit 1; }; \
+	done
+	@! grep -q "u_gate_held" $(BUILD)/check_floorplan_gate_tied.txt || { echo "u_gate_held reported"; exit 1; }
+	@echo "floorplan check fails on the bad cases, as it must"
 
 # The router only warns where an SDC object matches nothing or where a cell
 # has a supply pin on no net, so these checks fail on those lines.

@@ -18,6 +18,9 @@ PIN_LAYERS = ("M5", "M7")
 TOP_LAYER = 7
 SCAN_BALANCE = 1.25                         # longest chain over the mean
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+BUFFERS = re.compile(r"^(BUF|HB)")
+CLOCK_GATES = re.compile(r"^ICG")
+SCAN_ENABLE = "scan_en"
 
 
 def lef_sizes(files):
@@ -245,6 +248,43 @@ def check_scan(design, faults):
         faults.append(f"longest chain {max(lengths)} flops, over {SCAN_BALANCE} times the mean {mean:.0f}")
 
 
+def check_gate_enables(design, faults):
+    """Every clock gate's test enable must be the net of scan_en, through buffers only."""
+    masters = {name: part["master"] for name, part in design.components.items()}
+    gates = sorted(name for name, master in masters.items() if CLOCK_GATES.match(master))
+    if not gates:
+        faults.append("no clock gate in the design")
+        return
+    start = design.net_of.get(("PIN", SCAN_ENABLE))
+    reached = set()
+    frontier = [start] if start else []
+    while frontier:
+        net = frontier.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for inst, pin in design.nets.get(net, []):
+            if pin == "A" and BUFFERS.match(masters.get(inst, "")):
+                output = design.net_of.get((inst, "Y"))
+                if output:
+                    frontier.append(output)
+    held = [gate for gate in gates if design.net_of.get((gate, "SE")) in reached]
+    print(f"clock gates {len(gates)}, test enable on {SCAN_ENABLE} {len(held)}")
+    if start is None:
+        faults.append(f"port {SCAN_ENABLE} is on no net")
+    for gate in gates:
+        net = design.net_of.get((gate, "SE"))
+        if net in reached:
+            continue
+        if net is None:
+            faults.append(f"test enable of clock gate {gate} is on no net, not on {SCAN_ENABLE}")
+            continue
+        others = [f"{inst} {pin} of {masters.get(inst, 'the port')}" for inst, pin in design.nets[net]
+                  if (inst, pin) != (gate, "SE")]
+        faults.append(f"test enable of clock gate {gate} is on net {net} ({', '.join(others[:3]) or 'alone'}), "
+                      f"not on {SCAN_ENABLE} through buffers")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -263,6 +303,7 @@ def main():
     check_pins(design, faults)
     check_layers(args.flow, faults)
     check_scan(design, faults)
+    check_gate_enables(design, faults)
 
     for fault in faults:
         print(f"FAIL {fault}")
