@@ -16,8 +16,11 @@ them as extra benches too. A monitor bound into the bench runs watches the
 slots around every requested apply. Another target proves each unit that
 changed for power or area against release 1.3, and two more judge the
 mutants that outlive the testbench, by the tests that kill them and by
-proofs at their units. Each script prints a table, ends with a ``PASS`` or
-``FAIL`` line and exits non-zero on a failure. A
+proofs at their units. Two more hold the layout to its plans: the
+floorplan check, which CI runs on the placed DEF, and the abstract check,
+which reads the hand-off LEF at a top that routes over the block. Each
+script prints a table, ends with a ``PASS`` or ``FAIL`` line and exits
+non-zero on a failure. A
 missing or unreadable input, a line that a script cannot read, a crash or a
 time-out is a failure, never a pass.
 
@@ -109,6 +112,20 @@ time-out is a failure, never a pass.
      - as listed in ``proofs/mutants.py``
      - RTL
      - ``mutant-proofs``
+   * - Floorplan and scan
+     - utilization, macro slots and halos, pin edges and layers, routing
+       layers, scan chains, and the test enable of every clock gate
+     - as in *Ubrique-FTE floorplan*, every ICG's ``SE`` on ``scan_en``
+       through buffers only
+     - placed DEF and the flow's Tcl settings
+     - ``check-floorplan``, ``test-check-floorplan``
+   * - Abstract at a top
+     - free M8 and M9 tracks over the block in bands of at least 16, and a
+       top with a 32-net chip bus across the block on the M8 bands
+     - 476 M8 tracks and half the M9 tracks in bands, no router marker,
+       the top's grid joined to the block's supply pins
+     - hand-off LEF and the routed DEF's tracks
+     - ``check-abstract``, ``test-check-abstract``
 
 The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
 includes. Inputs are taken from ``build/flow/`` and can be given on the
@@ -526,40 +543,109 @@ one, and the model writer's own views without the block's derate
 view. Each must fail with its fault named. The cases need the routed views,
 so they are not part of ``make check-cases``.
 
+Floorplan and scan
+------------------
+
+``make check-floorplan`` reads the placed DEF and the flow's Tcl settings
+and holds them to *Ubrique-FTE floorplan*: the utilization band, 16
+macros in their slots with their orientation and halos, every pin on its
+own long edge on M5 or M7 with buses in order, no routing above M7, and the
+planned number of scan chains, each closed and balanced. It also follows
+``scan_en`` from its port through ``BUF`` and ``HB`` cells and fails on
+every ``ICG`` whose test enable (``SE``) lies on another net, naming the
+gate, its net and what else that net holds. An inverter on the way is a
+fault, because the gates must open in shift. On the placed DEF of run 059
+(release 1.4) the check finds 38 gates, all held.
+
+``make test-check-floorplan`` runs two bad DEFs, and each fault must be
+named. The first holds a macro turned the wrong way, one in another's
+halo, pins on a short edge and on M4, a bus out of order and a routing
+layer above M7. The second holds three gates: one fed from ``scan_en``
+through a buffer and a hold buffer, which must not be reported, one whose
+test enable is tied low by a ``TIELO`` cell and one fed through an
+inverter.
+
 Abstract at a top
 -----------------
 
-``make check-abstract`` runs first in ``make check-handoff``. It reads the
-abstract LEF in a router session at a top that places ``fte`` once, with
-margins of 8 um west and east and 12 um north and south. The LEF must
+``make check-abstract`` runs first in ``make check-handoff``. It counts
+the free M8 and M9 tracks over the block and then reads the abstract LEF
+in a router session at a top that places ``fte`` once, with margins of
+8 um west and east and 12 um north and south.
+
+A track of the routed DEF's grid is free when a wire of minimum width on
+it can run across the whole outline at the layer's spacing to every supply
+pin shape and obstruction of the LEF on that layer. The spacing is taken
+from the technology LEF's table for the shape's width and its parallel run
+with the wire. Free tracks count only in bands of at least 16 adjacent
+tracks, and the check prints every band with its first and last track and
+its count. The targets of release 1.5 stand in one place in the script,
+with *Ubrique-FTE floorplan*, Power grid, as their source:
+
+* at least 476 of the 951 M8 tracks free in bands, for chip buses along
+  the row of lanes,
+* at least half of the M9 tracks free in bands, across the lane.
+
+The top carries a chip bus of 32 nets from pins in the west margin to pins
+in the east margin, on adjacent free tracks in the middle of the widest M8
+band, or on the bands widest first where no band holds 32. Where the bands
+hold fewer than 32 tracks, the check fails and lays the rest of the bus on
+any free track, so the router still judges the layers over the block.
+Eight north-south nets, pinned on M7, cross the free M9 bands, and four
+more lead from the die edge to a signal pin of the block, one on M5 and
+one on M7 at each long edge. The top takes the block's M5, M7, M8 and M9
+tracks, shifted to its origin. The margins north and south are blocked on
+M6 and M8 but for a window at each north-south net, so a net can reach the
+far side only across the block. The blocked areas keep the wide-metal
+spacing from the block's M8 straps.
+
+The top's grid has M8 straps in the margins north and south and M9 straps
+in the margins west and east. Every supply shape of the LEF on M8 is
+carried from its ends to the M9 margin straps, and every one on M9 over
+the M8 margin straps, with via arrays only outside the outline. The grid
+therefore joins the supply pins wherever the LEF puts them. The LEF must
 obstruct M1 to M7 and V1 to V7 over the whole outline, have no obstruction
-on M8 or M9, and have shapes on M8 and M9 for the supply pins only. The
-check counts the free M8 and M9 tracks over the block from the tracks of
-the routed DEF, the strap shapes of the LEF and the spacing table of the
-technology LEF, and lays one west-east net on each free M8 track and eight
-north-south nets, pinned on M7, across the free M9 bands. Four more nets
-lead from the die edge to a signal pin of the block, one on M5 and one on
-M7 at each long edge. The top takes the block's M5, M7, M8 and M9 tracks,
-shifted to its origin. The margins north
-and south are blocked on M6 and M8 but for a window at each north-south
-net, so a net can reach the far side only across the block. The top's own
-grid carries the block's M9 straps over the die and crosses M8 straps in
-the margins.
+on M8 or M9, have signal pins off M8 and M9, and give each supply pin a
+shape on M8 or M9.
 
 After global and detailed routing, the router's final report and its DRC
 check must hold no marker, and every report line must be read. From the
 top's DEF, each net must connect its two pins and use only M8, M9 and V8
 inside the outline, but for the pin that it leads to. Each crossing net
-must cross the block on the layer that it was laid out for.
-The router's grid check must find every shape of ``VDD`` and ``VSS``
-connected, the block's pins included.
+must cross the block on the layer that it was laid out for. The router's
+grid check must find every shape of ``VDD`` and ``VSS`` connected, the
+block's pins included.
 
-``make test-check-abstract`` runs the check on three bad LEFs in
-``build/checks/abstract_cases/``: the LEF with the whole outline obstructed
-on M1 to M9, as release 1.0 had it, the LEF with its M7 obstruction taken
-out, and a missing file. Each must fail with its fault named: the
-obstructions on M8 and M9, M7 left open and the north-south nets routed on
-M7 over the block, and the missing LEF.
+``make test-check-abstract`` makes its LEFs from the hand-off LEF in
+``build/checks/abstract_cases/`` and runs the check on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - LEF
+     - Expected
+   * - band plan
+     - M8 straps kept only over y = 0.5 to 10 and 56 to 76 um
+     - pass
+   * - whole outline
+     - M1 to M9 obstructed over the outline, as release 1.0 had it
+     - fail on the M8 and M9 obstructions and on no free track in bands on
+       either layer
+   * - no M7
+     - the M7 obstruction taken out
+     - fail on M7 left open and on north-south nets routed on M7 over the
+       block
+   * - narrow gaps
+     - M8 straps 1.6 um wide at a pitch of 4.46 um, which leaves gaps of 10
+       or 11 tracks
+     - fail on no free M8 track in bands and on no bus net on a band
+   * - missing
+     - no file
+     - fail on the missing LEF
+
+The cases need the hand-off LEF, so they are not part of
+``make check-cases``.
 
 Bin-read time-out
 -----------------

@@ -323,9 +323,11 @@ clocking*, Local clock gates.
        sign-off alone, and a gate whose test enable missed ``scan_en`` but
        whose enable happens to be 1 would pass the shift simulation.
      - minor
-     - Every RTL gate takes ``scan_en`` through ``clock_gate``. No
-       structural check of the test enables was added.
-     - sign-off slack in shift, ``make check-scan``
+     - Every RTL gate takes ``scan_en`` through ``clock_gate``, and the
+       floorplan check holds every gate's test enable on ``scan_en``,
+       through buffers only, in the placed DEF.
+     - sign-off slack in shift, ``make check-scan``,
+       ``make check-floorplan``
    * - C11
      - One ``ICGx1`` meets the clock slew limit at about 12 register pins.
      - minor

@@ -384,21 +384,36 @@ layer. The writer of the LEF compares the M8 and M9 metal of the GDS with
 the strap shapes and obstructs any rest where it lies, and in run 039 it
 found none.
 
-``make check-abstract`` reads the LEF back at a top die of 389.14 x
-100.14 um with ``fte`` placed once at (8, 12) um. Six nets run from the
-west to the east edge on the six free M8 tracks, and eight run from the
-south to the north edge with pins on M7, so they must climb to M9 to
+Release 1.5 must leave the chip room for buses along the row. Its
+target, from *Ubrique-FTE floorplan*, Power grid, is at least 476 of the
+951 M8 tracks free in bands of at least 16 adjacent free tracks, and at
+least half of the M9 tracks free, counted the same way. The six free M8
+tracks of release 1.4 form no such band.
+
+``make check-abstract`` counts the free tracks of the LEF as above, with
+obstructions on M8 and M9 taken like strap shapes, lists every band with
+its count, and fails below either target. It then reads the LEF back at a
+top die of 389.14 x 100.14 um with ``fte`` placed once at (8, 12) um. A
+chip bus of 32 nets runs from pins in the west margin to pins in the east
+margin on adjacent free tracks of the M8 bands, and eight nets run from
+the south to the north edge with pins on M7, so they must climb to M9 to
 cross. The margins north and south stand for the neighbours and are
-blocked on M6 and M8, 0.04 um from the block's edges, so no net can go
-round the block. The top's grid has M8 straps in the margins and carries
-the block's M9 straps over the whole die, joined to the block's straps by
-overlap and to the margin straps by via arrays outside the block. In
-run 039 the router routed all 14 nets with no marker in its own report
-and in its DRC check, each west-east net straight on its track, and over
-the block every net used M8 and M9 only. The grid check of the router
-found every shape of ``VDD`` and ``VSS`` connected, the block's pins
-included. A seventh west-east net on the next track (y = 75.636 um) could
-not be routed.
+blocked on M6 and M8, 0.04 um from the block's edges and at the wide-metal
+spacing from its M8 straps, so no net can go round the block. The top's
+grid carries every supply shape of the LEF out to straps in the margins,
+M8 shapes west and east and M9 shapes north and south, and joins them
+there by via arrays outside the outline. It takes the shapes from the
+LEF, so it follows the supply pins wherever the grid of a release puts
+them. The check is described in full in *Ubrique-FTE checks*.
+
+On the abstract of release 1.4 (run 059's hand-off) the check counts 6
+free M8 tracks, none in a band, and 3,438 free M9 tracks in 16 bands
+(target 2,332), so it fails on the M8 count and on a bus without band
+tracks. The router routes the six bus nets that fit on the free tracks,
+the eight north-south nets and the four nets below with no marker, and the
+grid check passes. In run 039, with one net on each free M8 track, a
+seventh west-east net on the next track (y = 75.636 um) could not be
+routed.
 
 Four more nets run from the die edge to a signal pin of the block, one on
 M5 and one on M7 at each long edge, and the router reached each pin on its
