@@ -1,9 +1,4 @@
-"""Copy an abstract LEF of fte with its M8 supply straps kept only inside some windows, or laid at another pitch.
-
-  m8_straps.py SOURCE TARGET keep LOW:HIGH [LOW:HIGH ...]   straps and obstructions inside the windows of y (um)
-  m8_straps.py SOURCE TARGET pitch STEP FIRST WIDTH         straps from y FIRST up to the north edge (um),
-                                                            VDD and VSS in turn
-"""
+"""Copy an abstract LEF of fte with its M8 supply straps kept only in windows of y, or laid anew at one pitch."""
 
 import re
 import sys
@@ -52,8 +47,8 @@ else:
     sys.exit(f"unknown mode {mode}")
 
 # REWRITE
-# Pins are rewritten from the last in the file to the first, so the
-# offsets of the earlier ones hold.
+# Edits are applied from the end of the file back, so the offsets of the
+# earlier ones hold.
 edits = []
 for name, (pin, group, _) in pins.items():
     indent = group.group(1).lstrip("\n")
