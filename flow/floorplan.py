@@ -41,12 +41,12 @@ PCS_GAP = 30.0                              # middle of the north edge, for the 
 # POWER GRID: layer, width, spacing between VDD and VSS, pitch of a pair,
 # offset. M7 and M9 take their pitch from the macro pairs: one pair of
 # straps stands over the middle of every macro pair, and PAIR_STRAPS gives
-# how many stand in one pair pitch.
+# how many stand in one pair pitch. The M8 bands are placed by the grid
+# script from the macros' rows.
 STRAPS = [
     ("M5", 0.216, 0.072, 2.7, 1.0),
     ("M6", 0.544, 0.128, 10.8, 1.0),
     ("M7", 0.544, 0.128, None, None),
-    ("M8", 1.600, 1.000, 5.4, 0.5),
     ("M9", 1.600, 1.000, None, None),
 ]
 PAIR_STRAPS = {"M7": 4, "M9": 2}

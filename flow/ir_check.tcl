@@ -23,8 +23,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_power > $out/ir_power.txt
 
+# FEEDS
+# The chip feeds the block on its M9 pins alone, but the solver feeds a net
+# over every pin shape, M8 included. Each pin shape becomes a plain strap,
+# and one new pin holds the M9 shapes.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  set straps [odb::dbSWire_create $supply ROUTED]
+  set feeds {}
+  foreach port [$supply getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_create $straps $layer {*}$shape STRIPE
+        if {[$layer getName] eq "M9"} {
+          lappend feeds $shape
+        }
+      }
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set pin [odb::dbBPin_create [lindex [$supply getBTerms] 0]]
+  foreach shape $feeds {
+    odb::dbBox_create $pin [$tech findLayer M9] {*}$shape
+  }
+  $pin setPlacementStatus FIRM
+}
+
 # DROP
-# The block's pins on M9 feed the grid along their whole length.
 foreach net {VDD VSS} {
   with_output_to_variable text {
     analyze_power_grid -net $net -source_type FULL -voltage_file $out/ir_$net.csv
