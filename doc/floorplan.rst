@@ -310,10 +310,104 @@ Power grid
 ----------
 
 The grid is fed from the block's supply pins on M9 along their whole
-length. The limit is a static drop of 3% of the typical 0.7 V on each rail,
-21 mV.
+length, as the chip feeds them, and the sign-off check feeds it there
+alone. The limit is a static drop of 3% of the typical 0.7 V on each rail,
+21 mV, at the sign-off's load: every instance at its workload power and
+each register file at its Liberty power plus 1.2 mW. Release 1.5 keeps
+that load, so its drop compares with every earlier release.
 
-.. list-table:: Straps
+The chip places 512 lanes in a row, abutting on their short edges, so a
+chip net that runs along the row crosses every lane on M8. Release 1.4 had
+M8 straps of 1.6 um on a 2.7 um pitch over the whole outline and left 6 of
+the 951 M8 tracks free. The grid of release 1.5 leaves the chip two bands
+of M8 along the row and keeps the drop within the limit with a margin for
+later loads.
+
+Where the drop is taken
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's voltage table of release 1.4 (run 059) puts the worst pin
+on the VDD of register file 0 (0.680944 V, 19.1 mV) and the worst cell at
+8.6 mV, near register file 15. The table holds pins only, so we split the
+drop by layer with ``scripts/ir_layers.tcl``. It solves the same layout
+with the same load and resistances, fed on the M9 pin shapes alone, and
+reports the worst 1 um bin of each layer. On run 059 it reads 19.1 mV
+(2.72%) on VDD and 18.1 mV (2.58%) on VSS, equal to the sign-off's figures.
+
+.. list-table:: Worst drop by layer, release 1.4 (run 059, mV)
+   :header-rows: 1
+
+   * - Net
+     - M9
+     - M8
+     - M7
+     - M6
+     - M5 and M4
+     - M2 and M1
+   * - VDD
+     - 0.0
+     - 3.0
+     - 6.1
+     - 15.8
+     - 19.1
+     - 8.7
+   * - VSS
+     - 0.0
+     - 3.0
+     - 4.1
+     - 15.3
+     - 18.1
+     - 8.5
+
+Half of the register files' drop lies between M7 and M6. Each register
+file's current leaves its M4 rails by the macro M5 straps, and only one or
+two core M6 straps cross each macro to the M7 pair over the middle of its
+pair. The M8 straps take 3 mV.
+
+Current by region
+~~~~~~~~~~~~~~~~~
+
+``scripts/grid_currents.py`` sums the sign-off's instance power of run 059
+by region, with the 1.2 mW added to each register file.
+
+.. list-table:: Supply current by region, release 1.4 (run 059)
+   :header-rows: 1
+
+   * - Region
+     - Power (mW)
+     - Current (mA)
+     - Area (um2)
+     - Density (uA/um2)
+   * - 16 register files
+     - 90.1
+     - 128.7
+     - 1,634
+     - 78.8
+   * - Logic beside the register files, y >= 58.8 um
+     - 9.4
+     - 13.5
+     - 4,836
+     - 2.8
+   * - Logic below them
+     - 35.1
+     - 50.2
+     - 21,941
+     - 2.3
+   * - Total
+     - 134.7
+     - 192.4
+     -
+     -
+
+The register files draw two thirds of the current on a twentieth of the
+area, 8.0 mA a rail each, so the grid over them stays dense. The logic
+below them draws 2.3 uA/um2 on average, and we design its levels for three
+times that, J = 6.9 uA/um2.
+
+Straps
+~~~~~~
+
+.. list-table:: Straps of release 1.5
    :header-rows: 1
 
    * - Layer
@@ -340,40 +434,85 @@ length. The limit is a static drop of 3% of the typical 0.7 V on each rail,
      - 0.544
      - 0.128
      - 10.8
-     - core, over the macros too
+     - core
+   * - M6
+     - 0.544
+     - 0.128
+     - 2.7
+     - six pairs across the register file row, from y = 60.7 um
    * - M7
      - 0.544
      - 0.128
      - 11.63 (pair pitch / 4)
-     - one pair over the middle of every macro pair
+     - core, one pair over the middle of every macro pair
    * - M8
      - 1.6
      - 1.0
      - 5.4
-     - core, supply pins
+     - three pairs over the register file row, one at the south edge and
+       one at y = 27.2 um, supply pins
    * - M9
      - 1.6
      - 1.0
      - 23.25 (pair pitch / 2)
      - over every macro pair and midway, supply pins
 
-Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um,
-and those between M8 and M9 0.114 um, to keep the cut spacing rules.
+The via stack from M9 to the rails is unchanged: arrays at every crossing,
+with a cut pitch of 0.114 um between M8 and M9 and 0.078 um between M6 and
+M7 and between M7 and M8, for the cut spacing rules. ``flow/pdn.tcl`` finds
+the core's rows and the register files' lowest edge in the database and
+places the M8 pairs and the extra M6 pairs from them. M5, M7 and M9 keep
+the places of release 1.4, because the signal pins are placed clear of the
+M5 and M7 straps and must not move.
 
-Load. Placed power at the typical corner, with every input toggling once in
-five cycles and no clock tree yet, is 68.5 mW of cells. The macros add
-16 x 1.2 = 19.2 mW. The 87.7 mW draw 125 mA on each rail, 4.5 uA per um2
-on average. We take three times that, J = 13 uA/um2, for the dense middle of
-the strip where the controller and the packet side stand.
+M8 bands
+~~~~~~~~
 
-Sheet resistances are the kit's (ohm per square): M1 1.268, M2 0.832, M5
-0.463, M6 0.380, M7 to M9 0.401. A via cut is 17.2 ohm on V1 to V3, 11.8 on
-V4 and V5, 8.2 on V6 and V7. A strap of width w has R' = rho / w per um.
+M8 pairs stand on the slots of the old 5.4 um grid, so every via array
+keeps its place. Slots 11 to 13 lie over the register file row, slot 0 at
+the south edge, and slot 5 nearest the middle of the logic below the row.
+Between the bands, M7 carries the logic's current north and south. A
+chip wire must keep 1.0 um from a 1.6 um strap, so the free bands run from
+1.0 um beyond one pair to 1.0 um short of the next.
+
+.. list-table:: Free M8 tracks of release 1.5, in block coordinates
+   :header-rows: 1
+
+   * - Band
+     - First track y (um)
+     - Last track y (um)
+     - Tracks
+   * - South
+     - 5.476
+     - 26.196
+     - 260
+   * - North
+     - 32.516
+     - 58.596
+     - 327
+   * - Total in bands
+     -
+     -
+     - 587 of 951
+
+The target is at least 476 free tracks, half of M8, counted only in bands
+of at least 16 adjacent free tracks, and at least half of the M9 tracks.
+M9 is unchanged, with 3,438 of 4,663 tracks free in 16 bands. The chip
+routes its buses along the row on these tracks, keeps its own M8 off the
+strap slots over every lane, and feeds each lane on the M9 pins as before.
+The integration notes give the pins.
+
+Drop budget
+~~~~~~~~~~~
+
 Each level collects its current evenly and is fed from both ends of its
 span L by the level above, so its worst drop is i' R' L^2 / 8, with i' the
-current per um.
+current per um and R' = rho / w for a strap of width w. Sheet resistances
+are the kit's (ohm per square): M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7
+to M9 0.401. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7 and 6.3 on V8.
 
-.. list-table:: Drop by level at J = 13 uA/um2
+.. list-table:: Logic below the register files, at J = 6.9 uA/um2
    :header-rows: 1
 
    * - Level
@@ -382,72 +521,95 @@ current per um.
      - L (um)
      - Drop (mV)
    * - M1 and M2 rails between M5 straps
-     - J x 0.54 = 7.0e-6
+     - J x 0.54 = 3.7e-6
      - 27.9
      - 2.7
-     - 0.18
+     - 0.09
    * - Stack V2 to V4 from a rail to M5
-     - 7.0e-6 x 2.7 through 46 ohm
+     - 3.7e-6 x 2.7 through 46 ohm
      -
      -
-     - 0.87
+     - 0.46
    * - M5 between M6 straps
-     - J x 2.7 = 3.5e-5
+     - J x 2.7 = 1.9e-5
      - 2.14
      - 10.8
-     - 1.09
+     - 0.58
    * - M6 between M7 straps
-     - J x 10.8 = 1.4e-4
+     - J x 10.8 = 7.5e-5
      - 0.70
      - 11.63
-     - 1.66
-   * - M7 between M8 straps
-     - J x 11.63 = 1.5e-4
+     - 0.89
+   * - M7 between M8 bands
+     - J x 11.63 = 8.0e-5
      - 0.74
-     - 5.4
-     - 0.41
-   * - M8 between M9 straps
-     - J x 5.4 = 7.0e-5
+     - 28.2
+     - 5.9
+   * - M8 pair of a band between M9 straps
+     - J x 30 = 2.1e-4
      - 0.25
      - 23.25
-     - 1.18
+     - 3.5
    * - Total without the via arrays above M5
      -
      -
      -
-     - 5.4
+     - 11.4
 
-The M5 pitch carries most of the result. The first grid, with the stock
-M5 of 0.12 um at 10.8 um and M6 of 0.288 um, gives 2.9 + 3.5 + 7.9 mV on the
-first three levels alone, and its macro grid, which also had M6 straps, cut
-the core M6 round every macro pair. That grid measured 73.5 mV (10.5%) in
-run 006, on the TAPS = 4 netlist. The flow's own drop analysis of the
-present grid read 13.3 mV (1.89%) on VDD and 12.3 mV (1.76%) on VSS in
-run 026. The difference from the sum above is the via arrays between M5 and
-M8 and the hottest spots. In run 030 it reads 21.4 mV (3.06%) and 20.8 mV
-(2.97%). Its cells then draw 74 mW, above the load taken here, and the worst
-spot is the top row at x = 183 um, a cluster of full adders and XOR gates
-whose activity the estimate inflates as it propagates through them. The sign-off
-check, at the workload, reads 3.3 mV of drop at the same spot.
+The M7 span between bands decides the logic's drop, and the budget of
+21 mV holds the two bands below the register files. One band in the
+middle alone would give a span of 58 um and 25 mV on M7.
 
-Macro pair. A pair draws 2 x 1.2 mW / 0.7 V = 3.43 mA on each rail at the
-plan's figure. One or two core M6 straps cross each macro and carry its
-current at most 6 um to the M7 pair over the middle of the pair
-(0.70 ohm/um). The M7 pair reaches an M8 strap within 2.7 um, and the M9
-pair stands right above it.
+Register files. Each draws 8.0 mA a rail, which sign-off injects at one
+node in the middle of its middle M4 rail. The rail is 0.096 um wide
+(5.1 ohm/um) and a V4 cut is 11.8 ohm, so the path from that node to the
+nearest macro straps takes about 4 mV whatever lies above. The six extra
+M6 pairs cross every macro strap and the M7 pair over the middle of each
+macro pair, so the current of a macro spreads over seven M6 straps a rail
+in place of one or two, and the step from M7 to M6, 9.7 mV in release 1.4,
+falls with it. The three M8 pairs over the row are those of release 1.4.
 
-The sign-off check loads each macro with its Liberty power plus the 1.2 mW
-of the limits, 5.66 mW at the workload (4.46 mW of it from the Liberty
-view, 8.1 mA a rail), and injects it at
-one node in the middle of the macro's middle M4 rail. The rail is 0.096 um
-wide (5.1 ohm/um), and a V4 cut is 11.8 ohm, so the path from that node to
-the nearest straps decides the drop. Three 0.12 um macro straps left the
-node 0.4 um of rail from a single cut, and sign-off read 29.8 mV (4.25%)
-in run 024. The macro straps are now 0.216 um at 0.96 um, six pairs a
-macro with two cuts at every rail, and a VDD strap stands on the macro's
-centre line. Sign-off then read 19.2 mV (2.75%) on VDD in run 025. The
-straps take 45% of M5 over the macros, where the PCS signals cross on M5
-and M7.
+Trials
+~~~~~~
+
+Each trial was judged by ``scripts/ir_layers.tcl`` on the placed database
+with run 059's instance power, then the chosen one by the sign-off's
+``ir`` group and ``make check-abstract`` on the routed database.
+
+.. list-table:: Trials of the grid of release 1.5 (worst drop, placed, mV)
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD
+     - VSS
+     - Free M8 tracks in bands
+     - Result
+   * - 059 (release 1.4)
+     - M8 on every slot
+     - 19.0
+     - 18.0
+     - 0
+     - reference, at placement
+   * - 062
+     - M8 on slots 0, 5 and 11 to 13
+     - 19.4
+     - 18.2
+     - 587
+     - within the limit by 1.6 mV
+   * - 063
+     - as 062, with M6 pairs at 2.7 um in the macro grid
+     - 9.6
+     - 113.3
+     - 587
+     - failed: the macro grid cut its M6 short of the M7 pair, and the
+       VSS of every mirrored register file hung on its M5 straps
+   * - 064
+     - as 062, with six core M6 pairs across the register file row
+     - 4.7
+     - 5.1
+     - 587
+     - chosen
 
 Scan chains
 -----------
