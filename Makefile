@@ -26,7 +26,7 @@ export UNIT_MODULES
 
 .PHONY: gate-proofs all synth synth-units floorplan scan place netlist timing groute ir equiv early \
   check-floorplan test-check-floorplan check-constraints check-supply test-flow-checks picture \
-  ci ci-model ci-signoff ci-flow ci-checks cts route final gds signoff clean mutant-proofs FORCE
+  ci ci-model ci-signoff ci-flow ci-checks cts route final gds signoff clean mutant-proofs ir-layers FORCE
 
 all: groute
 
@@ -308,6 +308,16 @@ picture: doc/placement.png
 doc/placement.png: $(BUILD)/place/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/placed.def IMAGE=$@ RESOLUTION=0.6 \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# DROP BY LAYER
+# The sign-off's layout and instance power, solved again layer by layer.
+IR_LAYERS_FROM ?= build/signoff
+ir-layers:
+	@mkdir -p build/ir_layers
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(IR_LAYERS_FROM)/layout/final.odb POWER=$(IR_LAYERS_FROM)/power/instances.tsv \
+	  OUT_DIR=build/ir_layers $(PICTURE) scripts/ir_layers.tcl > build/ir_layers/ir_layers.log 2>&1
+	@grep -h "Percentage" build/ir_layers/ir_layers.log
+	@cat build/ir_layers/ir_layers.txt
 
 # OWN CHECKS
 # The targets of tools/checks.mk are written for the plain shell, without

@@ -473,3 +473,167 @@ done.
      - minor
      - Both added to *Ubrique-FTE clocking*.
      - trunk report, ungated tap registers
+
+Review of the supply grid of release 1.5
+----------------------------------------
+
+Before the release run of release 1.5, the grid plan (*Ubrique-FTE
+floorplan*, Power grid, with ``flow/pdn.tcl`` and ``flow/floorplan.py``)
+was reviewed against the specification and the floorplan alone, case by
+case, by hand calculation on a resistance model of the straps and the
+technology LEF: the drop from the nearest M9 feed to the worst register
+file's M4 rail and to the farthest cell row, the current through the
+narrowest via stack of each rail, a chip bus of 32 wires along the row on
+the new M8 bands, and the straps against the macro halos, the register
+files' pins and the clock trunks. Findings G7 (the bus fits either band:
+260 and 327 tracks, at the 1.0 um spacing that the LEF's table gives to a
+1.6 um strap), G9 (the trunks on M6 at y = 38.07 um stand 3.2 and 6.4 um
+from the nearest M6 straps, and no via array lands on them) and G18 (the
+budget's arithmetic) found the case working as documented and are not
+listed. The rows below are the faults and the open questions, with what
+was done. Where the hand model and the sign-off's solver disagree, the
+sign-off's ``ir`` group on the routed layout decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The worst register file, 8.0 mA a rail injected at the middle of
+       its middle M4 rail, drops 41 to 45 mV in the hand model against
+       21 mV, 27 mV of it in the M4 to M5 cut at the node, taken as one
+       11.8 ohm bar at each rail crossing as the LEF's via rule draws it.
+     - serious
+     - None needed: the layout has two cuts at every crossing of a macro
+       strap and a rail (``via4_5_216_96_2_1``, 2,113 arrays in the
+       placed DEF of run 064), and the current spreads over the six pairs
+       of macro straps. The sign-off's solver reads 7.6 mV on VDD and
+       7.2 mV on VSS on the routed layout of run 065, the grid released.
+     - sign-off ``ir`` group, run 065 and the release run
+   * - G2
+     - The plan's "about 4 mV" from the injection node to the nearest
+       macro straps is 9 to 30 mV in the hand model, depending on the
+       cuts taken.
+     - minor
+     - The plan now gives the measured step between M6 and the M4 rail
+       instead: 3.3 mV in release 1.4 and 1.3 mV with the M6 pairs over
+       the register files (run 065), from ``scripts/ir_layers.tcl``.
+     - ``make ir-layers`` on the release run
+   * - G3
+     - The plan's measured drops do not fit a load injected at one node
+       of each register file's rail.
+     - question
+     - The sign-off's voltage table lists one node a register file and
+       rail. The by-layer study solves the same layout and load and
+       equals the sign-off's worst drop to 0.01 mV, so its layer split
+       stands for the sign-off's. The hand model's single bar at each
+       crossing explains most of the gap (G1).
+     - ``make ir-layers``
+   * - G4
+     - The budget for the logic takes an M7 span of 28.2 um, the gap
+       between the pairs, where the same-net feeds stand 32.4 um apart,
+       and leaves out the via arrays from V5 to V8: 13.2 to 15.2 mV, not
+       11.4.
+     - minor
+     - The budget now takes 32.4 um (7.7 mV on M7) and states the arrays
+       above M5 apart. The total stays within 21 mV at three times the
+       mean density.
+     - *Ubrique-FTE floorplan*, Drop budget
+   * - G5
+     - At the west end the first M9 and M7 straps stand 20 and 11 um in,
+       and at the east end the last VSS M7 and M9 straps of their pairs
+       fall outside the core, so M8 and M6 are fed from one side there.
+       At three times the mean density the hand model gives 20 to
+       22.4 mV at the ends.
+     - minor
+     - Stands: M7 and M9 keep the places of release 1.4, because the
+       signal pins are placed clear of the M7 straps. The ends hold the
+       limit at the workload's power; the sign-off's worst bins lie at
+       the register files, not the ends. The plan states the ends.
+     - sign-off ``ir`` group, run 065 and the release run
+   * - G6
+     - The macro's M4 to M5 cut carries about 30 times the current per
+       cut of a V6 array, and the plan gives no current per cut.
+     - note
+     - The kit's technology LEF states no current density limit, and the
+       sign-off does not judge it. ``ir/VDD.current.csv`` of each sign-off
+       run holds every segment's current for a later check.
+     - not checked; listed in the README
+   * - G8
+     - The plan does not say what the chip must keep off over a lane.
+     - minor
+     - The integration notes list the supply pins by layer and place and
+       the free bands, and ask the chip to keep its M8 off the strap
+       slots and to feed on the M9 pins.
+     - ``make check-abstract``
+   * - G10
+     - The macro-grid VDD M5 strap lies over the M4 pin column of every
+       unmirrored register file, and core M5 straps fall in 12 of the 16
+       pin-side halos, so those pins can be reached on M4 only.
+     - question
+     - None needed: unchanged since release 1.2, and the router reaches
+       every register file pin with no marker.
+     - sign-off ``routing`` and ``drc`` groups
+   * - G11
+     - The plan does not say whether the core M5 straps stop at the
+       macros; if not, they would short the macro straps of the other
+       net.
+     - question
+     - The grid generator stops the core M5 straps at the macros' halo
+       (y = 57.52 um in run 064), and only the macro straps stand on M5
+       over the register files. The grid check finds each net in one
+       piece and the router finds no short.
+     - sign-off ``grid`` and ``routing`` groups
+   * - G12
+     - ``flow/floorplan.py`` takes a strap's offset as the lower edge of a
+       pair when it keeps the pins off the M5 and M7 straps, while the
+       grid generator centres the first strap on it. Under the grid's
+       rule 127 M5 pins and 11 M7 pins, ``rclk`` among them, stand under
+       a strap's column.
+     - minor
+     - Stands: the pins keep their places of release 1.2. The M5 straps
+       start at y = 0.528 um and the VDD M7 straps at 1.94 um, above the
+       pins at the south edge (0 to 0.24 um), and every strap ends at
+       least 0.2 um short of the north edge's pins, so no pin touches a
+       strap, and the router leaves each pin in the gap.
+     - sign-off ``routing`` group (opens and shorts)
+   * - G13
+     - The new M6 pairs take M6 tracks over the register file row, where
+       global routing was already crowded.
+     - minor
+     - Judged at global route before routing, and the trials compared by
+       overflow, wire length, clock insertion and power (runs 064 and
+       065).
+     - runs 064 and 065
+   * - G14
+     - The script's comment gives three extra M6 pairs where the text and
+       script give six, one of them on a core pair (run 064's grid).
+     - minor
+     - Comment and text agree with the grid that was built.
+     - ``flow/pdn.tcl``
+   * - G15
+     - The macro's VDD strap on its centre line only touches the line.
+     - note
+     - None needed: the step from the macro straps to the node is in
+       the measured drop.
+     - sign-off ``ir`` group
+   * - G16
+     - A cut pitch of 0.078 um between M6 and M8 is the LEF's default and
+       changes nothing, and 0.114 um between M8 and M9 takes the array
+       from 272 to 196 cuts.
+     - note
+     - Kept: the default V8 array broke the GDS merge's wire check
+       before release 1.2, and the V8 drop is under 0.3 mV.
+     - sign-off ``drc`` group
+   * - G17
+     - The plan leaves out the M4 sheet resistance, the V5 array between
+       a 0.216 um M5 strap and an M6 strap, and the M8 track offset.
+     - minor
+     - Added: M4 is 0.487 ohm a square, the V5 arrays are 8 by 3 cuts
+       (``VIA56_8_3``) and M8's first track lies at 0.116 um.
+     - *Ubrique-FTE floorplan*, Drop budget

@@ -438,8 +438,9 @@ Straps
    * - M6
      - 0.544
      - 0.128
-     - 2.7
-     - six pairs across the register file row, from y = 60.7 um
+     - 5.4
+     - three pairs across the register file row, from y = 60.7 um, one of
+       them on a core pair
    * - M7
      - 0.544
      - 0.128
@@ -461,7 +462,7 @@ The via stack from M9 to the rails is unchanged: arrays at every crossing,
 with a cut pitch of 0.114 um between M8 and M9 and 0.078 um between M6 and
 M7 and between M7 and M8, for the cut spacing rules. ``flow/pdn.tcl`` finds
 the core's rows and the register files' lowest edge in the database and
-places the M8 pairs and the extra M6 pairs from them. M5, M7 and M9 keep
+places the M8 pairs and the M6 pairs over the register files from them. M5, M7 and M9 keep
 the places of release 1.4, because the signal pins are placed clear of the
 M5 and M7 straps and must not move.
 
@@ -508,9 +509,12 @@ Drop budget
 Each level collects its current evenly and is fed from both ends of its
 span L by the level above, so its worst drop is i' R' L^2 / 8, with i' the
 current per um and R' = rho / w for a strap of width w. Sheet resistances
-are the kit's (ohm per square): M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7
-to M9 0.401. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
-V6 and V7 and 6.3 on V8.
+are the kit's (ohm per square): M1 1.268, M2 0.832, M4 0.487, M5 0.463, M6
+0.380, M7 to M9 0.401. A via cut is 17.2 ohm on V1 to V3, 11.8 on V4 and
+V5, 8.2 on V6 and V7 and 6.3 on V8. The arrays are 8 by 3 cuts between M5
+and M6 straps, 7 by 7 between M6 and M7, 7 by 21 between M7 and M8 and 14
+by 14 between M8 and M9, and two cuts where a macro strap crosses an M4
+rail.
 
 .. list-table:: Logic below the register files, at J = 6.9 uA/um2
    :header-rows: 1
@@ -540,11 +544,11 @@ V6 and V7 and 6.3 on V8.
      - 0.70
      - 11.63
      - 0.89
-   * - M7 between M8 bands
+   * - M7 between M8 bands, same-net feeds 32.4 um apart
      - J x 11.63 = 8.0e-5
      - 0.74
-     - 28.2
-     - 5.9
+     - 32.4
+     - 7.7
    * - M8 pair of a band between M9 straps
      - J x 30 = 2.1e-4
      - 0.25
@@ -554,20 +558,29 @@ V6 and V7 and 6.3 on V8.
      -
      -
      -
-     - 11.4
+     - 13.2
 
-The M7 span between bands decides the logic's drop, and the budget of
-21 mV holds the two bands below the register files. One band in the
-middle alone would give a span of 58 um and 25 mV on M7.
+The arrays from V5 to V8 add 1 to 3 mV. The M7 span between bands decides
+the logic's drop, and the two bands below the register files hold it
+within 21 mV at three times the mean density. One band in the middle alone
+would give a span of 58 um and 25 mV on M7. At the west end the first M7
+and M9 straps stand 11 and 20 um in, and at the east end the VSS straps of
+the last M7 and M9 pairs fall outside the core, so M6 and M8 are fed from
+one side there. At three times the mean density the ends come to about
+21 mV, so they take the margin of the design density. The sign-off's worst
+bins lie at the register files.
 
 Register files. Each draws 8.0 mA a rail, which sign-off injects at one
 node in the middle of its middle M4 rail. The rail is 0.096 um wide
-(5.1 ohm/um) and a V4 cut is 11.8 ohm, so the path from that node to the
-nearest macro straps takes about 4 mV whatever lies above. The six extra
-M6 pairs cross every macro strap and the M7 pair over the middle of each
-macro pair, so the current of a macro spreads over seven M6 straps a rail
-in place of one or two, and the step from M7 to M6, 9.7 mV in release 1.4,
-falls with it. The three M8 pairs over the row are those of release 1.4.
+(5.1 ohm/um) and every macro strap joins it by two cuts of 11.8 ohm, so
+the step from that node to the macro straps and M6 is set by the rail and
+its cuts. The by-layer study measures it at 3.3 mV in release 1.4. The M6 pairs
+over the row cross every macro strap and the M7 pair over the middle of
+each macro pair, so the current of a macro spreads over three M6 straps a
+rail in place of one or two, and the step from M7 to M6, 9.7 mV in release
+1.4, falls with it. Six pairs at 2.7 um took it lower still, but cost M6
+tracks, clock insertion and power (run 064). The three M8 pairs over the
+row are those of release 1.4.
 
 Trials
 ~~~~~~
@@ -605,11 +618,21 @@ with run 059's instance power, then the chosen one by the sign-off's
      - failed: the macro grid cut its M6 short of the M7 pair, and the
        VSS of every mirrored register file hung on its M5 straps
    * - 064
-     - as 062, with six core M6 pairs across the register file row
+     - as 062, with six core M6 pairs at 2.7 um across the register file
+       row
      - 4.7
      - 5.1
      - 587
-     - chosen
+     - routed: sign-off 4.8 and 5.2 mV, but RCLK insertion 343.3 ps and
+       135.62 mW
+   * - 065
+     - as 062, with three core M6 pairs at 5.4 um across the register
+       file row
+     - 7.6
+     - 7.1
+     - 587
+     - routed: sign-off 7.6 and 7.2 mV, RCLK insertion 327.4 ps and
+       135.10 mW; chosen
 
 Scan chains
 -----------

@@ -335,43 +335,63 @@ asks for 1.0 um to a wire of that width once the parallel run exceeds
 1.8 um. A track is therefore blocked when its centre lies within 1.02 um of
 a strap edge.
 
-.. list-table:: Free tracks over the block (run 039)
+Release 1.5 keeps M8 straps only in three bands (*Ubrique-FTE floorplan*,
+Power grid): five pairs, each a VSS strap below a VDD strap, 1.0 um apart.
+
+.. list-table:: Supply pins of release 1.5, in block coordinates (um)
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Shapes
+   * - M8, x = 0.54 to 372.6
+     - VSS
+     - y = 0.24 to 1.84, 27.24 to 28.84, 59.64 to 61.24, 65.04 to 66.64,
+       70.44 to 72.04
+   * - M8, x = 0.54 to 372.6
+     - VDD
+     - y = 2.84 to 4.44, 29.84 to 31.44, 62.24 to 63.84, 67.64 to 69.24,
+       73.04 to 74.64
+   * - M9, y = 0.531 to 75.609
+     - VDD and VSS
+     - 15 VDD and 16 VSS straps of 1.6 um, as in release 1.4: a pair over
+       the middle of every macro pair and one midway between, VSS to the
+       west, and one more VSS strap at the east edge
+
+.. list-table:: Free tracks over the block
    :header-rows: 1
 
    * - Layer
      - Direction
      - Tracks inside the outline
-     - Straps
-     - Blocked
-     - Free
+     - Free in release 1.4 (run 039)
+     - Free in release 1.5 (run 064)
+     - In bands of 16 or more, release 1.5
    * - M8
      - east to west, along the lane row
      - 951
-     - 28
-     - 945
      - 6
+     - 593
+     - 587, in two bands
    * - M9
      - north to south, across the lane
      - 4,663
-     - 31
-     - 1,215
      - 3,448
+     - 3,448
+     - 3,438, in 16 bands
 
-* The M8 straps alternate VDD and VSS at a pitch of 2.7 um, with gaps of
-  1.0 and 1.2 um between them. A wire needs 2.08 um, so no track between
-  two straps is free. The six free tracks lie between the northmost strap
-  (top edge at y = 74.64 um) and the north edge, at y = 75.716 to
-  76.116 um. The outermost wire ends 4 nm inside the edge, so it is usable
-  only where the chip keeps its own M8 at least 0.04 um beyond the north
-  edge, and not within 1.0 um if that metal is wide.
-* A chip net that runs along the row of 512 lanes must cross every lane on
-  these six tracks. M9 cannot carry it, because the M9 straps run from
-  y = 0.531 to 75.609 um and close every east-west path. Wider bundles
-  along the row must run north or south of the lanes. Opening the M8 strap
-  pitch would change the block's grid and IR drop, and has not been tried.
+* The two M8 bands run from y = 5.476 to 26.196 um (260 tracks) and from
+  y = 32.516 to 58.596 um (327 tracks). A chip bus along the row of lanes
+  takes its tracks there, at least 1.0 um from every strap. The six tracks
+  at the north edge, y = 75.716 to 76.116 um, remain but form no band.
+* The chip feeds each lane on its M9 pins, as before, and keeps its own M8
+  off the strap bands over every lane. Its M8 supply straps along the row,
+  if it has any, can stand on the same slots and join the block's M8 pins
+  at the lanes' abutting edges, since the pins run from x = 0.54 to
+  372.6 um.
 * On M9 the straps come in VDD and VSS pairs 1.0 um apart, with no track
-  between them. The 3,448 free tracks lie in 17 bands: 247 at the west
-  edge, 212 or 213 between each two pairs, and 10 at the east edge.
+  between them. The free tracks lie in 17 bands: 247 at the west edge,
+  212 or 213 between each two pairs, and 10 at the east edge.
 
 V7 is obstructed as well, because a chip via from M8 down to M7 would land
 on the block's M7. The block's own V7 arrays under its M8 straps are then
@@ -384,11 +404,9 @@ layer. The writer of the LEF compares the M8 and M9 metal of the GDS with
 the strap shapes and obstructs any rest where it lies, and in run 039 it
 found none.
 
-Release 1.5 must leave the chip room for buses along the row. Its
-target, from *Ubrique-FTE floorplan*, Power grid, is at least 476 of the
-951 M8 tracks free in bands of at least 16 adjacent free tracks, and at
-least half of the M9 tracks free, counted the same way. The six free M8
-tracks of release 1.4 form no such band.
+The target of release 1.5 is at least 476 of the 951 M8 tracks free in
+bands of at least 16 adjacent free tracks, and at least half of the M9
+tracks free, counted the same way.
 
 ``make check-abstract`` counts the free tracks of the LEF as above, with
 obstructions on M8 and M9 taken like strap shapes, lists every band with
@@ -414,6 +432,13 @@ the eight north-south nets and the four nets below with no marker, and the
 grid check passes. In run 039, with one net on each free M8 track, a
 seventh west-east net on the next track (y = 75.636 um) could not be
 routed.
+
+On the abstract of the grid of release 1.5 (run 064) the check counts 587
+free M8 tracks in two bands and 3,438 free M9 tracks in 16 bands. The
+router routes the 32 bus nets on adjacent tracks of the north band
+(y = 44.276 to 46.756 um), the eight north-south nets and the four nets
+to edge pins with no marker in its detailed route or its DRC check, and
+the top's grid joins every supply shape of the LEF.
 
 Four more nets run from the die edge to a signal pin of the block, one on
 M5 and one on M7 at each long edge, and the router reached each pin on its

@@ -65,10 +65,11 @@ foreach run $runs {
     -offset [expr {$m8_first + $first * $m8_pitch}] -number_of_straps $count
 }
 # M6 OVER THE REGISTER FILES
-# Between the core M6 pairs, three more pairs cross the register files, so
-# that their current reaches the M7 pair at each macro pair's middle on
-# short M6 paths. They follow the core M6 pairs' order and quarter pitch.
-set m6_pitch [expr {[lindex [lsearch -inline -index 0 $straps M6] 3] / 4.0}]
+# M6 pairs at half the core pitch cross the register file row, two more
+# than the core grid puts there, so that the register files' current
+# reaches the M7 pair at each macro pair's middle on short M6 paths. One of
+# them falls on a core pair.
+set m6_pitch [expr {[lindex [lsearch -inline -index 0 $straps M6] 3] / 2.0}]
 set m6_offset [lindex [lsearch -inline -index 0 $straps M6] 4]
 set m6_first [expr {int(ceil(($macro_low - $core_low - $m6_offset) / $m6_pitch))}]
 set m6_count [expr {int(($core_high - 1.0 - $core_low - $m6_offset) / $m6_pitch) - $m6_first + 1}]

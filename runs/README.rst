@@ -581,3 +581,46 @@ router's marker count.
      -
      - gate proofs 16 of 18 (the two cases of the new gates undecided);
        CI passed in 531 s
+   * - 062
+     - 3
+     - M8 in three bands, at placement, drop at run 059's power
+     -
+     -
+     -
+     -
+     -
+     -
+     - 587 M8 tracks free in bands; drop 19.4 and 18.2 mV at placement
+   * - 063
+     - 3
+     - as 062 with M6 pairs in the macro grid, at placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed: VSS of the mirrored register files cut off, 113 mV
+   * - 064
+     - 3
+     - as 062 with six core M6 pairs over the register files, routed,
+       the sign-off's layout, timing and size groups
+     - +25.1
+     - 0
+     - +7.3
+     - 333
+     - 0
+     - 14,271.2 (cells)
+     - drop 4.8 and 5.2 mV, but 135.62 mW and RCLK 343.3 ps
+   * - 065
+     - 3
+     - as 062 with three core M6 pairs over the register files, routed,
+       the sign-off's layout, timing and size groups
+     - +29.1
+     - 0
+     - +1.7
+     - 404
+     - 0
+     - 14,238.4 (cells)
+     - drop 7.6 and 7.2 mV, 135.10 mW, RCLK 327.4 ps; the grid of
+       release 1.5
