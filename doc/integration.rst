@@ -365,7 +365,7 @@ Power grid): five pairs, each a VSS strap below a VDD strap, 1.0 um apart.
      - Direction
      - Tracks inside the outline
      - Free in release 1.4 (run 039)
-     - Free in release 1.5 (run 064)
+     - Free in release 1.5 (run 065)
      - In bands of 16 or more, release 1.5
    * - M8
      - east to west, along the lane row
@@ -433,12 +433,12 @@ grid check passes. In run 039, with one net on each free M8 track, a
 seventh west-east net on the next track (y = 75.636 um) could not be
 routed.
 
-On the abstract of the grid of release 1.5 (run 064) the check counts 587
-free M8 tracks in two bands and 3,438 free M9 tracks in 16 bands. The
-router routes the 32 bus nets on adjacent tracks of the north band
-(y = 44.276 to 46.756 um), the eight north-south nets and the four nets
-to edge pins with no marker in its detailed route or its DRC check, and
-the top's grid joins every supply shape of the LEF.
+On the abstracts of runs 064 and 065, which share the M8 and M9 straps of
+release 1.5, the check counts 587 free M8 tracks in two bands and 3,438
+free M9 tracks in 16 bands. The router routes the 32 bus nets on adjacent
+tracks of the north band (y = 44.276 to 46.756 um), the eight north-south
+nets and the four nets to edge pins with no marker in its detailed route
+or its DRC check, and the top's grid joins every supply shape of the LEF.
 
 Four more nets run from the die edge to a signal pin of the block, one on
 M5 and one on M7 at each long edge, and the router reached each pin on its
