@@ -58,3 +58,12 @@ release 1.4's wherever the grid changed the router's capacity, and we did
 not separate that from the grid's own effect. The worst hold,
 +1.7 ps, is ``scan_in[0]`` to the first register of its chain in shift at
 FF, an input whose budget is the SDC's.
+
+The flow's own drop estimate at placement (``make ir``: inputs toggling
+once in five cycles, no clock tree, each register file at 1.2 mW), now fed
+on the M9 pins alone as the sign-off feeds them, reads 31.4 mV (4.49%) on
+VDD and 4.34% on VSS, at x = 186.5, y = 41.3 um, in the logic between the
+middle M8 band and the register file row. At the workload the sign-off
+reads 4.1 mV at that spot and 5.2 mV at the worst cell. The estimate
+inflates the activity as it propagates through the adders, as in run 030,
+and it has no limit; the sign-off's ``ir`` group judges the drop.
