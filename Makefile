@@ -161,23 +161,54 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 # Every unit whose RTL changed for power stores at each edge what the same
 # unit of release 1.3 stored, or its complement where the unit lists the
 # register as stored inverted, and each bad copy must differ. Units behind
-# new gates that their sources' strobes open are proved twice: with the
-# gates held open against release 1.3, and with the gates as they are
-# against the same RTL with them held open, inside a proof top that builds
-# the strobes as fte does (the _gates cases).
-GATE_UNITS := cdc_handshake rx_tap_select rx_canceler rx_canceler_gates place_ctrl rx_history tx_history \
-  tx_tap_set tx_tap_set_gates
+# new gates that their sources' strobes open are proved with the gates held
+# open against release 1.3 by the equivalence checker. The rest of their
+# proof is the property checker's (GATE_PROPERTIES), inside proof tops that
+# build the strobes as fte does: from reset, each gated register equals its
+# load while its gate is shut (_gates), each gate opens whenever a source
+# of its registers has changed (_strobes), and with the first claim the
+# RTL with those gates held open loads the same value into every register
+# (_open). The equivalence checker could not decide the first and last of
+# these (run 060).
+GATE_UNITS := cdc_handshake rx_tap_select rx_canceler place_ctrl rx_history tx_history tx_tap_set
+GATE_PROPERTIES := rx_canceler_gates rx_canceler_strobes rx_canceler_open \
+  tx_tap_set_gates tx_tap_set_strobes tx_tap_set_open
 GATE_TOPS := proofs/rx_canceler_level.sv proofs/tx_tap_set.sv
+GATE_PROPERTY_TOPS := proofs/rx_canceler_gates.sv proofs/tx_tap_set_gates.sv proofs/clock_gate_latch.sv
 GATE_DIR := build/gate-proofs
 GATE_CASES := $(GATE_UNITS) $(GATE_UNITS:%=%-bad)
+GATE_PROPERTY_CASES := $(GATE_PROPERTIES) $(GATE_PROPERTIES:%=%-bad)
 
-gate-proofs: $(GATE_CASES:%=$(GATE_DIR)/%/status)
-	python3 proofs/gate_proofs.py verdict $(GATE_CASES) --dir $(GATE_DIR)
+# The property cases run beside the equivalence checker, which takes
+# GATE_THREADS cores, one at a time by default so that both take 4 cores.
+GATE_PROPERTY_JOBS ?= 1
+
+gate-proofs:
+	@status=0; \
+	  $(MAKE) --no-print-directory -j1 $(GATE_CASES:%=$(GATE_DIR)/%/status) & equiv=$$!; \
+	  $(MAKE) --no-print-directory -j$(GATE_PROPERTY_JOBS) $(GATE_PROPERTY_CASES:%=$(GATE_DIR)/%/status) || status=1; \
+	  wait $$equiv || status=1; \
+	  python3 proofs/gate_proofs.py verdict $(GATE_CASES) $(GATE_PROPERTY_CASES) --dir $(GATE_DIR) || status=1; \
+	  exit $$status
 
 $(GATE_DIR)/%/status: $(RTL) $(GATE_TOPS) proofs/gate_proofs.py scripts/unit_reference.py tools/equiv.mk
 	python3 proofs/gate_proofs.py prepare $(patsubst %-bad,%,$*) $(if $(filter %-bad,$*),--bad) --dir $(GATE_DIR)
 	$(call gate_reference,$(@D))
 	@$(call gate_equiv,$(@D))
+
+# A property case keeps 0 when every claim is proved, 1 when one fails, 124
+# when it outlives its limit (wall.txt) and 2 for anything else.
+$(GATE_PROPERTY_CASES:%=$(GATE_DIR)/%/status): $(GATE_DIR)/%/status: $(RTL) $(GATE_TOPS) $(GATE_PROPERTY_TOPS) \
+  proofs/gate_proofs.py
+	python3 proofs/gate_proofs.py prepare-property $(patsubst %-bad,%,$*) $(if $(filter %-bad,$*),--bad) \
+	  --dir $(GATE_DIR)
+	@start=$$(date +%s); code=0; \
+	  (cd $(@D) && timeout $$(cat wall.txt) sby -f proof.sby) > $(@D)/proof.log 2>&1 || code=$$?; \
+	  echo $$(( $$(date +%s) - start )) > $(@D)/seconds; \
+	  if [ $$code -eq 124 ]; then echo 124; \
+	  else case "$$(cut -d' ' -f1 $(@D)/proof/status 2>/dev/null)" in PASS) echo 0 ;; FAIL) echo 1 ;; *) echo 2 ;; esac; \
+	  fi > $@; \
+	  echo "$*: $$(sed -n 's/^.*summary: //p' $(@D)/proof.log | grep -v Elapsed | head -2 | tr '\n' ' ')"
 
 # MUTANT PROOFS
 # The faults that the sign-off's mutants group left alive in the canceler

@@ -20,11 +20,23 @@ The registers that the proof found complemented must be exactly those
 listed. Other cases are proved at their outputs from a reset, with the
 registers free.
 
-New gates that a source's strobe opens are proved in two cases. The first
-holds them open (the gate taken out) against release 1.3. The second, named
-UNIT_gates, takes them as they are against the same RTL with them held open
-(the test enable tied to 1), so every gated register must load whenever
-its value would change.
+New gates that a source's strobe opens are first proved with the gates
+held open (taken out) against release 1.3. The rest of their proof is the
+property checker's (PROPERTY_CASES), since the equivalence checker pairs
+registers one to one and cannot find the invariant that it needs:
+
+UNIT_gates     from reset, by induction (PDR), each register behind a new
+               gate equals what it would load whenever its gate is shut
+UNIT_strobes   from reset, each new gate is open at every edge at which a
+               source of its registers differs from what it was at the
+               last edge that the gate passed
+UNIT_open      one step from any state in which the first claim holds,
+               the unit as it is and the same RTL with its new gates held
+               open (the test enable tied to 1) load the same value into
+               every register; from the same power-up state they therefore
+               agree at every register at every edge
+
+prepare-property CASE --dir D [--bad]   writes D/CASE: sources and proof.sby
 """
 
 import argparse
@@ -69,22 +81,6 @@ UNITS = {
         "complemented": words("selected_staged_n", 300, [0]),
         "bad": (".enable    (rst || cfull_snapshot)", ".enable    (cfull_snapshot)"),
     },
-    # The same gates as they are, against the canceler with them held open.
-    # The offsets and thresholds hold their value unless level_load says
-    # that the level may have changed, so the canceler is taken with the
-    # level's crossing, the loop gate and the strobe as fte builds them.
-    "rx_canceler_gates": {
-        "top": "rx_canceler_level",
-        "files": ["sync_2ff.sv", "cdc_handshake.sv", "rx_canceler.sv"],
-        "fte_sections": ["LEVEL STROBE"],
-        "clocks": ["mclk", "rclk_root"],
-        "reset": {"config_source_rst": 1, "rclk_rst": 1, "mclk_rst_in_rclk": 1},
-        "reference": "open",
-        "open_gates": ["u_product_gate", "u_level_gate"],
-        "paired": True,
-        "bad": ("proofs/rx_canceler_level.sv", "level_pending <= rclk_rst || (", "level_pending <= ("),
-        "wall": 120,
-    },
     "place_ctrl": {
         "files": ["place_mult.sv", "place_ctrl.sv"],
         "clocks": ["clk"],
@@ -119,8 +115,11 @@ UNITS = {
     # The transmit tap set from the image's crossing to the FIR, with the
     # new gates held open, against the same composition of release 1.3. The
     # bad copy forms the FIR's multiples from the first coefficient stage.
+    # It takes the select of tap 0 alone, because the lowering of all three
+    # took 160 s a copy (run 061). The property cases take all three.
     "tx_tap_set": {
         "top": "tx_tap_set",
+        "parameters": {"SELECTS": 1},
         "files": ["sync_2ff.sv", "cdc_handshake.sv", "tx_front.sv", "tx_tap_select.sv", "tx_fir.sv"],
         "fte_sections": ["TAP SET STROBE"],
         "clocks": ["mclk", "tclk_root"],
@@ -132,20 +131,6 @@ UNITS = {
         "paired": True,
         "bad": ("rtl/tx_fir.sv", "single[k] <= PRODUCT_BITS'($signed(coef[2][k]));",
                 "single[k] <= PRODUCT_BITS'($signed(coef[1][k]));"),
-    },
-    # The same gates as they are, against the tap set with them held open.
-    # The bad copy's strobe misses its reset term.
-    "tx_tap_set_gates": {
-        "top": "tx_tap_set",
-        "files": ["sync_2ff.sv", "cdc_handshake.sv", "tx_front.sv", "tx_tap_select.sv", "tx_fir.sv"],
-        "fte_sections": ["TAP SET STROBE"],
-        "clocks": ["mclk", "tclk_root"],
-        "reset": {"transmit_source_rst": 1, "tclk_rst": 1, "mclk_rst_in_tclk": 1},
-        "reference": "open",
-        "open_gates": ["u_tap_gate", "u_code_gate"],
-        "paired": True,
-        "bad": ("proofs/tx_tap_set.sv", "transmit_pending[h] <= tclk_rst || (", "transmit_pending[h] <= ("),
-        "wall": 120,
     },
 }
 
@@ -178,6 +163,78 @@ write_verilog -noattr -noexpr {target}
 # its own, so one that reaches it ends as undecided instead of holding up
 # the sign-off.
 WALL = 240
+
+
+# PROPERTY CASES
+# Each proof top derives the clocks from one formal clock and holds every
+# reset for the first edges. The gates' cells are latches and ANDs
+# (proofs/clock_gate_latch.sv), which Yosys turns into enables of that clock.
+RX_PROPERTY_FILES = ["rtl/fte_pkg.sv", "proofs/clock_gate_latch.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv",
+                     "rtl/cdc_handshake.sv", "rtl/rx_canceler.sv", "proofs/rx_canceler_level.sv",
+                     "proofs/rx_canceler_gates.sv"]
+TX_PROPERTY_FILES = ["rtl/fte_pkg.sv", "proofs/clock_gate_latch.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv",
+                     "rtl/cdc_handshake.sv", "rtl/tx_front.sv", "rtl/tx_tap_select.sv", "rtl/tx_fir.sv",
+                     "proofs/tx_tap_set.sv", "proofs/tx_tap_set_gates.sv"]
+RX_LEVEL_BAD = ("proofs/rx_canceler_level.sv", "level_pending <= rclk_rst || (", "level_pending <= (")
+TX_PENDING_BAD = ("proofs/tx_tap_set.sv", "transmit_pending[h] <= tclk_rst || (", "transmit_pending[h] <= (")
+
+PROPERTY_CASES = {
+    "rx_canceler_gates": dict(top="rx_canceler_gates", files=RX_PROPERTY_FILES, claim="HELD_CLAIMED",
+                              fte_sections={"rx_canceler_level": ["LEVEL STROBE"]}, bad=RX_LEVEL_BAD, wall=300),
+    "rx_canceler_strobes": dict(top="rx_canceler_gates", files=RX_PROPERTY_FILES, claim="STROBES_CLAIMED",
+                                fte_sections={"rx_canceler_level": ["LEVEL STROBE"]}, bad=RX_LEVEL_BAD, wall=120),
+    "rx_canceler_open": dict(top="rx_canceler_gates", files=RX_PROPERTY_FILES, claim="HELD_ASSUMED",
+                             fte_sections={"rx_canceler_level": ["LEVEL STROBE"]},
+                             open_gates=["u_product_gate", "u_level_gate"], wall=120),
+    "tx_tap_set_gates": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="HELD_CLAIMED",
+                             fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_PENDING_BAD, wall=300),
+    "tx_tap_set_strobes": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="STROBES_CLAIMED",
+                               fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_PENDING_BAD, wall=120),
+    "tx_tap_set_open": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="HELD_ASSUMED",
+                            fte_sections={"tx_tap_set": ["TAP SET STROBE"]},
+                            open_gates=["u_tap_gate", "u_code_gate"], wall=120),
+}
+
+# Lowering for the property checker. Memories become registers, and the
+# gated clocks become enables of the formal clock. Only unread registers
+# are dropped, so both copies of an open case keep the same registers.
+PROPERTY_LOWER = """hierarchy -top {top}
+proc
+opt_expr -mux_undef
+flatten
+memory_collect
+memory_map
+opt_expr
+opt_clean
+formalff -declockgate
+opt_clean
+formalff -declockgate
+opt_clean
+formalff -declockgate
+opt_clean
+formalff -declockgate
+opt_clean -purge
+select -assert-none t:$dlatch
+select -assert-none t:$*dff* %ci1:+[CLK] t:$*dff* %d w:clock %d
+"""
+
+# The open case: each register of both copies becomes an input for its
+# present value and an output for its next one, the copies share the
+# inputs, and the miter asserts that every output agrees. The registers'
+# power-up values go, since these inputs stand for any state.
+PROPERTY_MITER = """rename {top} gated
+design -stash gated
+read_slang --top {top} {open_files}
+{lower}rename {top} held_open
+design -copy-from gated -as gated gated
+dffunmap
+expose -dff -evert-dff gated held_open
+setattr -unset init w:*
+opt_clean
+miter -equiv -flatten -make_assert gated held_open miter
+hierarchy -top miter
+select -assert-none t:$*dff* t:$dlatch
+"""
 
 
 class ProofError(Exception):
@@ -287,26 +344,15 @@ def prepare(unit, folder, bad):
     # A proof top takes the sections of fte that form its strobes as they
     # stand, so a change there in fte must be made in the top as well.
     top_file = ROOT / "proofs" / f"{top}.sv" if "top" in spec else None
-    fte = (ROOT / "rtl" / "fte.sv").read_text()
-    for label in spec.get("fte_sections", []):
-        mine = section(top_file.read_text(), label)
-        if mine is None or mine != section(fte, label):
-            raise ProofError(f"section {label} of proofs/{top}.sv is not that of rtl/fte.sv")
+    if top_file:
+        check_sections({top: spec.get("fte_sections", [])})
 
     # GOLDEN
     # Ports that only the new units have are added to the old ones: inputs
     # unread, outputs tied to 0. The proof top is the same on both sides.
-    # A case with the reference "open" is proved against the RTL as it is
-    # now with its new gates held open by the test enable instead.
     opened = set()
     sources = []
     for name in [PACKAGE, "clock_gate.sv"] + spec["files"]:
-        if spec.get("reference") == "open":
-            text, found = hold_open((ROOT / "rtl" / name).read_text(), spec["open_gates"], "scan_en")
-            opened |= found
-            (case / "golden" / name).write_text(text)
-            sources.append(f"golden/{name}")
-            continue
         text = release_file(name)
         module = Path(name).stem
         ports = list(spec.get("added", {}).get(module, []))
@@ -330,7 +376,7 @@ def prepare(unit, folder, bad):
     files = [ROOT / "rtl" / PACKAGE, ROOT / "rtl" / "clock_gate.sv"] + [ROOT / "rtl" / name for name in spec["files"]]
     if top_file:
         files.append(top_file)
-    if spec.get("reference", "release") == "release" and spec.get("open_gates"):
+    if spec.get("open_gates"):
         for index, file in enumerate(files):
             text, found = hold_open(file.read_text(), spec["open_gates"], "bypass")
             if found:
@@ -386,6 +432,65 @@ def prepare(unit, folder, bad):
         (case / stale).unlink(missing_ok=True)
 
 
+def check_sections(sections):
+    fte = (ROOT / "rtl" / "fte.sv").read_text()
+    for top, labels in sections.items():
+        for label in labels:
+            mine = section((ROOT / "proofs" / f"{top}.sv").read_text(), label)
+            if mine is None or mine != section(fte, label):
+                raise ProofError(f"section {label} of proofs/{top}.sv is not that of rtl/fte.sv")
+
+
+def prepare_property(name, folder, bad):
+    spec = PROPERTY_CASES[name]
+    case = folder / (f"{name}-bad" if bad else name)
+    if case.exists():
+        subprocess.run(["rm", "-rf", str(case)], check=True)
+    (case / "gated").mkdir(parents=True)
+    check_sections(spec.get("fte_sections", {}))
+
+    # SOURCES
+    # The bad copy of a claim drops the reset term of a strobe's flag. The
+    # bad copy of an open case leaves out the first claim.
+    claim = spec["claim"]
+    edits = {}
+    if bad and "bad" in spec:
+        path, old, new = spec["bad"]
+        edits[path] = (old, new)
+    elif bad:
+        claim = "HELD_NONE"
+    for path in spec["files"]:
+        text = (ROOT / path).read_text()
+        if path in edits:
+            old, new = edits[path]
+            if text.count(old) != 1:
+                raise ProofError(f"{path} has {text.count(old)} copies of {old!r}, not one")
+            text = text.replace(old, new)
+        (case / "gated" / Path(path).name).write_text(text)
+    gated = " ".join(f"gated/{Path(path).name}" for path in spec["files"])
+    lower = PROPERTY_LOWER.format(top=spec["top"])
+    script = f"read_slang -D {claim} --top {spec['top']} {gated}\n{lower}"
+    copies = [f"gated/{Path(path).name}" for path in spec["files"]]
+    if "open_gates" in spec:
+        (case / "open").mkdir()
+        opened = set()
+        for path in spec["files"]:
+            text, found = hold_open((ROOT / path).read_text(), spec["open_gates"], "scan_en")
+            opened |= found
+            (case / "open" / Path(path).name).write_text(text)
+        if opened != set(spec["open_gates"]):
+            raise ProofError(f"no clock gate {', '.join(sorted(set(spec['open_gates']) - opened))} in {name}")
+        open_files = " ".join(f"open/{Path(path).name}" for path in spec["files"])
+        script += PROPERTY_MITER.format(top=spec["top"], open_files=open_files, lower=lower)
+        copies += [f"open/{Path(path).name}" for path in spec["files"]]
+    files = "".join(f"{copy} {case.resolve() / copy}\n" for copy in copies)
+    (case / "proof.sby").write_text(f"[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n{script}\n"
+                                    f"[files]\n{files}")
+    (case / "wall.txt").write_text(f"{spec['wall']}\n")
+    settings = {"checker": "property", "expect": "fails" if bad else "proved"}
+    (case / "settings.json").write_text(json.dumps(settings, indent=1) + "\n")
+
+
 def turned(case):
     """Registers that the checker paired with a complement: their count, and
     the names it gave, as bits of the golden's register outputs where the
@@ -402,17 +507,25 @@ def turned(case):
 
 def verdict(cases, folder):
     failures = 0
-    print(f"{'case':<22}{'expected':<12}{'checker':<12}{'polarity':<18}{'seconds':>8}  result")
+    print(f"{'case':<26}{'expected':<12}{'checker':<12}{'polarity':<18}{'seconds':>8}  result")
     for name in cases:
         case = folder / name
         try:
             settings = json.loads((case / "settings.json").read_text())
             expect = settings["expect"]
+            if settings.get("checker") == "property":
+                status = int((case / "status").read_text().split()[0])
+                seconds = (case / "seconds").read_text().strip()
+                found = {0: "proved", 1: "fails", 2: "undecided", 124: "time-out"}.get(status, f"exit {status}")
+                good = found == expect
+                failures += not good
+                print(f"{name:<26}{expect:<12}{found:<12}{'-':<18}{seconds:>8}  {'as expected' if good else 'FAIL'}")
+                continue
             status = int((case / "status").read_text().split()[0])
             seconds = (case / "seconds").read_text().strip()
             count, names = turned(case) if settings["paired"] and status == 0 else (0, [])
         except (OSError, ValueError, KeyError, IndexError) as error:
-            print(f"{name:<22}cannot read the run: {error}")
+            print(f"{name:<26}cannot read the run: {error}")
             failures += 1
             continue
         checker = {0: "equivalent", 1: "different", 2: "undecided", 124: "time-out"}.get(status, f"exit {status}")
@@ -428,7 +541,7 @@ def verdict(cases, folder):
             polarity = "as listed"
         good = found == expect
         failures += not good
-        print(f"{name:<22}{expect:<12}{checker:<12}{polarity:<18}{seconds:>8}  {'as expected' if good else 'FAIL'}")
+        print(f"{name:<26}{expect:<12}{checker:<12}{polarity:<18}{seconds:>8}  {'as expected' if good else 'FAIL'}")
         if count:
             print(f"  complemented against the list: {', '.join(names[:4])}{' and more' if count > 4 else ''}")
     print(("GATE PROOFS FAIL: " if failures else "GATE PROOFS PASS: ")
@@ -438,13 +551,19 @@ def verdict(cases, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("action", choices=["prepare", "verdict"])
+    parser.add_argument("action", choices=["prepare", "prepare-property", "verdict"])
     parser.add_argument("units", nargs="+")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--bad", action="store_true")
     args = parser.parse_args()
     folder = Path(args.dir)
     try:
+        if args.action == "prepare-property":
+            for name in args.units:
+                if name not in PROPERTY_CASES:
+                    raise ProofError(f"no property case {name}")
+                prepare_property(name, folder, args.bad)
+            return 0
         if args.action == "prepare":
             for unit in args.units:
                 if unit not in UNITS:

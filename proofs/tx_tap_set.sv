@@ -1,7 +1,9 @@
 // The transmit tap set from the image's load to the FIR, under both half gates.
 module tx_tap_set
   import fte_pkg::*;
-(
+#(
+  parameter int SELECTS = TAPS  // tap selects, tap 0 first
+) (
   // TRANSMIT IMAGE SOURCE
   input  logic                                       mclk,
   input  logic                                       transmit_source_rst,  // own or far reset of the source end
@@ -23,7 +25,7 @@ module tx_tap_set
   output logic [1:0]                                 tx_word_valid,
   output logic [1:0][TAPS-1:0][3:0]                  tx_tap_quotient,
   output logic [1:0][TAPS-1:0][5:0]                  tx_tap_remainder,
-  output logic [2*SYMBOLS-1:0]                       tap_selected,         // tap 0
+  output logic [SELECTS-1:0][2*SYMBOLS-1:0]          tap_selected,
   output logic [SAMPLE_BITS*SYMBOLS-1:0]             serdes_tx_data,
 
   input  logic                                       scan_en
@@ -109,20 +111,20 @@ module tx_tap_set
     .scan_en
   );
 
-  // One tap select stands for all of them, since each takes the same
-  // strobe and its own tap of the same held set. The FIR takes any
-  // selected symbols.
-  tx_tap_select u_tx_tap_select (
-    .clk_west   (tclk_west),
-    .clk_east   (tclk_east),
-    .rst        (tclk_rst),
-    .history    (tx_history_words),
-    .quotient   ({tx_tap_quotient[1][0], tx_tap_quotient[0][0]}),
-    .remainder  ({tx_tap_remainder[1][0], tx_tap_remainder[0][0]}),
-    .tap_loaded (tx_tap_loaded),
-    .selected   (tap_selected),
-    .scan_en
-  );
+  // The FIR takes any selected symbols.
+  for (genvar k = 0; k < SELECTS; k++) begin : g_tx_tap
+    tx_tap_select u_tx_tap_select (
+      .clk_west   (tclk_west),
+      .clk_east   (tclk_east),
+      .rst        (tclk_rst),
+      .history    (tx_history_words),
+      .quotient   ({tx_tap_quotient[1][k], tx_tap_quotient[0][k]}),
+      .remainder  ({tx_tap_remainder[1][k], tx_tap_remainder[0][k]}),
+      .tap_loaded (tx_tap_loaded),
+      .selected   (tap_selected[k]),
+      .scan_en
+    );
+  end
 
   tx_fir u_tx_fir (
     .clk_west       (tclk_west),
