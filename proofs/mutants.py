@@ -50,6 +50,26 @@ SEEN = "proofs/rx_canceler_seen.sv"
 # difference.
 GATE_MODEL = "proofs/clock_gate_cell.sv"
 
+# The induction cases keep the canceler's gates as latches and ANDs, which
+# Yosys turns into enables of the unit's clock, and prove the miter by PDR
+# for every cycle from the reset on.
+GATE_LATCH = "proofs/clock_gate_latch.sv"
+INDUCTION_LOWER = """hierarchy -top proof
+proc
+opt_expr -mux_undef
+flatten
+memory_collect
+memory_map
+opt_expr
+opt_clean
+formalff -declockgate
+opt_clean
+formalff -declockgate
+opt_clean -purge
+select -assert-none t:$dlatch
+select -assert-none t:$*dff* %ci1:+[CLK] t:$*dff* %d w:clk %d
+"""
+
 CASES = {
     "canceler-unchanged": dict(unit="rx_canceler", mutation=None, expect="equivalent"),
     "seq-unchanged": dict(unit="rx_seq", mutation=None, expect="equivalent"),
@@ -73,6 +93,9 @@ CASES = {
 # logic agrees. SymbiYosys's engines, which leave that to the solver, gave no
 # answer beyond cycle 7 of the settled form. The once cases hold rst low after
 # the first RESET_EDGES edges.
+#
+# The induction cases prove the miter of the canceler as it is, gates and
+# all, for every cycle after the reset, where the checker gave no answer.
 OPEN_CASES = {
     "offset-kept-open": dict(case="offset-kept", depth=8, expect="different"),
     "offset-kept-settled-open": dict(case="offset-kept-settled", depth=7, expect="no difference"),
@@ -83,6 +106,9 @@ OPEN_CASES = {
                                             once=True),
     "threshold-kept-settled-once-frames": dict(case="threshold-kept-settled", depth=8, expect="different",
                                                once=True),
+    "active-2-induction-open": dict(case="active-2", expect="equivalent", induction=True),
+    "active-4-induction-open": dict(case="active-4", expect="equivalent", induction=True),
+    "offset-kept-induction-open": dict(case="offset-kept", expect="different", induction=True),
 }
 
 # The model steps of SymbiYosys's AIGER flow. Registers that no reset sets
@@ -222,7 +248,7 @@ def tree(fault, folder):
 
 
 # MITER
-def miter(folder, case, depth, once=False):
+def miter(folder, case, depth=None, once=False, induction=False):
     """A top with both copies on shared inputs, held in reset for the first
     RESET_EDGES edges, with an assertion on every output from then on."""
     top = (folder / "top.txt").read_text().strip()
@@ -240,8 +266,9 @@ def miter(folder, case, depth, once=False):
         if name in SHARED:
             files.append(name)
             if name == "clock_gate.sv":
-                shutil.copy(ROOT / GATE_MODEL, open_folder / Path(GATE_MODEL).name)
-                files.append(Path(GATE_MODEL).name)
+                model = GATE_LATCH if induction else GATE_MODEL
+                shutil.copy(ROOT / model, open_folder / Path(model).name)
+                files.append(Path(model).name)
             continue
         text = (folder / "candidate" / name).read_text()
         for module in ("rx_canceler_seen", "rx_canceler", "rx_seq"):
@@ -268,6 +295,11 @@ def miter(folder, case, depth, once=False):
     (open_folder / "proof.sv").write_text("\n".join(lines) + "\n")
     files.append("proof.sv")
 
+    if induction:
+        (open_folder / "proof.sby").write_text(
+            f"[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n"
+            f"read_slang --top proof {' '.join(files)}\n{INDUCTION_LOWER}\n[files]\n" + "\n".join(files) + "\n")
+        return
     (open_folder / "proof.ys").write_text(FRAMES_MODEL.format(files=" ".join(files)))
     (open_folder / "proof.abc").write_text(FRAMES_CHECK.format(depth=depth))
     (open_folder / "proof.sby").write_text(
@@ -376,7 +408,7 @@ def verdict(folder, cases):
     for case in cases:
         status_file = folder / case / "status"
         status = status_file.read_text().strip() if status_file.exists() else "missing"
-        names = OPEN_STATUS if case in OPEN_CASES else STATUS
+        names = OPEN_STATUS if case in OPEN_CASES and not OPEN_CASES[case].get("induction") else STATUS
         outcome = names.get(int(status), f"no answer (exit {status})") if status.isdigit() else status
         expect = (CASES.get(case) or OPEN_CASES[case])["expect"]
         ok = outcome == expect
@@ -415,7 +447,8 @@ def main():
             if case in OPEN_CASES:
                 spec = OPEN_CASES[case]
                 prepare(spec["case"], args.dir / case)
-                miter(args.dir / case, spec["case"], spec["depth"], spec.get("once", False))
+                miter(args.dir / case, spec["case"], spec.get("depth"), spec.get("once", False),
+                      spec.get("induction", False))
             else:
                 prepare(case, args.dir / case)
         return 0
