@@ -9,11 +9,14 @@ PICTURE = openroad -gui -exit
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1) $(shell laypnr --version 2>&1 | head -1)
 
 # The four tools of the flow come with the machine, and none can be fetched.
+# The proofs of gate-proofs and mutant-proofs also take the open property
+# checker and its solvers.
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+PROOF_COMMANDS := yosys yosys-abc yosys-smtbmc yices-smt2 sby
 
 .PHONY: tools-present
 tools-present:
-	@for tool in $(TOOL_COMMANDS); do \
+	@for tool in $(TOOL_COMMANDS) $(PROOF_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
