@@ -84,11 +84,11 @@ time-out is a failure, never a pass.
      - RTL
      - ``check-apply``
    * - Changed units
-     - each unit changed for power against the same unit of release 1.3,
-       gates opened by a source's strobe against the same RTL held open;
-       a bad copy of each
-     - equal, or complemented where listed; the copies differ; an
-       undecided case fails
+     - each unit changed for power against the same unit of release 1.3;
+       the gates opened by a source's strobe from reset and against the
+       same RTL held open; a bad copy of each
+     - equal, or complemented where listed; the claims proved; the copies
+       differ or fail; an undecided case fails
      - RTL of this commit and of release 1.3
      - ``gate-proofs``
    * - Apply window
@@ -151,50 +151,84 @@ the verdict fails on it.
 Gates opened by a source's load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gates of release 1.4 in ``rx_canceler`` (``u_product_gate``,
-``u_level_gate``), ``tx_front`` and ``tx_fir`` (``u_tap_gate``) and
-``tx_tap_select`` (``u_code_gate``) hold their registers unless a strobe
-says that a source may have changed. At the unit alone a free strobe input
-makes them differ from release 1.3, and ``level_load`` is no port of the
-old canceler, which is why the canceler's case ended with exit 3 before.
-The checker has no assumptions on inputs, so each such unit is proved in
-two steps:
+The gates of release 1.4 hold their registers unless a strobe says that a
+source may have changed. There are 20 of them at ``TAPS`` = 3:
+``u_product_gate`` and ``u_level_gate`` in each of the five groups of
+``rx_canceler``, and in each half ``u_tap_gate`` of ``tx_front`` and of
+``tx_fir`` and ``u_code_gate`` of each of the three tap selects. At the
+unit alone a free strobe input makes them differ from release 1.3, so each
+such unit is proved in two parts:
 
 * With its new gates taken out and their clocks passed straight through,
-  against release 1.3, register by register. This covers every change but
-  the gating. A constant enable is refused as a control, and a gate that
-  stays in keeps its strobe registers, which have no partner in release
-  1.3.
-* With its gates as they are, against the same RTL with those gates held
-  open by a test enable tied to 1 (the ``_gates`` cases). Both sides then
-  have the same RTL registers, and a pass would mean that every gated
-  register loads at every edge at which its value would change.
+  against release 1.3, register by register (``rx_canceler`` and
+  ``tx_tap_set`` in the table below). This covers every change but the
+  gating.
+* With its gates as they are, by a property checker (SymbiYosys with the
+  PDR engine of ABC), from reset. The equivalence checker pairs registers
+  one to one and left this part undecided (run 060): a held register
+  equals what its sources would give it only in the states reached from
+  reset, and it found no such invariant. Its lines are quoted in
+  ``tools/README.rst``.
 
-The ``_gates`` cases need the sources and strobes as ``fte`` builds them.
-``proofs/rx_canceler_level.sv`` holds the level's handshake, the loop gate
-with its enable register and the level strobe, and
-``proofs/tx_tap_set.sv`` the transmit image's handshake, both half gates,
-the tap set strobe, ``tx_front``, the select of tap 0, which stands for
-the three because each takes the same strobe and its own tap of the same
-held set, and ``tx_fir``. The
-gate enables follow a free input (``lane_gates_on``, ``tx_gates_on``),
-which covers the lane's enable and drain. The FIR takes free selected
-symbols and the select a free history, since neither reaches a gated
-register. The strobe sections (``LEVEL STROBE``, ``TAP SET STROBE``) must
-read as they do in ``rtl/fte.sv``, or the case fails before it runs. The
-first step of the transmit set uses the same proof top.
+The property cases run on proof tops that build the sources and strobes as
+``fte`` does. ``proofs/rx_canceler_level.sv`` holds the level's handshake,
+the loop gate with its enable register, the level strobe and the canceler,
+and ``proofs/tx_tap_set.sv`` the transmit image's handshake, both half
+gates, the tap set strobe, ``tx_front``, all three tap selects and
+``tx_fir``. The strobe sections (``LEVEL STROBE``, ``TAP SET STROBE``)
+must read as they do in ``rtl/fte.sv``, or the case fails before it runs.
+The gate enables follow a free input (``lane_gates_on``,
+``tx_gates_on``), which covers the lane's enable and drain, and the
+canceler's controller inputs, the samples, the selected symbols and the
+transmit history are free.
 
-The checker cannot decide the ``_gates`` cases. Paired register by
-register, it needs the fact that a held register equals what its source
-would give it whenever its gate is shut. That is a property of the states
-reached from reset, not of every pairing of the registers, and the checker
-does not find it. The canceler's case ends as undecided with its 665 gated
-bits left open, and the tap set's with 26 registers of the golden that
-found no partner and 531 points resting on them. The target fails on
-both, so the strobes of ``fte`` and the gates that they open stay unproved.
-Their bad copies drop the reset term of the strobe (``level_pending``,
-``transmit_pending``), and the checker finds a trace that differs for
-each.
+``proofs/rx_canceler_gates.sv`` and ``proofs/tx_tap_set_gates.sv`` put
+each top on one formal clock. Each step is an edge of MCLK, of the lane's
+clock, of both or of neither, so the two clocks run at any ratio and phase.
+The gate cell is a latch and an AND (``proofs/clock_gate_latch.sv``), and
+Yosys turns every gated clock into an enable of the formal clock
+(``formalff -declockgate``). The lowering fails if a latch or a register on
+another clock is left. All resets are held for the first 4 edges of both
+clocks, ``scan_en`` is 0, and every input is free afterwards, the resets
+included. Three claims are proved for each top:
+
+* ``_gates``: whenever a gate's enable is 0, every register behind it
+  equals what it would load. The loads are written out again in the
+  proof top, and the third claim fails where they differ from the RTL's.
+* ``_strobes``: each gate is open whenever a source of its registers
+  differs from its value at the last edge that the gate passed. The
+  sources are ``rst``, ``refill``, ``tap_en`` and the integer part of
+  ``tap_cfull`` for the products, ``rst`` and ``level`` for the levels,
+  ``tap_d`` and ``tap_t`` for ``tx_front``, ``quotient``, ``remainder``
+  and ``remainder_held`` for a select, and ``tap_coef``, ``coef`` and
+  ``active[2]`` for the FIR. This closes D15 of *Ubrique-FTE design
+  review*, Review of the release 1.4 gates.
+* ``_open``: every register of the top becomes an input for its present
+  value and an output for its next one. The top as it is and the same RTL
+  with its new gates held open (the test enable tied to 1) share these
+  inputs, and in every state in which the first claim holds both give the
+  same next value of every register and the same outputs. Started from
+  the same power-up state, the two designs therefore agree at every
+  register at every edge, by induction over the edges.
+
+Each bad copy must fail. For ``_gates`` and ``_strobes`` the copy drops
+the reset term of ``level_pending`` or ``transmit_pending``, and the proof
+script makes it from the proof top, whose section is that of ``fte``. Both
+claims then fail for the levels and for ``tx_front`` at the first edges
+after the reset (steps 7 and 9 of the traces, run 061). For ``_open`` the
+copy leaves out the first claim, and the two designs then differ in one
+step.
+
+What these proofs do not cover:
+
+* The proof tops stand in for ``fte`` around the strobes. Only the strobe
+  sections are compared with ``fte`` as text, and the gate enables, the
+  image sources and the handshakes' resets are free or taken from inputs.
+* The formal clock has no delays, so glitches, crossings and timing are
+  judged by the sign-off, not here.
+* The third claim compares the two designs from the same power-up state.
+* The comparison with release 1.3 takes the select of tap 0 alone (see
+  below).
 
 The locked testbench tests that exercise these gates are:
 
@@ -225,29 +259,43 @@ The locked testbench tests that exercise these gates are:
      - new gates taken out, against release 1.3, ``selected_staged_n``
        complemented (300 bits)
      - the reset taken out of the enable of ``u_rank_gate``
-   * - ``rx_canceler_gates``
-     - gates as they are, against the same RTL with them held open
-     - no reset term in ``level_pending``
    * - ``tx_tap_set``
-     - new gates taken out, against release 1.3
+     - new gates taken out, against release 1.3, with the select of tap 0
      - the FIR's multiples formed from the first coefficient stage
-   * - ``tx_tap_set_gates``
-     - gates as they are, against the same RTL with them held open
-     - no reset term in ``transmit_pending``
+   * - ``rx_canceler_gates``, ``tx_tap_set_gates``
+     - from reset, each register behind a new gate holds its load while
+       the gate is shut
+     - no reset term in ``level_pending`` or ``transmit_pending``
+   * - ``rx_canceler_strobes``, ``tx_tap_set_strobes``
+     - from reset, each new gate is open whenever a source of its
+       registers has changed since the last edge that it passed
+     - as for ``_gates``
+   * - ``rx_canceler_open``, ``tx_tap_set_open``
+     - with the first claim, the same next value of every register as the
+       RTL with the new gates held open
+     - the first claim left out
+
+The first step of the transmit tap set takes the select of tap 0 alone
+(``SELECTS`` = 1 in ``proofs/tx_tap_set.sv``). With all three the Yosys
+lowering of the candidate took 160 s for each copy, and the selects are the
+same module on their own taps of the same held set. The property cases
+take all three.
 
 Each case has its own time limit, after which it ends as a failure: 480 s
-for ``place_ctrl``, 120 s for the ``_gates`` cases and 240 s for the rest.
-``make gate-proofs THREADS=3`` on commit f20bc62 ended with ``GATE PROOFS
-FAIL: 16 of 18 as expected`` after 1,000 s, against a budget of about
-600 s. The checker took 698 s of it (``place_ctrl`` and its bad copy 384 s),
-and the rest went to the references and to the lowering, about 50 s for
-each of the four transmit cases.
+for ``place_ctrl``, 240 s for the other cases of the equivalence checker,
+300 s for the ``_gates`` cases and 120 s for the other property cases.
+The property cases run one at a time beside the equivalence checker, which
+takes 3 threads, so the target takes 4 cores (``GATE_PROPERTY_JOBS``).
 
-The checker's verdict depends on its thread count. In the release run of
-release 1.4 (run 059, ``THREADS=8``) ``rx_canceler`` ended INCONCLUSIVE,
-and the target ``GATE PROOFS FAIL: 15 of 18 as expected``. At 3 threads
-the same two netlists were proved equivalent, so the proofs run the
-checker at 3 threads whatever ``THREADS`` is (run 060).
+``make gate-proofs THREADS=3`` on commit b07659b ended with ``GATE PROOFS
+PASS: 26 of 26 as expected`` after 683 s (run 061), against 1,009 s and 16
+of 18 on commit bf52bcb. The budget of about 600 s is not met. The
+equivalence checker's part sets the time: 520 s of checker, 402 s of it
+for ``place_ctrl`` and its bad copy, and the rest for the references and
+the lowering. ``place_ctrl`` is proved with free registers, because
+release 1.3's controller has registers that the present one does not keep
+one to one, and ``tools/README.rst`` gives the checker's lines. The
+property cases took 312 s beside it.
 
 .. list-table::
    :header-rows: 1
@@ -255,98 +303,67 @@ checker at 3 threads whatever ``THREADS`` is (run 060).
    * - Case
      - Expected
      - Found
-     - Checker (s)
-     - Result
-   * - ``cdc_handshake``
+     - Time (s)
+   * - ``cdc_handshake``, ``rx_tap_select``
      - equivalent
      - equivalent
-     - 2
-     - as expected
-   * - ``rx_tap_select``
-     - equivalent
-     - equivalent
-     - 1
-     - as expected
+     - 0, 0
    * - ``rx_canceler``
      - equivalent
      - equivalent
-     - 39
-     - as expected
-   * - ``rx_canceler_gates``
-     - equivalent
-     - undecided
-     - 61
-     - fail
+     - 30
    * - ``place_ctrl``
      - equivalent
      - equivalent
-     - 219
-     - as expected
-   * - ``rx_history``
+     - 245
+   * - ``rx_history``, ``tx_history``, ``tx_tap_set``
      - equivalent
      - equivalent
-     - 1
-     - as expected
-   * - ``tx_history``
-     - equivalent
-     - equivalent
-     - 1
-     - as expected
-   * - ``tx_tap_set``
-     - equivalent
-     - equivalent
-     - 2
-     - as expected
-   * - ``tx_tap_set_gates``
-     - equivalent
-     - undecided
-     - 34
-     - fail
-   * - ``cdc_handshake-bad``
+     - 0, 1, 2
+   * - ``cdc_handshake-bad``, ``rx_tap_select-bad``
      - different
      - different
-     - 1
-     - as expected
-   * - ``rx_tap_select-bad``
-     - different
-     - different
-     - 1
-     - as expected
+     - 1, 1
    * - ``rx_canceler-bad``
      - different
      - different
      - 54
-     - as expected
-   * - ``rx_canceler_gates-bad``
-     - different
-     - different
-     - 55
-     - as expected
    * - ``place_ctrl-bad``
      - different
      - different
-     - 165
-     - as expected
+     - 157
    * - ``rx_history-bad``
      - different
-     - different (700 registers complemented off the list)
-     - 1
-     - as expected
-   * - ``tx_history-bad``
+     - 700 registers complemented off the list
+     - 2
+   * - ``tx_history-bad``, ``tx_tap_set-bad``
      - different
      - different
-     - 3
-     - as expected
-   * - ``tx_tap_set-bad``
-     - different
-     - different
-     - 31
-     - as expected
-   * - ``tx_tap_set_gates-bad``
-     - different
-     - different
-     - 27
-     - as expected
+     - 2, 25
+   * - ``rx_canceler_gates``, ``rx_canceler_strobes``, ``rx_canceler_open``
+     - proved
+     - proved
+     - 39, 11, 11
+   * - ``tx_tap_set_gates``, ``tx_tap_set_strobes``, ``tx_tap_set_open``
+     - proved
+     - proved
+     - 73, 18, 35
+   * - ``rx_canceler_gates-bad``, ``rx_canceler_strobes-bad``,
+       ``rx_canceler_open-bad``
+     - fails
+     - fails
+     - 15, 16, 13
+   * - ``tx_tap_set_gates-bad``, ``tx_tap_set_strobes-bad``,
+       ``tx_tap_set_open-bad``
+     - fails
+     - fails
+     - 27, 18, 36
+
+The equivalence checker's verdict depends on its thread count. In the
+release run of release 1.4 (run 059, ``THREADS=8``) ``rx_canceler`` ended
+INCONCLUSIVE, and the target ``GATE PROOFS FAIL: 15 of 18 as expected``.
+At 3 threads the same two netlists were proved equivalent, so the proofs
+run the checker at 3 threads whatever ``THREADS`` is (run 060).
 
 Four-state reset
 ----------------

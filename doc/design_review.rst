@@ -394,8 +394,9 @@ done.
      - None needed: the reset term stands outside the clear in
        ``fte``. The clocking plan now says that the reset wins.
      - locked tests ``r4``, ``r5``, ``r6``, ``r8`` and ``resets``; the
-       proof of the level strobe as ``fte`` builds it
-       (``rx_canceler_gates``) is undecided (D15)
+       proofs of the level strobe as ``fte`` builds it
+       (``rx_canceler_gates``, ``rx_canceler_strobes``), in which a flag
+       without its reset term fails (run 061)
    * - D5
      - With a reset shorter than the specified minimum and the transmit
        path off, the last transmit stages stay unknown until the path is
@@ -432,13 +433,18 @@ done.
        gate proof reaches, so a flag cleared by the wrong enable would
        pass every unit proof.
      - serious
-     - Proof tops build the strobes and flags as ``fte`` does
-       (``rx_canceler_gates``, ``tx_tap_set_gates``), but the checker
-       leaves both undecided, so this stays open (*Ubrique-FTE checks*,
-       Gate proofs).
-     - locked tests ``r4``, ``r5``, ``r6``, ``r8`` and ``resets``
-       (canceler), ``r1``, ``r2``, ``r4``, ``r6``, ``r8`` and ``resets``
-       (transmit tap set)
+     - Closed in run 061. Proof tops build the strobes and flags as
+       ``fte`` does, with their sections compared to those of ``fte``.
+       The property checker proves from reset that each of the 20 gates is
+       open at every edge at which a source of its registers has changed,
+       that each gated register holds what it would load while its gate is
+       shut, and that the RTL with these gates held open loads the same
+       value into every register. A flag without its reset term fails
+       (*Ubrique-FTE checks*, Gates opened by a source's load).
+     - ``rx_canceler_strobes``, ``tx_tap_set_strobes``, the ``_gates``
+       and ``_open`` cases of ``gate-proofs``; locked tests ``r4``,
+       ``r5``, ``r6``, ``r8`` and ``resets`` (canceler), ``r1``, ``r2``,
+       ``r4``, ``r6``, ``r8`` and ``resets`` (transmit tap set)
    * - D17
      - If a tap move were an apply together with a coefficient load, a
        slot freed by a ranking pass or an LTAP entry with enable 0 would
@@ -448,7 +454,8 @@ done.
        delay or coefficient load changes (``changed`` in the canceler),
        so freeing a slot opens the product gate.
      - locked tests ``r2`` and ``r4`` (slots replaced and manual entries
-       with enable 0); the gate's proof is undecided (D15)
+       with enable 0); ``rx_canceler_gates`` and ``rx_canceler_strobes``
+       (run 061)
    * - D19
      - If ``active_moved`` sat behind the FIR's own gate, a change of
        ``active[2]`` at the end of a refill would be missed and the FIR
@@ -457,7 +464,8 @@ done.
      - None needed: ``active_moved`` is clocked by the half clock,
        ahead of the FIR's gate.
      - locked tests ``r1``, ``r2``, ``r4``, ``r6``, ``r8`` and
-       ``resets``; the gate's proof is undecided (D15)
+       ``resets``; ``tx_tap_set_gates`` and ``tx_tap_set_strobes`` (run
+       061)
    * - D21
      - On the plan's own figures release 1.4 misses both goals (about
        135.3 mW and 14,294.5 um2), and the saving a quiet bit is 0.70 uW,
