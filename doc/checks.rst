@@ -809,3 +809,26 @@ its budget. Neither mutant is in the draw of release 1.4, so no survivor
 rests on these cases, but their equivalence with the present canceler is
 not proved. ``offset-kept`` stands as before: different at the unit, and
 without a difference in the bounded runs of its settled form.
+
+The property checker was tried on both in run 061, as for the gate proofs:
+the canceler and its mutated copy side by side, the gates as latches
+turned into enables of the clock, and every output compared from the reset
+on by PDR (``active-2-induction-open`` and ``active-4-induction-open`` in
+``proofs/mutants.py``, run one at a time with ``make
+build/mutant-proofs/CASE/status MUTANT_OPEN_WALL=600``). Neither got an
+answer within 600 s. The miter holds both cancelers whole, since every
+register reaches an output, and PDR was still in its fourth frame:
+
+.. code-block:: text
+
+   active-2: engine_0: Timing out on output 0 in frame 4 (retrying in next anytime pass).
+   active-2: engine_0: 4 : 0 1 1 47 3578 ~317    3   795    120.96 sec  T/O =  0  PRV =  0
+   active-4: engine_0: 4 : 0 1 1 57 4449 ~329    3   921    152.92 sec  T/O =  0  PRV =  0
+
+The same form of case on ``offset-kept`` (``offset-kept-induction-open``)
+finds its difference in ``error_sign`` in 101 s, as it must. Both mutants
+therefore stay undecided on release 1.4. The locked tests that exercise
+the products of a masked tap are ``r2`` and ``r4`` (slots replaced and
+manual entries with enable 0). The list of ``make mutant-proofs`` is
+unchanged, and the target was not run again, so its last verdict is the
+12 of 14 of run 057.
