@@ -581,3 +581,16 @@ router's marker count.
      -
      - gate proofs 16 of 18 (the two cases of the new gates undecided);
        CI passed in 531 s
+   * - 061
+     - 3
+     - gate proofs of the gates opened by a source's load by the property
+       checker, from reset and against the RTL with them held open
+     -
+     -
+     -
+     -
+     -
+     -
+     - gate proofs 26 of 26 in 683 s (D15 closed); the budget of about
+       600 s is missed by ``place_ctrl``; ``active-2`` and ``active-4``
+       still undecided
