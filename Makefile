@@ -177,23 +177,34 @@ GATE_PROPERTIES := rx_canceler_gates rx_canceler_strobes rx_canceler_open \
 GATE_TOPS := proofs/rx_canceler_level.sv proofs/tx_tap_set.sv
 GATE_PROPERTY_TOPS := proofs/rx_canceler_gates.sv proofs/tx_tap_set_gates.sv proofs/clock_gate_latch.sv
 GATE_DIR := build/gate-proofs
-GATE_CASES := $(GATE_UNITS) $(GATE_UNITS:%=%-bad)
 GATE_PROPERTY_CASES := $(GATE_PROPERTIES) $(GATE_PROPERTIES:%=%-bad)
 
 # The property cases run beside the equivalence checker, which takes
 # GATE_THREADS cores, one at a time by default so that both take 4 cores.
+# The property side then lowers the two transmit candidates (57 s each in
+# run 061), which the checker takes last.
 GATE_PROPERTY_JOBS ?= 1
+GATE_LOWERED_AHEAD := tx_tap_set tx_tap_set-bad
+GATE_CASES := $(filter-out $(GATE_LOWERED_AHEAD),$(GATE_UNITS) $(GATE_UNITS:%=%-bad)) $(GATE_LOWERED_AHEAD)
 
 gate-proofs:
-	@status=0; \
+	@status=0; mkdir -p $(GATE_DIR); \
 	  $(MAKE) --no-print-directory -j1 $(GATE_CASES:%=$(GATE_DIR)/%/status) & equiv=$$!; \
 	  $(MAKE) --no-print-directory -j$(GATE_PROPERTY_JOBS) $(GATE_PROPERTY_CASES:%=$(GATE_DIR)/%/status) || status=1; \
+	  $(MAKE) --no-print-directory -j1 $(GATE_LOWERED_AHEAD:%=$(GATE_DIR)/%/prepared) || status=1; \
 	  wait $$equiv || status=1; \
 	  python3 proofs/gate_proofs.py verdict $(GATE_CASES) $(GATE_PROPERTY_CASES) --dir $(GATE_DIR) || status=1; \
 	  exit $$status
 
-$(GATE_DIR)/%/status: $(RTL) $(GATE_TOPS) proofs/gate_proofs.py scripts/unit_reference.py tools/equiv.mk
-	python3 proofs/gate_proofs.py prepare $(patsubst %-bad,%,$*) $(if $(filter %-bad,$*),--bad) --dir $(GATE_DIR)
+# Both sides may reach the same case, so its preparation holds a lock.
+.SECONDARY: $(GATE_CASES:%=$(GATE_DIR)/%/prepared)
+
+$(GATE_DIR)/%/prepared: $(RTL) $(GATE_TOPS) proofs/gate_proofs.py scripts/unit_reference.py
+	mkdir -p $(GATE_DIR) && flock $(GATE_DIR)/.$*.lock sh -c '[ -f $@ ] && [ -z "$$(find $^ -newer $@)" ] || { \
+	  python3 proofs/gate_proofs.py prepare $(patsubst %-bad,%,$*) $(if $(filter %-bad,$*),--bad) --dir $(GATE_DIR) && \
+	  touch $@; }'
+
+$(GATE_DIR)/%/status: $(GATE_DIR)/%/prepared tools/equiv.mk
 	$(call gate_reference,$(@D))
 	@$(call gate_equiv,$(@D))
 
