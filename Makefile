@@ -169,8 +169,9 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 # of its registers has changed (_strobes), and with the first claim the
 # RTL with those gates held open loads the same value into every register
 # (_open). The equivalence checker could not decide the first and last of
-# these (run 060). The target took 683 s at THREADS=3 in run 061, against
-# about 600 s, 402 s of it in the checker's place_ctrl and its bad copy.
+# these (run 060). The target took 673 s at THREADS=3 in run 061, against
+# about 600 s, of which the checker's place_ctrl and its bad copy took 402
+# to 497 s over two runs.
 GATE_UNITS := cdc_handshake rx_tap_select rx_canceler place_ctrl rx_history tx_history tx_tap_set
 GATE_PROPERTIES := rx_canceler_gates rx_canceler_strobes rx_canceler_open \
   tx_tap_set_gates tx_tap_set_strobes tx_tap_set_open

@@ -287,15 +287,17 @@ for ``place_ctrl``, 240 s for the other cases of the equivalence checker,
 The property cases run one at a time beside the equivalence checker, which
 takes 3 threads, so the target takes 4 cores (``GATE_PROPERTY_JOBS``).
 
-``make gate-proofs THREADS=3`` on commit b07659b ended with ``GATE PROOFS
-PASS: 26 of 26 as expected`` after 683 s (run 061), against 1,009 s and 16
+``make gate-proofs THREADS=3`` on commit d06c3b4 ended with ``GATE PROOFS
+PASS: 26 of 26 as expected`` after 673 s (run 061), against 1,009 s and 16
 of 18 on commit bf52bcb. The budget of about 600 s is not met. The
-equivalence checker's part sets the time: 520 s of checker, 402 s of it
-for ``place_ctrl`` and its bad copy, and the rest for the references and
-the lowering. ``place_ctrl`` is proved with free registers, because
-release 1.3's controller has registers that the present one does not keep
-one to one, and ``tools/README.rst`` gives the checker's lines. The
-property cases took 312 s beside it.
+equivalence checker's side sets the time, with 626 s of checker, and
+``place_ctrl`` and its bad copy took 497 s of it (402 s in the run on
+commit b07659b, which took 683 s, on a machine shared with other jobs).
+``place_ctrl`` is proved with free registers, because release 1.3's
+controller has registers that the present one does not keep one to one,
+and ``tools/README.rst`` gives the checker's lines. The property cases took
+338 s beside it, and then the property side lowered the two transmit
+candidates (57 s each in the first run), which the checker takes last.
 
 .. list-table::
    :header-rows: 1
@@ -307,19 +309,19 @@ property cases took 312 s beside it.
    * - ``cdc_handshake``, ``rx_tap_select``
      - equivalent
      - equivalent
-     - 0, 0
+     - 1, 1
    * - ``rx_canceler``
      - equivalent
      - equivalent
-     - 30
+     - 36
    * - ``place_ctrl``
      - equivalent
      - equivalent
-     - 245
+     - 256
    * - ``rx_history``, ``tx_history``, ``tx_tap_set``
      - equivalent
      - equivalent
-     - 0, 1, 2
+     - 1, 1, 2
    * - ``cdc_handshake-bad``, ``rx_tap_select-bad``
      - different
      - different
@@ -327,37 +329,37 @@ property cases took 312 s beside it.
    * - ``rx_canceler-bad``
      - different
      - different
-     - 54
+     - 51
    * - ``place_ctrl-bad``
      - different
      - different
-     - 157
+     - 241
    * - ``rx_history-bad``
      - different
      - 700 registers complemented off the list
-     - 2
+     - 1
    * - ``tx_history-bad``, ``tx_tap_set-bad``
      - different
      - different
-     - 2, 25
+     - 3, 30
    * - ``rx_canceler_gates``, ``rx_canceler_strobes``, ``rx_canceler_open``
      - proved
      - proved
-     - 39, 11, 11
+     - 50, 13, 17
    * - ``tx_tap_set_gates``, ``tx_tap_set_strobes``, ``tx_tap_set_open``
      - proved
      - proved
-     - 73, 18, 35
+     - 81, 17, 36
    * - ``rx_canceler_gates-bad``, ``rx_canceler_strobes-bad``,
        ``rx_canceler_open-bad``
      - fails
      - fails
-     - 15, 16, 13
+     - 15, 15, 13
    * - ``tx_tap_set_gates-bad``, ``tx_tap_set_strobes-bad``,
        ``tx_tap_set_open-bad``
      - fails
      - fails
-     - 27, 18, 36
+     - 26, 19, 36
 
 The equivalence checker's verdict depends on its thread count. In the
 release run of release 1.4 (run 059, ``THREADS=8``) ``rx_canceler`` ended

@@ -33,20 +33,27 @@ the cases against release 1.3, and its transmit case takes the select of
 tap 0 alone, since three made its lowering 160 s a copy. The property
 cases run one at a time beside it, so the target takes 4 cores.
 
-On commit b07659b:
+On commit b07659b the target passed in 683 s. The checker's side then
+spent 163 s outside the checker, 112 s of it lowering the two transmit
+candidates, while the property side sat idle after 312 s. On commit
+d06c3b4 the property side lowers them after its own cases, and the checker
+takes them last:
 
 .. code-block:: text
 
-   rx_canceler_gates         proved      proved      -                       39  as expected
-   rx_canceler_strobes       proved      proved      -                       11  as expected
-   rx_canceler_open          proved      proved      -                       11  as expected
-   tx_tap_set_gates          proved      proved      -                       73  as expected
-   tx_tap_set_strobes        proved      proved      -                       18  as expected
-   tx_tap_set_open           proved      proved      -                       35  as expected
+   place_ctrl                equivalent  equivalent  -                      256  as expected
+   place_ctrl-bad            different   different   -                      241  as expected
+   tx_tap_set                equivalent  equivalent  as listed                2  as expected
+   rx_canceler_gates         proved      proved      -                       50  as expected
+   rx_canceler_strobes       proved      proved      -                       13  as expected
+   rx_canceler_open          proved      proved      -                       17  as expected
+   tx_tap_set_gates          proved      proved      -                       81  as expected
+   tx_tap_set_strobes        proved      proved      -                       17  as expected
+   tx_tap_set_open           proved      proved      -                       36  as expected
    rx_canceler_gates-bad     fails       fails       -                       15  as expected
-   tx_tap_set_gates-bad      fails       fails       -                       27  as expected
+   tx_tap_set_gates-bad      fails       fails       -                       26  as expected
    GATE PROOFS PASS: 26 of 26 as expected
-   real    11m22.959s
+   real    11m12.647s
 
 .. list-table::
    :header-rows: 1
@@ -54,30 +61,41 @@ On commit b07659b:
    * - Commit
      - bf52bcb
      - b07659b
+     - d06c3b4
    * - Cases as expected
      - 16 of 18
+     - 26 of 26
      - 26 of 26
    * - Undecided
      - 2
      - 0
+     - 0
    * - Wall time (s)
      - 1,009
      - 683
+     - 673
    * - Equivalence checker (s)
      - 703
      - 520
+     - 626
+   * - ``place_ctrl`` and its bad copy (s)
+     - 411
+     - 402
+     - 497
    * - Property checker, beside it (s)
      - none
      - 312
+     - 338
 
 Open
 ----
 
-The target still takes 683 s against the budget of about 600 s.
-``place_ctrl`` and its bad copy take 402 s of the checker. The case runs
-with free registers, because release 1.3's controller does not pair one to
-one with the present one, and a paired job and a bound of one reported
-difference were tried without a gain (``tools/README.rst``).
+The target still takes 673 s against the budget of about 600 s.
+``place_ctrl`` and its bad copy take 402 to 497 s of the checker, which
+varied with the other jobs on the machine. The case runs with free
+registers, because release 1.3's controller does not pair one to one with
+the present one, and a paired job and a bound of one reported difference
+were tried without a gain (``tools/README.rst``).
 
 ``mutant-proofs`` still leaves ``active-2`` and ``active-4`` undecided.
 The same property checker on the canceler and its mutated copy

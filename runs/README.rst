@@ -591,6 +591,6 @@ router's marker count.
      -
      -
      -
-     - gate proofs 26 of 26 in 683 s (D15 closed); the budget of about
+     - gate proofs 26 of 26 in 673 s (D15 closed); the budget of about
        600 s is missed by ``place_ctrl``; ``active-2`` and ``active-4``
        still undecided
