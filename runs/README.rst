@@ -581,6 +581,19 @@ router's marker count.
      -
      - gate proofs 16 of 18 (the two cases of the new gates undecided);
        CI passed in 531 s
+   * - 061
+     - 3
+     - gate proofs of the gates opened by a source's load by the property
+       checker, from reset and against the RTL with them held open
+     -
+     -
+     -
+     -
+     -
+     -
+     - gate proofs 26 of 26 in 673 s (D15 closed); the budget of about
+       600 s is missed by ``place_ctrl``; ``active-2`` and ``active-4``
+       still undecided
    * - 062
      - 3
      - M8 in three bands, at placement, drop at run 059's power
