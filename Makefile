@@ -228,16 +228,19 @@ $(GATE_PROPERTY_CASES:%=$(GATE_DIR)/%/status): $(GATE_DIR)/%/status: $(RTL) $(GA
 # and the sequencer at release 1.3, each against its own unit from reset,
 # with the unchanged units and a fault that the bench catches as controls.
 # Release 1.4 draws none of the canceler's faults, and active-2 and active-4
-# get no answer on its gated canceler (run 057). Cases are
-# named by fault (proofs/mutants.py). The verdict fails on any case that ends
+# get no answer on its gated canceler (run 057). The induction cases take
+# the gated canceler to the property checker, which finds offset-kept's
+# difference and gets no answer on active-2 and active-4 either (run 061).
+# Cases are named by fault (proofs/mutants.py). The verdict fails on any case that ends
 # otherwise than expected, and on one left without an answer.
 MUTANT_CASES := canceler-unchanged seq-unchanged offset-kept active-2 active-4 request-repeat threshold-kept \
   offset-kept-open offset-kept-settled-open threshold-kept-settled-open request-repeat-open \
-  offset-kept-settled-frames offset-kept-settled-once-frames threshold-kept-settled-once-frames
+  offset-kept-settled-frames offset-kept-settled-once-frames threshold-kept-settled-once-frames \
+  active-2-induction-open active-4-induction-open offset-kept-induction-open
 MUTANT_DIR := build/mutant-proofs
 MUTANT_OPEN_WALL ?= 900
 MUTANT_INPUTS := rtl/fte_pkg.sv rtl/clock_gate.sv rtl/rx_canceler.sv rtl/rx_seq.sv proofs/mutants.py \
-  proofs/rx_canceler_seen.sv proofs/clock_gate_cell.sv
+  proofs/rx_canceler_seen.sv proofs/clock_gate_cell.sv proofs/clock_gate_latch.sv
 
 mutant-proofs: $(MUTANT_CASES:%=$(MUTANT_DIR)/%/status)
 	python3 proofs/mutants.py verdict $(MUTANT_CASES) --dir $(MUTANT_DIR)
