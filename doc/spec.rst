@@ -522,7 +522,9 @@ function of registers that seldom change, each opened by its sources' load
 strobe (*Ubrique-FTE clocking*, Gates opened by a source's load). The
 units without the new gates are proved against release 1.3 register by
 register. The gates themselves, with the strobes and pending flags of
-``fte``, are not proved: the equivalence checker leaves both cases
-undecided, and the locked tests named in *Ubrique-FTE checks*, Gate
-proofs, exercise them. No function changes at the ports, and the outline
+``fte``, left the equivalence checker undecided, and the property checker
+proves them from reset (run 061): every register behind a shut gate holds
+what its sources would load, every gate opens when a source has changed,
+and the RTL with the gates held open loads the same into every register
+(*Ubrique-FTE checks*, Gate proofs). No function changes at the ports, and the outline
 is kept.
