@@ -889,7 +889,7 @@ threads, 34 minutes):
      - different
      - 70
 
-The target fails, with 12 of 14 cases as expected. ``active-2`` and
+In run 057 the target failed with 12 of 14 cases as expected. ``active-2`` and
 ``active-4`` were proved equivalent on the RTL of release 1.3. On release
 1.4 the products of each group load only through their gate, and the
 checker found no relation between the registers of the two copies within
@@ -917,6 +917,15 @@ The same form of case on ``offset-kept`` (``offset-kept-induction-open``)
 finds its difference in ``error_sign`` in 101 s, as it must. Both mutants
 therefore stay undecided on release 1.4. The locked tests that exercise
 the products of a masked tap are ``r2`` and ``r4`` (slots replaced and
-manual entries with enable 0). The list of ``make mutant-proofs`` is
-unchanged, and the target was not run again, so its last verdict is the
-12 of 14 of run 057.
+manual entries with enable 0). The three induction cases now stand in
+the list of ``make mutant-proofs``, with the wall time of 900 s of the
+other open cases. From a fresh clone of the release 1.5 commit (run 066)
+the target ends 13 of 17 as expected in 3,975 s: ``active-2`` and
+``active-4`` undecided by both checkers, and ``offset-kept-induction-open``
+different in 36 s. PDR had reached its sixth frame on ``active-2`` and
+its fifth on ``active-4``:
+
+.. code-block:: text
+
+   active-2-induction-open: engine_0: 6 : 0 1 1 71 748 1643 1801 ~428   0  1459   347.14 sec  T/O =  1  PRV =  0
+   active-4-induction-open: engine_0: 5 : 0 1 1 77 817 3178 ~355        0  1008   355.46 sec  T/O =  1  PRV =  0
