@@ -556,3 +556,26 @@ Release 1.4 is a drop-in for releases 1.2 and 1.3 at the chip:
   +9.7 ps at sign-off), since hold repair now pads only the ends that miss
   its margin (run 058). The Liberty views carry the block's own hold
   times as before.
+
+Release 1.5 keeps the signal pins of releases 1.2 to 1.4 and changes the
+supply pins:
+
+- The outline, the signal pins and their order and the macro places are
+  unchanged, and the signal PIN sections of the abstract LEF equal those of
+  1.2, 1.3 and 1.4 (run 066). The function at the ports is that of 1.4.
+- The M8 supply straps stand in three bands, at the south edge, at
+  y = 27.24 to 31.44 um and over the register file row, so the VDD and VSS
+  pins on M8 change. The M9 pins are those of 1.4. The chip keeps its M8
+  off the strap bands and may route buses along the row on 587 M8 tracks
+  in two bands (Routing over the block).
+- Three M6 pairs across the register file row carry the register files'
+  current, and the static drop falls from 2.72% to 1.09% on VDD at the
+  same load.
+- The layout is new, so the timing views, the netlist, the parasitics and
+  the GDS are new. The power at the workload is 135.10 mW (134.66 in
+  1.4) and the standard-cell area 14,238.4 um2.
+- Hold slack inside the block is +1.7 ps at sign-off, at ``scan_in[0]`` in
+  shift at FF. The Liberty views carry the block's own hold times as
+  before.
+- The gates opened by a source's load are now proved from reset by the
+  property checker (*Ubrique-FTE checks*, Gate proofs).

@@ -637,3 +637,17 @@ router's marker count.
      - 14,238.4 (cells)
      - drop 7.6 and 7.2 mV, 135.10 mW, RCLK 327.4 ps; the grid of
        release 1.5
+   * - 066
+     - 3
+     - fresh clone, sign-off, hand-off and release run; mutant proofs and
+       CI beside it
+     - +29.1
+     - 0
+     - +1.7
+     -
+     - 0
+     - 14,238.4 (cells)
+     - release 1.5 on commit 8f720da: SIGNOFF OPEN on the power goal,
+       FAIL on it alone with the release bars; 587 free M8 tracks in
+       bands; drop 1.09% and 1.02%; gate proofs 26 of 26, mutant proofs
+       13 of 17; CI passed in 564 s
