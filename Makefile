@@ -10,6 +10,12 @@ export THREADS
 export FLOW_DIR := flow
 export PLAN_DIR := build/flow/floorplan
 
+# LANE RATE
+# The word period in ps that the constraints read (Specification, "Lane
+# rates"). One layout serves both rates and is built against the faster
+# one; sign-off's configurations set it for each rate on their own.
+export LINE_PERIOD ?= 888
+
 BUILD := build/flow
 REPORTS := $(BUILD)/reports
 
@@ -36,7 +42,7 @@ all: groute
 # that outlives a checkout is reused as long as the contents agree.
 define stage_hash
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(TOOL_VERSIONS) $(1)'; } | sha256sum > $@.new
+@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(TOOL_VERSIONS) $(LINE_PERIOD) $(1)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

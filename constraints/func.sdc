@@ -1,6 +1,15 @@
+# LANE RATE
+# The word period of RCLK and TCLK in ps comes from the mode's variable
+# LINE_PERIOD: 941 at 106.25 Gb/s and 888 at 112.5 Gb/s (Specification,
+# "Lane rates"). The port budgets below stay in ps at either rate.
+if {![info exists ::env(LINE_PERIOD)] || $::env(LINE_PERIOD) ni {941 888}} {
+  error "LINE_PERIOD must be 941 or 888 (ps)"
+}
+set line_period $::env(LINE_PERIOD)
+
 # CLOCKS
-create_clock -name rclk -period 941 [get_ports rclk]
-create_clock -name tclk -period 941 [get_ports tclk]
+create_clock -name rclk -period $line_period [get_ports rclk]
+create_clock -name tclk -period $line_period [get_ports tclk]
 create_clock -name mclk -period 3200 [get_ports mclk]
 
 # MODE
@@ -39,7 +48,7 @@ set_output_delay {*}$mclk_ports -min 0 $packet_outputs
 # Each reset asserts asynchronously at the synchronizer flops of its domain
 # and is released through them, so only a bound of one cycle is kept.
 set resets [get_ports {rrst_n trst_n mrst_n}]
-set_max_delay 941 -ignore_clock_latency -from $resets
+set_max_delay $line_period -ignore_clock_latency -from $resets
 # The hold check of an asynchronous input has no edge to count from.
 set_false_path -hold -from $resets
 # mrst_n clears pkt_in_ready from the assertion itself, through gates alone.
@@ -51,10 +60,10 @@ set_false_path -from [get_ports mrst_n] -to [get_ports pkt_in_ready]
 # SCAN PORTS
 # The chains shift only in shift mode. Here the scan ports are static, so
 # they keep a bound of one cycle and no more.
-set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $line_period -ignore_clock_latency -from [get_ports scan_in*]
 # A static input has no edge to count a hold check from.
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $line_period -ignore_clock_latency -to [get_ports scan_out*]
 # Nothing outside samples scan_out in this mode.
 set_false_path -hold -to [get_ports scan_out*]
 
@@ -74,23 +83,23 @@ proc crossing_ends {clock} {
 
 # Configuration to the receive path and status acknowledge: bounded to one
 # RCLK period, well inside the two-flop latency.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks mclk] -to [crossing_ends rclk]
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks mclk] -to [crossing_ends rclk]
 # A held image does not change while the far end samples it.
 set_false_path -hold -from [get_clocks mclk] -to [crossing_ends rclk]
 
 # Transmit image to the transmit path: bounded to one period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks mclk] -to [crossing_ends tclk]
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks mclk] -to [crossing_ends tclk]
 # A held image does not change while the far end samples it.
 set_false_path -hold -from [get_clocks mclk] -to [crossing_ends tclk]
 
 # Status image and configuration acknowledge to the packet side: bounded to
 # one RCLK period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks rclk] -to [crossing_ends mclk]
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks rclk] -to [crossing_ends mclk]
 # A held image does not change while the far end samples it.
 set_false_path -hold -from [get_clocks rclk] -to [crossing_ends mclk]
 
 # Transmit acknowledge and the transmit-enabled flag to the packet side:
 # bounded to one period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks tclk] -to [crossing_ends mclk]
+set_max_delay $line_period -ignore_clock_latency -from [get_clocks tclk] -to [crossing_ends mclk]
 # A toggle or a flag is taken by a two-flop synchronizer.
 set_false_path -hold -from [get_clocks tclk] -to [crossing_ends mclk]

@@ -15,6 +15,7 @@ gds = "$layout/fte.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LINE_PERIOD = "941" }
 
 [[mode]]
 name = "shift"
