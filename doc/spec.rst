@@ -8,7 +8,8 @@ transmit path it applies up to ``TAPS`` taps that the link partner requested.
 A correlator of 16 banks by 32 bins finds the echoes, and a placement
 controller decides which echo is cancelled locally and which one the partner
 pre-cancels. Configuration, status and tap requests travel as packets on a
-32-bit stream. The block is one flat level, ``fte``, in ASAP7 at 1.0625 GHz.
+32-bit stream. The block is one flat level, ``fte``, in ASAP7, and one
+layout serves a lane at 1.0625 GHz and at 1.125 GHz (see Lane rates).
 
 Ports, registers and packet formats are in the interface specification
 (*Ubrique-FTE interface*). The reference model in ``model/`` implements every
@@ -253,10 +254,10 @@ Clocks, crossings and resets
      - Period
      - Logic
    * - rclk
-     - 0.941 ns
+     - 0.941 ns or 0.888 ns, by lane rate
      - receive path, correlator, controller
    * - tclk
-     - 0.941 ns, asynchronous to rclk (+-100 ppm)
+     - as rclk, asynchronous to it (+-100 ppm)
      - transmit path
    * - mclk
      - 3.2 ns, asynchronous
@@ -264,6 +265,61 @@ Clocks, crossings and resets
    * - sclk
      - 5.0 ns
      - every register, in scan shift only
+
+Lane rates
+~~~~~~~~~~
+
+The same die serves lanes at two rates, so one layout must sign off at
+both. A word is 50 symbols, so RCLK and TCLK run at the baud rate over 50.
+The periods are rounded down to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Bit rate
+     - Baud rate
+     - RCLK and TCLK period
+     - Sign-off configuration
+   * - 1.0625 GHz
+     - 106.25 Gb/s
+     - 53.125 GBd
+     - 941 ps
+     - ``fte``
+   * - 1.125 GHz
+     - 112.5 Gb/s
+     - 56.25 GBd
+     - 888 ps
+     - ``fte_1125``
+
+The functional mode takes the period from its variable ``LINE_PERIOD`` (941
+or 888), and the layout is built against 888 ps. Mode and clock names are
+the same at both rates. The testbench takes the RCLK period as the plusarg
+``period_ns``, TCLK follows it with its ppm offset, and the power workload
+runs at the period of the grade under test.
+
+The port budgets stay in picoseconds at both rates (380 ps at the SerDes
+edge, 470 ps at the PCS edge and 1.6 ns on the packet port), because the
+SerDes and the PCS keep their own delays. They count from the mean clock
+arrival at the port registers, so the logic behind an RCLK or TCLK port has
+53 ps less at 888 ps (*Ubrique-FTE clocking*, Budgets at 888 ps).
+
+Everything in this specification is counted in cycles and symbols, so the
+function is the same at both rates. Sample to decision stays at
+``RX_LATENCY`` cycles, within the PCS's five, and the echo loop stays at
+two RCLK cycles. In time, the tap range of 100 to 611 UI covers 1.78 to
+10.86 ns at 56.25 GBd against 1.88 to 11.50 ns at 53.125 GBd.
+
+Only the RCLK and TCLK period and the longest maximum delay, which equals
+it, differ between the two sets of limits. These are the same at both
+rates:
+
+* MCLK, SCLK and the +-100 ppm between RCLK and TCLK
+* the clock uncertainties, the derates and the corners
+* the insertion and skew limits of RCLK and TCLK
+* the outline, the IR-drop limit and the load taken for each register file
+* the routing layers and the throughput of one word per cycle each way
+* the minimum reset length
 
 Crossings
 ~~~~~~~~~
