@@ -12,6 +12,11 @@ uses are in *Ubrique-FTE floorplan*. The plan was drawn for a strip of about
 76.14 um, where 0.25 L is 93.3 um. Figures marked as built come from the
 trunk report of run 034 on the routed layout of run 030 (see Trunk report).
 
+RCLK and TCLK run at 941 ps, or at 888 ps in the 1.125 GHz grade
+(*Ubrique-FTE specification*, Lane rates). The plan below is drawn at
+941 ps, and every figure marked as built was timed at 941 ps. What the
+shorter period changes is in Budgets at 888 ps.
+
 RCLK trunk
 ----------
 
@@ -426,12 +431,12 @@ and macro pins, gated and ungated (run 034).
 Receive loop cycle
 ~~~~~~~~~~~~~~~~~~
 
-At SS a cycle leaves about 800 ps for logic after the 30 ps setup
+At SS a cycle of 941 ps leaves about 800 ps for logic after the 30 ps setup
 uncertainty, the register's setup and clock-to-output, and the 5% derate on
 the data path. A loop path also pays the skew between its two registers, up
 to the 80 ps limit, and the 5% derate early and late on the unshared local
 branches, about 20 ps. The loop's select cycle is therefore budgeted at
-700 ps.
+700 ps. At 888 ps both budgets are about 50 ps smaller.
 
 Building the tree
 ~~~~~~~~~~~~~~~~~
@@ -548,6 +553,93 @@ lockup latches are needed. In shift ``scan_en`` is 1 and opens all gates
 through its test enable. Note that the timer passes no clock edge through a
 gate cell whose test enable is held at 1 by case analysis, so shift paths
 behind the gates are confirmed only at sign-off.
+
+Budgets at 888 ps
+-----------------
+
+The 1.125 GHz grade shortens the RCLK and TCLK period by 53 ps. The
+insertion, the skew, the uncertainty and the register's own setup and
+clock-to-output stay as they are, so the cycle's logic absorbs almost all
+of the difference. No layout has been built or timed at 888 ps yet, so the
+888 ps column below is arithmetic on the plan and not a result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Rule
+     - At 941 ps
+     - At 888 ps
+   * - Logic in one cycle, SS
+     - period less uncertainty, setup, clock-to-output and derate
+     - about 800
+     - about 750
+   * - Receive loop select cycle
+     - logic less 80 ps of skew and 20 ps of branch derate
+     - 700
+     - about 650
+   * - Crossings between MCLK and RCLK or TCLK
+     - one period, clock latency ignored
+     - 941
+     - 888
+   * - Reset inputs, scan ports in ``func``
+     - one period, clock latency ignored
+     - 941
+     - 888
+   * - ``serdes_rx_data``, input 380 ps
+     - period less 380 ps
+     - 561
+     - 508
+   * - ``serdes_tx_data``, output 380 ps
+     - period less 380 ps
+     - 561
+     - 508
+   * - ``pcs_rx_data``, ``pcs_rx_valid``, output 470 ps
+     - period less 470 ps
+     - 471
+     - 418
+   * - ``pcs_tx_data``, input 470 ps
+     - period less 470 ps
+     - 471
+     - 418
+   * - Packet port, 1.6 ns each way
+     - MCLK period less 1,600 ps
+     - 1,600
+     - 1,600
+   * - Port registers about the mean arrival
+     - 5% of the period, at least 30 ps
+     - 47.05
+     - 44.4
+   * - Insertion, RCLK and TCLK
+     - limit
+     - 350
+     - 350
+   * - Skew, RCLK and TCLK
+     - limit
+     - 80
+     - 80
+
+All figures are in ps. The plan gives only the total of 141 ps that a
+941 ps cycle spends outside the logic. We split it as 30 ps of setup
+uncertainty, 40 ps of derate on 800 ps of logic and about 71 ps for the
+register's setup and clock-to-output, which is an estimate. At 888 ps that
+leaves 787 ps for the logic with its derate, or about 750 ps of logic. Note
+that the two worst paths of run 036 showed 110.5 and 125.6 ps of
+clock-to-output, so the split is optimistic on such paths at either period.
+
+The port rows are the part of the period that is left for the path inside
+the block, counted from the mean clock arrival at the port registers. The
+setup uncertainty and the register's setup or clock-to-output still come
+out of it. The outside delays stay in ps at both rates, so the inside share
+of every RCLK and TCLK port loses the full 53 ps. The packet port, the
+other MCLK paths and the SCLK paths do not change.
+
+On a fixed layout every setup slack on RCLK and TCLK, and the slack against
+every crossing bound, falls by exactly 53 ps at 888 ps. Hold slack does not
+change, because no hold check depends on the period. Release 1.5 had a
+worst setup slack of +29.1 ps at 941 ps (run 066), and any RCLK or TCLK
+path with less than 53 ps at 941 ps misses at 888 ps. The layout is
+therefore built against 888 ps and must then meet both configurations.
 
 Idle power
 ----------
