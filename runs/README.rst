@@ -651,3 +651,15 @@ router's marker count.
        FAIL on it alone with the release bars; 587 free M8 tracks in
        bands; drop 1.09% and 1.02%; gate proofs 26 of 26, mutant proofs
        13 of 17; CI passed in 564 s
+   * - 068
+     - 3
+     - no layout; run 066's layout timed again in shift at FF
+     - +29.1
+     - 0
+     - +1.7
+     -
+     - 0
+     - 14,238.4 (cells)
+     - hold at ``scan_in[0]``: chain 0 starts at a late register 167 um
+       from its pin, with no port buffer; a buffer at the pin is
+       estimated at +15.1 ps
