@@ -11,3 +11,7 @@ set_opt_config -keep_port_buffers 1
 # ends that meet the margin narrowly, which took 1,097 cells for 18 ends on
 # the global routes of run 056 (run 058).
 set ::hold_repair_flags {-hold_missed_only}
+
+# Setup repair sizes no cell to a larger outline, so that it meets 888 ps
+# by thresholds and buffers within the cell-area goal (run 071).
+set_opt_config -limit_sizing_area 1.0
