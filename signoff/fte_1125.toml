@@ -44,7 +44,9 @@ max = 145.0
 
 # POWER
 [power]
-workload = "test=workload"
+# The bench runs RCLK at the design's first period unless told, so the
+# workload names the grade's own.
+workload = "test=workload +period_ns=0.888"
 from_ns = "search_start_ns"
 to_ns = "idle_end_ns"
 
