@@ -15,6 +15,9 @@ export PLAN_DIR := build/flow/floorplan
 # rates"). One layout serves both rates and is built against the faster
 # one; sign-off's configurations set it for each rate on their own.
 export LINE_PERIOD ?= 888
+# Synthesis aims at the slower rate: at 888 ps it built 103 um2 more logic
+# that the layout kept (run 069), and the layout's repair closes 888 ps.
+SYNTH_LINE_PERIOD ?= 941
 
 BUILD := build/flow
 REPORTS := $(BUILD)/reports
@@ -50,10 +53,10 @@ endef
 synth: $(BUILD)/synth/fte.v
 
 $(BUILD)/synth/inputs.sha256: $(RTL) $(SDC) $(SYNTH_SCRIPT) FORCE
-	$(call stage_hash)
+	$(call stage_hash,$(SYNTH_LINE_PERIOD))
 
 $(BUILD)/synth/fte.v: $(BUILD)/synth/inputs.sha256
-	$(call synth_run,$(@D),constraints/func.sdc,flat)
+	LINE_PERIOD=$(SYNTH_LINE_PERIOD) $(call synth_run,$(@D),constraints/func.sdc,flat)
 	@grep -h "^cells\|^registers\|^area" $(@D)/synth_results.txt
 	@sed -n 's/.*parameter int TAPS = \([0-9]*\).*/TAPS \1/p' rtl/fte_pkg.sv
 

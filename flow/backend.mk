@@ -49,16 +49,17 @@ $(BACKEND)/final/fte.def: $(BACKEND)/final/inputs.sha256
 # and the sign-off extraction; hold is kept at the repair margin.
 ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 5
+ECO_SLVT_STOP ?= 27
 
 eco: $(BACKEND)/eco/fte.def
 
 $(BACKEND)/eco/inputs.sha256: $(BACKEND)/final/fte.def $(MODES) constraints/common.sdc flow/corners.tcl \
     flow/eco.tcl flow/cell_report.tcl $(PNR_HOOKS) FORCE
-	$(call stage_hash,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call stage_hash,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLVT_STOP))
 
 $(BACKEND)/eco/fte.def: $(BACKEND)/eco/inputs.sha256
 	IN_DIR=$(BACKEND)/final OUT_DIR=$(@D) SDC='$(MODES)' PNR_HOOKS=$(PNR_HOOKS) \
-	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLVT_STOP=$(ECO_SLVT_STOP) \
 	  $(call pnr_run,flow/eco.tcl,$(@D)/eco.log)
 	@cat $(@D)/summary.txt
 

@@ -7,19 +7,27 @@ set out $::env(OUT_DIR)
 set block [ord::get_db_block]
 
 # PORT BUFFERS
-# A scan chain can start at its first flop with no buffer behind the port,
-# and sign-off wants one on every port that switches.
+# Sign-off wants a buffer on every port that switches. A port whose only
+# load is a repair buffer from placement has none at its pin, and a scan
+# chain whose first register stands far off then keeps its long wire right
+# behind the port, with too little hold delay in shift (run 068). Such a
+# port gets a buffer at its pin.
+set unit [$block getDbUnitsPerMicron]
 foreach port [all_inputs -no_clocks] {
   set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-  set bare 0
+  set buffered 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(input|port)[0-9]*$} [$inst getName]]} {
+      set buffered 1
     }
   }
-  if {$bare} {
-    puts "input [get_full_name $port] gets a buffer"
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port -net_name port
+  if {!$buffered} {
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] found x y
+    puts "input [get_full_name $port] gets a buffer at its pin"
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name port -net_name port
   }
 }
 detailed_placement

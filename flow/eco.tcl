@@ -100,9 +100,31 @@ proc swap_candidate {name} {
   return [list $inst $master $target]
 }
 
+# SLVT SHARE
+# Swaps stop at SLVT_STOP percent of the logic cells, under the limit of
+# 28%, so that what is left shows as a setup miss and not as a spent share.
+set slvt_stop $::env(SLVT_STOP)
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $cell]} {
+    incr slvt_cells
+  }
+}
+proc slvt_share {} {
+  expr {100.0 * $::slvt_cells / $::logic_cells}
+}
+puts [format "eco: SLVT share %.2f%% of %d logic cells, stop at %s%%" [slvt_share] $logic_cells $slvt_stop]
+
 set swapped {}
 set refused {}
-for {set round 1} {$round <= $max_rounds} {incr round} {
+set stopped 0
+for {set round 1} {$round <= $max_rounds && !$stopped} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes $slow_scenes -slack_max $setup_margin \
     -group_path_count 10000 -endpoint_path_count 1]
   puts "eco: round $round, [llength $paths] endpoints under the setup margin"
@@ -125,6 +147,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       if {$candidate eq ""} {
         continue
       }
+      if {[slvt_share] >= $slvt_stop} {
+        set stopped 1
+        break
+      }
       lassign $candidate inst old new
       set before [worst_hold_at $name]
       $inst swapMaster $new
@@ -134,8 +160,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         dict set refused $name [format "hold %.1f -> %.1f" $before $after]
       } else {
         dict set swapped $name "[$old getName] -> [$new getName]"
+        incr slvt_cells
         incr changed
       }
+    }
+    if {$stopped} {
+      break
     }
   }
   puts "eco: round $round swapped $changed cells"
@@ -154,6 +184,7 @@ dict for {name reason} $refused {
 }
 close $log
 puts "eco: [dict size $swapped] cells swapped, [dict size $refused] refused for hold"
+puts [format "eco: SLVT share %.2f%%%s" [slvt_share] [expr {$stopped ? ", swaps stopped at the share" : ""}]]
 
 # OUTPUTS
 report_cells $out/cells.txt

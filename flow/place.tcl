@@ -70,10 +70,11 @@ foreach inst [$block getInsts] {
 
 # DESIGN RULES AND LEGAL PLACES
 # Full adders and flops of the smallest drive reach their far loads at up to
-# 220 ps of slew, under the library's limit of 320 ps, and then lose 150 ps
-# on the wire and the setup time behind it. Repair keeps half the limit in
-# hand, which buffers those nets.
-repair_design -slew_margin 50
+# 220 ps of slew, under the library's limit of 320 ps. A margin of 50 ps
+# here buffered 4,097 nets for 465 um2, most of which the timing repair
+# after the tree would size or swap anyway. With 20 ps the routed cell area
+# came out 54 um2 smaller at the same slack (run 071).
+repair_design -slew_margin 20
 detailed_placement
 check_placement
 global_connect
