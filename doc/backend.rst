@@ -730,3 +730,140 @@ transmit symbol registers (``u_tx_front``, from ``pcs_tx_data``). Another
 160 drive the ``serdes_tx_data`` outputs, all of them from routing repair,
 and 217 lie between registers inside the block. Fifteen buffers reach pins
 of two classes and are counted in the first.
+
+The 1.125 GHz grade
+-------------------
+
+The same die carries lanes at 106.25 Gb/s and at 112.5 Gb/s, so one
+layout must sign off with RCLK and TCLK at 941 ps (``signoff/fte.toml``)
+and at 888 ps (``signoff/fte_1125.toml``). The constraints take the
+period from the mode variable ``LINE_PERIOD``, which each configuration
+sets. The flow builds the layout against 888 ps, and every stage's input
+hash holds the period.
+
+Power goal of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 draws 135.10 mW at the workload (run 066). Of that, the 16
+register files take 19.2 mW of fixed power (1.2 mW each, the load that the
+limits give them), which does not follow the clock. The other 115.9 mW
+is switching in the cells, the register files' clock pins and the clock
+tree, plus leakage, and is scaled with the clock:
+
+.. code-block:: text
+
+   19.2 + 115.9 x 1125 / 1062.5 = 19.2 + 122.7 = 141.9 mW
+
+Scaling the leakage with the clock overstates it slightly. The faster
+closure adds SLVT cells, sized cells and hold buffers, for which 2% is
+allowed: 141.9 x 1.02 = 144.8 mW, rounded to a goal of 145.0 mW at the
+grade's workload. The bench runs RCLK at 0.941 and 0.888 ns, a ratio of
+1.0597 against the 1.0588 of the nominal rates, which gives 142.0 mW and
+144.9 mW with the allowance, still under the goal. The goal of the
+1.0625 GHz configuration stays 133.9 mW,
+which release 1.5 already missed, and it stays in the pending list with
+the new layout's figure.
+
+Timing plan at 888 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's layout at 888 ps (run 067) misses setup at SS on 126
+endpoints by up to 23.9 ps, all of them on RCLK in the canceler, the
+correlator banks' input and the placement controller. TCLK, the ports, the
+crossings and the gate enables keep their margins, and hold does not move
+on that fixed layout. By class, 64 endpoints have over 30% of their delay
+in LVT or RVT cells, 48 are deep (20 cells or more, mostly SLVT), 12 see
+their capture clock over 20 ps before the launch clock, 2 fall in none of
+these, and none is long by wire. The worst echo loop path is of the Vt
+class: eleven of its cells and its capture register are LVT or RVT.
+
+Release 1.5 has 14,238.4 um2 of cells against the goal of 14,280 um2, so
+the grade has 41.6 um2 for sizing, buffers and hold buffers together.
+Threshold swaps keep a cell's outline, and the SLVT share is 15.87% of the
+28% limit. The plan therefore closes the grade by thresholds first, in the
+stages that already repair timing, and keeps the RTL, the floorplan, the
+supply grid and the tree's settings of release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What changes
+     - What it costs
+   * - Synthesis
+     - Stays at 941 ps (``SYNTH_LINE_PERIOD``, in the stage's hash). At
+       888 ps it built 103 um2 more logic, and the layout kept 57.6 um2 of
+       it at the same slack (run 069)
+     - nothing against release 1.5
+   * - Placement
+     - Times against 888 ps. Its design-rule repair keeps 20 ps of slew in
+       hand instead of 50 ps, and leaves the rest to the timing repair
+       (run 071)
+     - slew on long nets until the tree's repair
+   * - Repair after the tree and on the global routes
+     - Aims at 888 ps, and sizes no cell to a larger outline, so that it
+       meets the clock by threshold swaps and buffers (run 071)
+     - SLVT share, leakage, hold buffers
+   * - ECO stage
+     - SLVT swaps on the routed database until every slow scene has 15 ps
+       at the router's extraction against 888 ps, as in release 1.5. A
+       swap that takes a path through the cell under 5 ps of hold at a
+       fast scene is taken back. Swaps stop at an SLVT share of 27%, so
+       that what is left shows as a setup miss
+     - leakage, SLVT share
+   * - Clock tree
+     - The tree is built again on the new placement with release 1.5's
+       settings. No useful skew is planned: the trial layouts closed the
+       clock class without it (runs 069 and 071)
+     - none
+   * - Hold
+     - Margins as in release 1.5. Inputs whose only load is a repair
+       buffer get a buffer at their pin, which moves the scan-in hold
+       margin at its cause (run 068)
+     - 10 buffers
+
+If the ECO stops at its share with setup still missed, the fallback is a
+second round of the router's repair on the routed database with sizing
+allowed, judged against the area goal.
+
+The budgets that the grade tightens are in *Ubrique-FTE clocking*
+(Budgets at 888 ps). On release 1.5's layout at 888 ps the figures were:
+
+.. list-table:: Release 1.5's layout against 888 ps, SS (run 067)
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+   * - Worst echo loop path, ``u_rx_canceler.decision[25]`` to
+       ``group_sum[2][10]``
+     - -23.1
+   * - Worst path, ``u_place_ctrl.pair_mag[140]`` to ``half_err[43]``
+     - -23.9
+   * - Enable of the gate nearest the root in clock arrival,
+       ``u_loop_gate``, at its own clock pin (86.5 ps)
+     - +407.2
+   * - Worst local gate enable, ``u_transmit_handshake.u_data_gate``, from
+       the port ``trst_n`` under the reset's bound of one period
+     - +170.3
+   * - Worst PCS output, ``pcs_rx_data[95]``, 470 ps outside
+     - +119.3
+   * - Worst PCS input, into ``u_tx_front``, 470 ps outside
+     - +69.8
+   * - Worst SerDes output and input
+     - +186.9, +205.2
+   * - Worst crossing bound (one period, from ``LINE_PERIOD``), MCLK to
+       RCLK
+     - +582.1
+
+Limits that hold at both rates: insertion 350 ps and skew 80 ps on RCLK and
+TCLK through every gate, the port registers within 5% of the period of the
+mean arrival (44.4 ps at 888 ps), the SLVT share 28%, the idle ratio 15%,
+the drop 3% a rail at each rate's workload, and the cell-area goal of
+14,280 um2 of the 1.0625 GHz configuration. The idle ratio is worst at
+941 ps, where the workload switches least against the same leakage.
+
+An RTL change is the last step. It needs a path report that shows that no
+physical means fits the path, a proof against release 1.5 register for
+register, and, where it moves registers, a design review before it is
+built, the gate proofs again, the echo loop at two RCLK cycles and sample
+to decision within five.
