@@ -7,7 +7,8 @@ import shlex
 import subprocess
 import sys
 
-VIEWS = ["fte.gds", "fte.lef", "fte.v", "fte.spef", "func.sdc", "shift.sdc", "common.sdc", "instance.sdc"]
+VIEWS = ["fte.gds", "fte.lef", "fte.v", "fte.spef", "shift.sdc", "common.sdc", "instance.sdc"]
+PERIODS = [941, 888]                        # RCLK and TCLK at each lane rate, ps
 DIE = (373.14, 76.14)                       # outline frozen at RTL freeze, um
 DBU = 1000
 
@@ -58,12 +59,13 @@ SHIFT_PORTS = [
 # instance, and a port agrees with the block within this bar (ps).
 TOLERANCE = 1.0
 
-# Budgets of the one-instance top, as in the block's functional constraints.
-# The false path from mrst_n to pkt_in_ready is left out on purpose: the
-# functional views must hold no arc there.
+# Budgets of the one-instance top, as in the block's functional constraints,
+# after a line that sets the rate's period. The false path from mrst_n to
+# pkt_in_ready is left out on purpose: the functional views must hold no arc
+# there.
 CHIP_FUNC_SDC = """\
-create_clock -name rclk -period 941 [get_ports rclk]
-create_clock -name tclk -period 941 [get_ports tclk]
+create_clock -name rclk -period $period [get_ports rclk]
+create_clock -name tclk -period $period [get_ports tclk]
 create_clock -name mclk -period 3200 [get_ports mclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
@@ -90,12 +92,12 @@ set_output_delay -clock mclk -max 1600 $packet_outputs
 set_output_delay -clock mclk -min 0 $packet_outputs
 
 set resets [get_ports {rrst_n trst_n mrst_n}]
-set_max_delay 941 -ignore_clock_latency -from $resets
+set_max_delay $period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 """
 
@@ -254,10 +256,12 @@ def top_verilog(pins):
 
 
 def run_router(router, script, env, log, timeout):
+    """A router session on a script. A variable set to None in env is taken out."""
     command = shlex.split(router) + [script]
+    environment = {key: value for key, value in {**os.environ, **env}.items() if value is not None}
     try:
         with open(log, "w") as out:
-            result = subprocess.run(command, env={**os.environ, **env}, stdout=out,
+            result = subprocess.run(command, env=environment, stdout=out,
                                     stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
         return f"timed out after {timeout} s"
@@ -471,6 +475,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
     parser.add_argument("--router", required=True, help="the router's command line, the script appended")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--period", type=int, required=True, choices=PERIODS,
+                        help="RCLK and TCLK period of the lane rate, ps")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--corners", nargs="*", default=["SS", "TT", "FF"], help="corners of the functional views")
     parser.add_argument("--shift-corners", nargs="*", default=["SS", "FF"], help="corners of the shift views")
@@ -485,22 +491,24 @@ def main():
     work = os.path.abspath(args.work)
     sessions = [("func", corner) for corner in args.corners] + [("shift", corner) for corner in args.shift_corners]
 
+    checks.say(f"lane rate: RCLK and TCLK at {args.period} ps")
+
     # PRESENCE
-    views = VIEWS + [f"{view_name(mode, corner)}.lib" for mode, corner in sessions]
+    views = VIEWS + [f"func_{args.period}.sdc"] + [f"{view_name(mode, corner)}.lib" for mode, corner in sessions]
     for view in views:
         path = os.path.join(args.views, view)
         checks.expect(os.path.isfile(path) and os.path.getsize(path) > 0, f"view {path} is missing or empty")
     for path in (args.def_file, os.path.join(args.platform, "lef/asap7_tech_1x_201209.lef")):
         checks.expect(os.path.isfile(path), f"{path} is missing")
     if checks.failures:
-        return finish(checks, work)
+        return finish(checks, work, args.period)
 
     # ROUTED PINS
     try:
         die, block_pins = def_pins(args.def_file)
     except (OSError, ValueError) as error:
         checks.fail(f"DEF {args.def_file}: {error}")
-        return finish(checks, work)
+        return finish(checks, work, args.period)
     checks.say(f"DEF: die {die[0] / DBU} x {die[1] / DBU} um, {len(block_pins)} pins")
     checks.say("")
     checks.say("Bus order along the edges (DEF)")
@@ -511,7 +519,7 @@ def main():
         out.write(top_verilog(block_pins))
     for mode, (_, chip_sdc) in MODES.items():
         with open(os.path.join(work, f"chip_{mode}.sdc"), "w") as out:
-            out.write(chip_sdc)
+            out.write((f"set period {args.period}\n" if mode == "func" else "") + chip_sdc)
 
     # EACH VIEW IN A SESSION OF ITS OWN
     for mode, corner in sessions:
@@ -567,9 +575,12 @@ def main():
                 checks.expect(instances[5] == "0", f"{tag}: mrst_n to pkt_in_ready is still timed at the chip")
         block_paths = {}
         if not args.no_block_timing:
-            write_block_constraints(work, mode, corner)
+            # The block is timed from the rate's constraints as handed off, with
+            # LINE_PERIOD unset, so they must hold the period themselves.
+            write_block_constraints(work, args.views, mode, corner, args.period)
             env_block = {**env, "PLATFORM_DIR": args.platform, "BLOCK_DEF": os.path.abspath(args.def_file),
-                         "BLOCK_SPEF": os.path.abspath(os.path.join(args.views, "fte.spef"))}
+                         "BLOCK_SPEF": os.path.abspath(os.path.join(args.views, "fte.spef")),
+                         "LINE_PERIOD": None}
             for stale in (f"block_paths_{tag}.rpt", f"block_paths_{tag}.full", f"annotation_{tag}.txt",
                           f"macro_outputs_{tag}.txt", f"insertion_{tag}.txt"):
                 if os.path.exists(os.path.join(work, stale)):
@@ -603,7 +614,7 @@ def main():
 
     # GDS
     check_gds(checks, os.path.join(args.views, "fte.gds"))
-    return finish(checks, work)
+    return finish(checks, work, args.period)
 
 
 def read_insertion(path):
@@ -685,12 +696,12 @@ def check_annotation(checks, corner, report, netlist):
     checks.expect(not loaded, f"{corner}: drivers with loads but no parasitics, such as {loaded[:3]}")
 
 
-def write_block_constraints(work, mode, corner):
-    """The mode's constraints as the views were written from: no driving cell."""
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+def write_block_constraints(work, views, mode, corner, period):
+    """The hand-off's constraints of the mode as the views were written from: no driving cell."""
     common = os.path.join(work, f"common_{corner}.sdc")
-    for name, target in (("common", common), (mode, os.path.join(work, f"{mode}_{corner}.sdc"))):
-        lines = open(os.path.join(root, "constraints", f"{name}.sdc")).read().split("\n")
+    source = f"func_{period}.sdc" if mode == "func" else f"{mode}.sdc"
+    for name, target in (("common.sdc", common), (source, os.path.join(work, f"{mode}_{corner}.sdc"))):
+        lines = open(os.path.join(views, name)).read().split("\n")
         lines = [line for line in lines if not line.startswith("set_driving_cell")]
         text = "\n".join(lines).replace("source constraints/common.sdc", f"source {common}")
         with open(target, "w") as out:
@@ -744,8 +755,9 @@ def port_table(checks, mode, corner, library, ports, view_paths, block_paths, vi
                           f"{block[2]:.1f} ps in the block")
 
 
-def finish(checks, work):
-    verdict = "HANDOFF CHECK PASS" if not checks.failures else f"HANDOFF CHECK FAIL ({len(checks.failures)})"
+def finish(checks, work, period):
+    verdict = f"HANDOFF CHECK PASS at {period} ps" if not checks.failures else \
+        f"HANDOFF CHECK FAIL ({len(checks.failures)}) at {period} ps"
     checks.say(verdict)
     with open(os.path.join(work, "handoff_check.txt"), "w") as out:
         out.write("\n".join(checks.lines) + "\n")

@@ -34,10 +34,12 @@ def run(command, log, timeout, env=None):
     return output
 
 
-def workload(design_file):
+def workload(design_file, period_ps=None):
     """Bench top, files and the workload run's plusargs from the design description.
 
     The packages of the design come along, because the bench imports them.
+    RCLK and TCLK run at period_ps where it is given, else at the first
+    clock's period of the description.
     """
     design = json.loads(Path(design_file).read_text())
     bench = design["bench"]
@@ -46,8 +48,8 @@ def workload(design_file):
     runs = [entry for entry in bench["plusargs"] if "workload" in entry] or bench["plusargs"][:1]
     if not runs:
         raise PowerError(f"{design_file} names no bench run")
-    period = design["clocks"][0]["period_ns"]
-    return bench["top"], packages + bench["files"], shlex.split(runs[0]) + [f"+period_ns={period}"]
+    period = design["clocks"][0]["period_ns"] if period_ps is None else period_ps / 1000
+    return bench["top"], packages + bench["files"], shlex.split(runs[0]) + [f"+period_ns={period:g}"]
 
 
 def figures(log):
@@ -63,7 +65,7 @@ def simulate(args, work):
     """Build the netlist with the bench, find the windows, and write one VCD for each."""
     model_folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     netlist_file = Path(args.netlist).resolve()
-    top, bench_files, plusargs = workload(ROOT / args.design)
+    top, bench_files, plusargs = workload(ROOT / args.design, args.period_ps)
     modules = netlist.read(netlist_file)
     if "fte" not in modules:
         raise PowerError(f"no module fte in {args.netlist}")
@@ -86,7 +88,7 @@ def simulate(args, work):
     log = run([str(work / "simulation")] + start_state + plusargs, work / "workload.log", args.timeout)
     found = figures(log)
     lines = [line.strip() for line in log.splitlines()]
-    summary = {"netlist": args.netlist, "corner": args.corner,
+    summary = {"netlist": args.netlist, "corner": args.corner, "period_ns": float(plusargs[-1].split("=")[1]),
                "parasitics": args.spef or "none",
                "bench": "pass" if "BENCH PASS" in lines and "BENCH FAIL" not in lines else "fail"}
     windows = []
@@ -105,7 +107,9 @@ def simulate(args, work):
 
     # POWER OF EACH WINDOW
     for name in WINDOWS:
-        environment = dict(os.environ, POWER_NETLIST=str(netlist_file), POWER_SDC=args.sdc,
+        # The constraints read the same period as the bench ran at.
+        rate = {} if args.period_ps is None else {"LINE_PERIOD": str(args.period_ps)}
+        environment = dict(os.environ, **rate, POWER_NETLIST=str(netlist_file), POWER_SDC=args.sdc,
                            POWER_SPEF=args.spef, POWER_CORNER=args.corner,
                            POWER_VCD=str(work / f"{name}.vcd"), POWER_SCOPE=f"TOP/{top}/dut",
                            POWER_REPORT=str(work / f"{name}.json"))
@@ -154,7 +158,9 @@ def judge(work):
         cells, groups = power(work / f"{name}.json")
         results[name] = (cells, groups, annotation(work / f"{name}.json.annotation"))
 
-    print(f"netlist {summary['netlist']}, corner {summary['corner']}, parasitics {summary['parasitics']}")
+    period = f"{summary['period_ns']:g} ns" if "period_ns" in summary else "not recorded"
+    print(f"netlist {summary['netlist']}, corner {summary['corner']}, parasitics {summary['parasitics']}, "
+          f"RCLK and TCLK period {period}")
     print(f"{'window':<8}{'from ns':>10}{'to ns':>10}{'cells mW':>11}{'clock mW':>11}{'macro mW':>11}"
           f"{'pins %':>8}")
     for name in WINDOWS:
@@ -190,6 +196,8 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--spef", default="")
     parser.add_argument("--corner", default="SS", choices=["SS", "TT"])
+    parser.add_argument("--period-ps", type=int, choices=[941, 888],
+                        help="RCLK and TCLK period of the lane rate (default: the design's first clock)")
     parser.add_argument("--model", action="append", default=[],
                         help="macro model (default tb/models/fakeregfile_32x46.sv)")
     parser.add_argument("--work", default="build/checks/idle_power")
