@@ -82,6 +82,13 @@ doc/layout.png: $(BACKEND)/eco/fte.def flow/layout_picture.tcl
 # Timing views of both modes, shift at the slow and fast corners only, of
 # the released layout. The model writer's own views stay in the
 # model folder.
+#
+# One set of views serves both lane rates. The views are written at
+# LINE_PERIOD, and at 941 and 888 ps the functional views of release 1.5
+# differed only in the last digit of the minimum period arcs (under 0.0001
+# ps). The functional constraints go out once for each rate, as
+# func_<period>.sdc with the period written in, so that a chip reads them
+# without LINE_PERIOD. instance.sdc and shift.sdc hold no period.
 HANDOFF := build/handoff
 HANDOFF_FROM := $(BACKEND)/eco
 HANDOFF_MODEL := build/handoff_model
@@ -107,5 +114,12 @@ $(HANDOFF)/fte.gds: $(HANDOFF)/inputs.sha256
 	    --derate constraints/common.sdc --mode constraints/$$mode.sdc || exit 1; \
 	done
 	cp $(HANDOFF_FROM)/fte.v $(HANDOFF_FROM)/fte.spef $(@D)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/instance.sdc $(@D)/
+	cp constraints/shift.sdc constraints/common.sdc constraints/instance.sdc $(@D)/
+	@for period in $(LINE_PERIODS); do \
+	  { echo "# Written by make handoff from constraints/func.sdc at LINE_PERIOD $$period (ps)."; \
+	    sed -e '/^if .*::env(LINE_PERIOD)/,/^}/d' -e "s/^set line_period .*/set line_period $$period/" \
+	      constraints/func.sdc; } > $(@D)/func_$$period.sdc; \
+	  grep -q "^set line_period $$period$$" $(@D)/func_$$period.sdc || \
+	    { echo "func_$$period.sdc: the period is not written in"; exit 1; }; \
+	done
 	cp $(HANDOFF_FROM)/fte.gds $@
