@@ -1,5 +1,21 @@
+# LANE RATE
+# The checks that time with the functional constraints or take the
+# workload's power run at the period in LINE_PERIOD (ps), which the
+# constraints read. Each rate's checks read that rate's sign-off run and
+# keep their reports in a folder of the rate.
+LINE_PERIOD ?= 888
+export LINE_PERIOD
+LINE_PERIODS := 941 888
+RATE_SUFFIX_941 :=
+RATE_SUFFIX_888 := _1125
+ifneq ($(filter-out 941 888,$(LINE_PERIOD))$(words $(LINE_PERIOD)),1)
+$(error LINE_PERIOD is '$(LINE_PERIOD)', not 941 or 888)
+endif
+
 # INPUTS
 CHECK_WORK ?= build/checks
+CHECK_RATE_WORK ?= $(CHECK_WORK)$(RATE_SUFFIX_$(LINE_PERIOD))
+CHECK_SIGNOFF ?= build/signoff$(RATE_SUFFIX_$(LINE_PERIOD))
 CHECK_NETLIST ?= build/be/eco/fte.v
 CHECK_DEF ?= build/be/eco/fte.def
 CHECK_SPEF ?= build/be/eco/fte.spef
@@ -7,8 +23,8 @@ CHECK_CTS_DEF ?= build/be/cts/fte.def
 CHECK_SDC ?= constraints/func.sdc
 CHECK_POWER_NETLIST ?= $(CHECK_NETLIST)
 CHECK_DESIGN ?= design.json
-CHECK_SPEF_SS ?= build/signoff/parasitics/SS.spef
-CHECK_SPEF_FF ?= build/signoff/parasitics/FF.spef
+CHECK_SPEF_SS ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
+CHECK_SPEF_FF ?= $(CHECK_SIGNOFF)/parasitics/FF.spef
 CHECK_PLAN ?= build/flow/floorplan/plan.json
 CHECK_GATES ?= build/flow/place/clock_gates.txt
 CHECK_GATES_PLANNED ?= build/flow/place/clock_gates_planned.txt
@@ -26,13 +42,18 @@ CHECK_SEQ_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 XCHECK_SEEDS ?= 1 2 3 4
 XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 
-.PHONY: checks check-xcheck check-slvt check-idle-power check-scan check-clock check-clock-cts check-trunk \
-  check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
+.PHONY: checks checks-once checks-rate check-xcheck check-slvt check-idle-power check-scan check-clock \
+  check-clock-cts check-trunk check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
   check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-scan-clock \
   check-mutant-cases
 
-checks: check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk check-timeout \
-  check-ltap-pair check-apply check-empty-slots check-scan-clock
+checks: checks-once checks-rate
+
+# Run once: simulations and cell counts that no clock period or workload rate enters.
+checks-once: check-xcheck check-slvt check-scan check-timeout check-ltap-pair check-apply check-empty-slots \
+  check-scan-clock
+
+checks-rate: check-idle-power check-clock check-trunk
 
 # FOUR-STATE RESET CHECK
 # Four-state runs find registers that no reset reaches. A clock gate whose
@@ -165,9 +186,11 @@ check-slvt:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
 # IDLE POWER
+# The workload runs with RCLK and TCLK at the rate's period.
 check-idle-power:
 	python3 scripts/idle_power.py $(CHECK_POWER_NETLIST) --verilate '$(CHECK_VERILATE)' \
-	  --design $(CHECK_DESIGN) --spef '$(CHECK_SPEF)' --sdc $(CHECK_SDC) --work $(CHECK_WORK)/idle_power
+	  --design $(CHECK_DESIGN) --spef '$(CHECK_SPEF)' --sdc $(CHECK_SDC) --period-ps $(LINE_PERIOD) \
+	  --work $(CHECK_RATE_WORK)/idle_power
 
 # SCAN SHIFT
 check-scan:
@@ -176,22 +199,22 @@ check-scan:
 
 # CLOCK INSERTION AND SKEW
 check-clock:
-	@mkdir -p $(CHECK_WORK)
+	@mkdir -p $(CHECK_RATE_WORK)
 	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
-	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion.txt \
+	  CHECK_TABLE=$(CHECK_RATE_WORK)/clock_insertion.txt \
 	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
 
 check-clock-cts:
-	@mkdir -p $(CHECK_WORK)
+	@mkdir -p $(CHECK_RATE_WORK)
 	CHECK_DEF=$(CHECK_CTS_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF= \
-	  CHECK_TABLE=$(CHECK_WORK)/clock_insertion_cts.txt \
+	  CHECK_TABLE=$(CHECK_RATE_WORK)/clock_insertion_cts.txt \
 	  timeout 1800 openroad -no_init -exit scripts/clock_insertion.tcl
 
 # ROUTED CLOCK TRUNKS
 # One corner a timing session: with both loaded, a gate's clock pin could
 # take the slow corner's arrival at the fast one. SS gives the arrivals and
 # the setup of the enables, FF their hold.
-TRUNK_WORK = $(CHECK_WORK)/trunk
+TRUNK_WORK = $(CHECK_RATE_WORK)/trunk
 
 # trunk_session CORNER SPEF
 define trunk_session
@@ -204,12 +227,12 @@ endef
 
 check-trunk:
 	@mkdir -p $(TRUNK_WORK)
-	@rm -f $(TRUNK_WORK)/SS.txt $(TRUNK_WORK)/FF.txt $(CHECK_WORK)/trunk_report.txt
+	@rm -f $(TRUNK_WORK)/SS.txt $(TRUNK_WORK)/FF.txt $(CHECK_RATE_WORK)/trunk_report.txt
 	@$(call trunk_session,SS,$(CHECK_SPEF_SS))
 	@$(call trunk_session,FF,$(CHECK_SPEF_FF))
 	python3 scripts/trunk_report.py --ss $(TRUNK_WORK)/SS.txt --ff $(TRUNK_WORK)/FF.txt --def $(CHECK_DEF) \
 	  --plan $(CHECK_PLAN) --gates $(CHECK_GATES) --planned $(CHECK_GATES_PLANNED) \
-	  --report $(CHECK_WORK)/trunk_report.txt
+	  --report $(CHECK_RATE_WORK)/trunk_report.txt
 
 # BAD INPUTS
 # Every case below must make its check fail, and the control cases must
@@ -238,7 +261,7 @@ TRUNK_CASE = python3 scripts/trunk_report.py --ss $(CASES)/trunk_report/$(1) --f
   --def $(CASES)/trunk_report/trunk.def --plan $(CASES)/trunk_report/plan.json \
   --gates $(CASES)/trunk_report/$(3) --planned $(CASES)/trunk_report/gates_planned.txt \
   --report $(CASE_LOGS)/trunk_$(4).txt
-TRUNK_RUN = $(MAKE) --no-print-directory -f tools/checks.mk check-trunk CHECK_WORK=$(CASE_LOGS)/trunk_$(1) $(2)
+TRUNK_RUN = $(MAKE) --no-print-directory -f tools/checks.mk check-trunk CHECK_RATE_WORK=$(CASE_LOGS)/trunk_$(1) $(2)
 TRUNK_INPUTS = CHECK_DEF=$(CASES)/clock_insertion/$(1) CHECK_SDC=$(CASES)/clock_insertion/small.sdc \
   CHECK_SPEF_SS=$(CASES)/trunk_report/$(2) CHECK_SPEF_FF=$(CASES)/trunk_report/small.spef
 POWER_CASE = python3 scripts/idle_power.py --judge $(CASES)/idle_power/$(1)
@@ -316,7 +339,9 @@ check-cases: check-mutant-cases
 
 # HAND-OFF VIEWS
 # Each corner's views are read back in a router session of its own, at a
-# top that instantiates fte once, and held against the routed DEF.
+# top that instantiates fte once, and held against the routed DEF. The
+# views serve both lane rates, so they are read back at each rate, with the
+# functional constraints of that rate.
 CHECK_HANDOFF ?= build/handoff
 CHECK_HANDOFF_DEF ?= build/be/eco/fte.def
 CHECK_ROUTER = laypnr -threads $(CHECK_THREADS) -no_splash -exit
@@ -324,18 +349,23 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --def $(CHECK_HANDOFF_DEF) --ro
   $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR))
 
 check-handoff: check-abstract
-	$(HANDOFF_CHECK) --views $(CHECK_HANDOFF) --work $(CHECK_WORK)/handoff
+	@status=0; \
+	$(foreach period,$(LINE_PERIODS),$(HANDOFF_CHECK) --views $(CHECK_HANDOFF) --period $(period) \
+	  --work $(CHECK_WORK)$(RATE_SUFFIX_$(period))/handoff || status=1;) \
+	exit $$status
 
 # The bad cases take the views above: a LEF without scan_en and with
 # pcs_tx_data[5] on the south edge, a folder without the typical view,
 # parasitics cut off after 50,000 nets, the fast view in place of the slow
-# one, and the model writer's own views, without the block's derate, in
-# place of the slow functional and the fast shift view. They need the
-# routed views, so they stay out of check-cases.
+# one, the model writer's own views, without the block's derate, in place
+# of the slow functional and the fast shift view, and the constraints of
+# 941 ps handed off as those of 888 ps. They need the routed views, so
+# they stay out of check-cases, and run at LINE_PERIOD.
 CHECK_HANDOFF_MODEL ?= build/handoff_model
 HANDOFF_CASES = $(CHECK_WORK)/handoff_cases
-HANDOFF_VIEWS = fte.gds fte.v func.sdc shift.sdc common.sdc instance.sdc fte_SS.lib fte_FF.lib \
-  fte_shift_SS.lib fte_shift_FF.lib
+HANDOFF_VIEWS = fte.gds fte.v $(LINE_PERIODS:%=func_%.sdc) shift.sdc common.sdc instance.sdc fte_SS.lib \
+  fte_FF.lib fte_shift_SS.lib fte_shift_FF.lib
+HANDOFF_CASE = $(HANDOFF_CHECK) --period $(LINE_PERIOD)
 
 test-check-handoff:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/bad_lef $(HANDOFF_CASES)/no_typical
@@ -362,25 +392,32 @@ test-check-handoff:
 	  test -s $(CHECK_HANDOFF_MODEL)/$$view || { echo "no model view $(CHECK_HANDOFF_MODEL)/$$view"; exit 1; }; \
 	  ln -s $(abspath $(CHECK_HANDOFF_MODEL))/$$view $(HANDOFF_CASES)/underated/$$view; \
 	done
+	@mkdir -p $(HANDOFF_CASES)/wrong_period $(HANDOFF_CASES)/unset_period
+	@for view in $(filter-out func_888.sdc,$(HANDOFF_VIEWS)) fte.lef fte.spef; do \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/wrong_period/$$view; \
+	  ln -s $(abspath $(CHECK_HANDOFF))/$$view $(HANDOFF_CASES)/unset_period/$$view; \
+	done
+	@ln -s $(abspath $(CHECK_HANDOFF))/func_941.sdc $(HANDOFF_CASES)/wrong_period/func_888.sdc
+	@ln -s $(abspath constraints/func.sdc) $(HANDOFF_CASES)/unset_period/func_888.sdc
 	python3 $(CASES)/handoff/bad_lef.py $(CHECK_HANDOFF)/fte.lef $(HANDOFF_CASES)/bad_lef/fte.lef
-	$(call expect,fail,handoff_bad_lef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/bad_lef --corners SS \
+	$(call expect,fail,handoff_bad_lef,$(HANDOFF_CASE) --views $(HANDOFF_CASES)/bad_lef --corners SS \
 	  --shift-corners --no-block-timing --work $(HANDOFF_CASES)/bad_lef_work)
 	@for fault in "DEF pin scan_en is missing from the LEF" "pcs_tx_data\[5\] is on side \['south'\]" \
 	  "Liberty pin scan_en has no LEF pin"; do \
 	  grep -q "$$fault" $(CASE_LOGS)/handoff_bad_lef.log || { echo "not reported: $$fault"; exit 1; }; \
 	done
-	$(call expect,fail,handoff_no_typical,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/no_typical \
+	$(call expect,fail,handoff_no_typical,$(HANDOFF_CASE) --views $(HANDOFF_CASES)/no_typical \
 	  --no-block-timing --work $(HANDOFF_CASES)/no_typical_work)
 	@grep -q "fte_TT.lib is missing" $(CASE_LOGS)/handoff_no_typical.log || { echo "not reported: fte_TT.lib"; exit 1; }
-	$(call expect,fail,handoff_short_spef,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/short_spef --corners TT --shift-corners \
+	$(call expect,fail,handoff_short_spef,$(HANDOFF_CASE) --views $(HANDOFF_CASES)/short_spef --corners TT --shift-corners \
 	  --work $(HANDOFF_CASES)/short_spef_work)
 	@grep -q "drivers with loads but no parasitics" $(CASE_LOGS)/handoff_short_spef.log || \
 	  { echo "not reported: drivers without parasitics"; exit 1; }
-	$(call expect,fail,handoff_swapped_corner,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/swapped_corner \
+	$(call expect,fail,handoff_swapped_corner,$(HANDOFF_CASE) --views $(HANDOFF_CASES)/swapped_corner \
 	  --corners SS --shift-corners --work $(HANDOFF_CASES)/swapped_corner_work)
 	@grep -q "serdes_rx_data\[0\] max slack is .* through the view" $(CASE_LOGS)/handoff_swapped_corner.log || \
 	  { echo "not reported: serdes_rx_data[0] against the block"; exit 1; }
-	$(call expect,fail,handoff_underated,$(HANDOFF_CHECK) --views $(HANDOFF_CASES)/underated \
+	$(call expect,fail,handoff_underated,$(HANDOFF_CASE) --views $(HANDOFF_CASES)/underated \
 	  --corners SS --shift-corners FF --work $(HANDOFF_CASES)/underated_work)
 	@for fault in "func_SS: serdes_tx_data\[0\] max slack is .* through the view" \
 	  "func_SS: the view holds an arc from mrst_n to pkt_in_ready" \
@@ -388,6 +425,14 @@ test-check-handoff:
 	  "shift_FF: sclk insertion differs between the view and the block"; do \
 	  grep -q "$$fault" $(CASE_LOGS)/handoff_underated.log || { echo "not reported: $$fault"; exit 1; }; \
 	done
+	$(call expect,fail,handoff_wrong_period,$(HANDOFF_CHECK) --period 888 --views $(HANDOFF_CASES)/wrong_period \
+	  --corners SS --shift-corners --work $(HANDOFF_CASES)/wrong_period_work)
+	@grep -q "func_SS: serdes_rx_data\[0\] max slack is .* through the view" $(CASE_LOGS)/handoff_wrong_period.log || \
+	  { echo "not reported: serdes_rx_data[0] at 941 ps in the block"; exit 1; }
+	$(call expect,fail,handoff_unset_period,$(HANDOFF_CHECK) --period 888 --views $(HANDOFF_CASES)/unset_period \
+	  --corners SS --shift-corners --work $(HANDOFF_CASES)/unset_period_work)
+	@grep -q "LINE_PERIOD must be 941 or 888" $(HANDOFF_CASES)/unset_period_work/block_func_SS.log || \
+	  { echo "not reported: constraints that need LINE_PERIOD"; exit 1; }
 
 # ABSTRACT AT A TOP THAT ROUTES OVER IT
 # The free M8 and M9 tracks over the block are counted in bands of at least
