@@ -15,6 +15,7 @@ export PLAN_DIR := build/flow/floorplan
 # rates"). One layout serves both rates and is built against the faster
 # one; sign-off's configurations set it for each rate on their own.
 export LINE_PERIOD ?= 888
+LINE_PERIODS := 941 888
 
 BUILD := build/flow
 REPORTS := $(BUILD)/reports
@@ -285,10 +286,22 @@ $(MUTANT_DIR)/%-frames/status: $(MUTANT_INPUTS)
 # SIGNOFF_FLAGS adds options such as --record.
 SIGNOFF_CORES ?=
 SIGNOFF_FLAGS ?=
-SIGNOFF = signoff run signoff/fte.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
+SIGNOFF_RUN = signoff run $(1) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_FLAGS)
+SIGNOFF = $(call SIGNOFF_RUN,signoff/fte.toml)
 
+# Each lane rate has a configuration of its own, a folder for its run and
+# the period that its functional mode reads (configuration:folder:period).
+SIGNOFF_RATES := signoff/fte.toml:build/signoff:941 signoff/fte_1125.toml:build/signoff_1125:888
+
+# The early run of each rate holds that rate's constraints to its limits on
+# the placed design, beside its folder (build/signoff-early and so on).
 early: $(BUILD)/place/placed.odb
-	$(SIGNOFF) --early $(BUILD)/place/placed.def --out build/signoff-early
+	@status=0; \
+	for rate in $(SIGNOFF_RATES); do \
+	  IFS=: read -r config out period <<< "$$rate"; \
+	  $(call SIGNOFF_RUN,$$config) --early $(BUILD)/place/placed.def --out $$out-early || status=1; \
+	done; \
+	exit $$status
 
 check-floorplan: $(BUILD)/place/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --flow flow
@@ -374,10 +387,11 @@ ir-layers:
 
 # OWN CHECKS
 # The targets of tools/checks.mk are written for the plain shell, without
-# -e and pipefail, so they run in a make of their own.
-CHECK_TARGETS := checks check-xcheck check-slvt check-idle-power check-scan check-clock check-trunk \
-  check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract test-check-abstract \
-  check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-scan-clock
+# -e and pipefail, so they run in a make of their own. A check of one rate
+# runs at LINE_PERIOD and reads the sign-off folder of that rate.
+CHECK_TARGETS := checks checks-once checks-rate check-xcheck check-slvt check-idle-power check-scan check-clock \
+  check-trunk check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract \
+  test-check-abstract check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-scan-clock
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)
@@ -386,14 +400,24 @@ $(CHECK_TARGETS):
 	@$(CHECKS) $@
 
 # SIGN-OFF
-# From a clean checkout to GDS, the sign-off of both modes, the project's
-# own checks of the routed design and the proofs of the gated units. Each
-# runs whatever the one before it gave, and the target fails if any did.
+# From a clean checkout to GDS, the sign-off of both modes at each lane
+# rate, the project's own checks of the routed design and the proofs of the
+# gated units. The rate's checks read that rate's sign-off folder, so they
+# wait for both runs. Each part runs whatever the one before it gave, and
+# the target fails if any did.
 signoff: gds
-	@status=0; $(SIGNOFF) --out build/signoff | tee build/signoff.log || status=1; \
-	  $(CHECKS) -k checks || status=1; \
-	  $(MAKE) --no-print-directory gate-proofs || status=1; \
-	  exit $$status
+	@status=0; \
+	for rate in $(SIGNOFF_RATES); do \
+	  IFS=: read -r config out period <<< "$$rate"; \
+	  $(call SIGNOFF_RUN,$$config) --out $$out | tee $$out.log || status=1; \
+	done; \
+	$(CHECKS) -k checks-once || status=1; \
+	for rate in $(SIGNOFF_RATES); do \
+	  IFS=: read -r config out period <<< "$$rate"; \
+	  $(CHECKS) -k checks-rate LINE_PERIOD=$$period CHECK_SIGNOFF=$$out || status=1; \
+	done; \
+	$(MAKE) --no-print-directory gate-proofs || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Two chains run side by side, because neither needs the other: the model
@@ -457,6 +481,6 @@ ci-checks: $(BUILD)/netlist/placed.v
 	  CHECK_NETLIST=$<
 
 clean:
-	rm -rf $(BUILD) build/be build/signoff-early build/ci build/checks
+	rm -rf $(BUILD) build/be build/signoff-early build/signoff_1125-early build/ci build/checks build/checks_1125
 
 FORCE:
