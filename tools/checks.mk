@@ -359,8 +359,9 @@ check-handoff: check-abstract
 # parasitics cut off after 50,000 nets, the fast view in place of the slow
 # one, the model writer's own views, without the block's derate, in place
 # of the slow functional and the fast shift view, and the constraints of
-# 941 ps handed off as those of 888 ps. They need the routed views, so
-# they stay out of check-cases, and run at LINE_PERIOD.
+# 941 ps handed off as those of 888 ps, and constraints that still need
+# LINE_PERIOD. They need the routed views, so they stay out of
+# check-cases. The last two run at 888 ps, the others at LINE_PERIOD.
 CHECK_HANDOFF_MODEL ?= build/handoff_model
 HANDOFF_CASES = $(CHECK_WORK)/handoff_cases
 HANDOFF_VIEWS = fte.gds fte.v $(LINE_PERIODS:%=func_%.sdc) shift.sdc common.sdc instance.sdc fte_SS.lib \
