@@ -560,8 +560,9 @@ Budgets at 888 ps
 The 1.125 GHz grade shortens the RCLK and TCLK period by 53 ps. The
 insertion, the skew, the uncertainty and the register's own setup and
 clock-to-output stay as they are, so the cycle's logic absorbs almost all
-of the difference. No layout has been built or timed at 888 ps yet, so the
-888 ps column below is arithmetic on the plan and not a result.
+of the difference. The 888 ps column below is arithmetic on the plan. The
+figures as built at 888 ps are in *Ubrique-FTE back end* (The 1.125 GHz
+grade).
 
 .. list-table::
    :header-rows: 1

@@ -645,3 +645,135 @@ sign-off's ``ir`` group on the routed layout decides.
      - Added: M4 is 0.487 ohm a square, the V5 arrays are 8 by 3 cuts
        (``VIA56_8_3``) and M8's first track lies at 0.116 um.
      - *Ubrique-FTE floorplan*, Drop budget
+
+Review of the timing plan of the 1.125 GHz grade
+------------------------------------------------
+
+Before the layout of release 1.6 was built for release, the timing plan of
+the grade (*Ubrique-FTE back end*, The 1.125 GHz grade, as first written)
+was reviewed against the specification and the clocking document alone,
+with no reports or tools, by working concrete cases through the three
+documents: the worst echo loop path of release 1.5 at 888 ps, the enable of
+the gate nearest the root at its own clock pin, a PCS output at 470 ps, the
+crossing bounds, and the SLVT share with its leakage against the idle ratio
+and the power at both rates. Findings T2 (the loop gate's enable holds by
+about 400 ps, and breaks only if its register leaves the gate's side), T3
+(the PCS output's arithmetic agrees with the plan's figure) and T4 (the
+crossing bounds follow the period, and the two-flop latency argument
+stands) found the case working as documented. The rows below are the
+faults and open questions, with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The worst echo loop path (-23.1 ps at 888 ps) has no shown means of
+       closing: its class is not given, useful skew and RTL changes are
+       excluded, and sizing is bounded by an area headroom that the plan
+       does not give.
+     - serious
+     - The plan gives its class (Vt: eleven cells and the capture register
+       LVT or RVT) and the area headroom. The trial layouts met 888 ps in
+       the repairs and the ECO stage (runs 069 and 071), and the grade's
+       sign-off times every endpoint at 888 ps.
+     - sign-off ``slack`` of ``fte_1125``, runs 072 and 073
+   * - T5
+     - No projection or stop rule for the SLVT share, and no fallback when
+       it is reached.
+     - serious
+     - The plan gives release 1.5's share (15.87%) and the trials' (19.8
+       to 24.7%). The ECO stage stops its swaps at 27% and logs the
+       share; the fallback is a second repair with sizing, judged against
+       the area goal.
+     - ``make check-slvt``, ``build/be/eco/eco.log``
+   * - T6
+     - The idle ratio after the swaps is not estimated. It is worst at
+       941 ps, where the workload switches least against the same
+       leakage.
+     - minor
+     - The idle ratio is measured at both rates on the routed layout.
+     - ``check-idle-power`` at 941 and 888 ps, run 073
+   * - T7
+     - The power goal scales leakage with the clock and gives no leakage
+       estimate for the 2% allowance. The bench's periods give a ratio of
+       1.0597, not 1.0588.
+     - minor
+     - The derivation gives both ratios (144.8 and 144.9 mW, both under
+       the goal). The power at both rates is measured on the trial and
+       release layouts.
+     - sign-off ``power`` of both configurations, runs 072 and 073
+   * - T8
+     - The ECO's swaps come after the last hold repair, so hold could fail
+       after them. The cause of the scan-in margin is not stated.
+     - minor
+     - The ECO takes back a swap that brings a path through the cell under
+       5 ps of hold at a fast scene (already so in release 1.5), and the
+       plan says so. The scan inputs get a buffer at their pin (run 068).
+     - sign-off hold at FF in both modes, run 073
+   * - T9
+     - The plan calls the tree unchanged, but a new placement gives a new
+       tree, so run 067's clock figures are only priors.
+     - minor
+     - The plan now says that the tree is built again with release 1.5's
+       settings. Insertion, skew and the gates are measured on the new
+       layout.
+     - ``check-clock`` and ``check-trunk`` at both rates, run 073
+   * - T10
+     - The classes add to 124 of 126 endpoints.
+     - minor
+     - Two endpoints fall in no class; the plan lists them.
+     - run 067
+   * - T11
+     - The area headroom is not given.
+     - minor
+     - The plan gives release 1.5's 14,238.4 um2 and the 41.6 um2 left.
+     - sign-off ``size`` and the goal of ``fte``, run 073
+   * - T12
+     - No drop figure at the grade's workload, whose cell current is about
+       1.085 times release 1.5's.
+     - minor
+     - The sign-off's ``ir`` group of ``fte_1125`` solves the drop at the
+       grade's workload, on the same grid.
+     - sign-off ``ir`` of ``fte_1125``, run 073
+   * - T13
+     - The RTL fallback names a proof register for register, which cannot
+       cover moved registers, and does not bind the loop to two cycles or
+       the latency to five.
+     - minor
+     - The plan now requires the gate proofs again and both conditions.
+       No RTL change was made.
+     - not needed
+   * - T14
+     - The clocking document says that no layout was timed at 888 ps,
+       while the plan cites runs 067 to 071.
+     - minor
+     - The clocking document points to the back end's results for the
+       as-built figures at 888 ps.
+     - documents
+   * - T15
+     - The specification lists only the period and the longest bound as
+       differing between the rates, but the port-register window (5% of
+       the period) and the power figures differ too.
+     - minor
+     - Lane rates lists them.
+     - documents
+   * - T16
+     - The worst local enable is a path from the port ``trst_n``, whose
+       figure is a bound of one period on an asynchronous input, not a
+       synchronous margin at the gate.
+     - minor
+     - The plan names the start and the bound.
+     - documents
+   * - T17
+     - The plan does not say how synthesis keeps 941 ps while the build is
+       at 888 ps.
+     - minor
+     - ``SYNTH_LINE_PERIOD`` (941) sets it and is in the synthesis stage's
+       hash.
+     - ``Makefile``

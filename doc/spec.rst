@@ -310,9 +310,12 @@ function is the same at both rates. Sample to decision stays at
 two RCLK cycles. In time, the tap range of 100 to 611 UI covers 1.78 to
 10.86 ns at 56.25 GBd against 1.88 to 11.50 ns at 53.125 GBd.
 
-Only the RCLK and TCLK period and the longest maximum delay, which equals
-it, differ between the two sets of limits. These are the same at both
-rates:
+In the two sets of limits only the RCLK and TCLK period and the longest
+maximum delay, which equals it, differ. Two more figures differ with them:
+the port registers must stand within 5% of the period of the mean arrival
+(47.05 ps and 44.4 ps), and the power goal is 133.9 mW at 1.0625 GHz and
+145.0 mW at 1.125 GHz, each at its own workload (*Ubrique-FTE back end*,
+The 1.125 GHz grade). These are the same at both rates:
 
 * MCLK, SCLK and the +-100 ppm between RCLK and TCLK
 * the clock uncertainties, the derates and the corners
