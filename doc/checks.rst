@@ -43,7 +43,8 @@ time-out is a failure, never a pass.
      - any netlist
      - ``check-slvt``
    * - Idle power
-     - standard-cell power, lane down, over full search
+     - standard-cell power, lane down, over full search, at the rate's
+       period
      - 15%
      - final netlist and parasitics
      - ``check-idle-power``
@@ -59,10 +60,11 @@ time-out is a failure, never a pass.
      - ``check-clock-cts``, ``check-clock``
    * - Clock trunks
      - gate sites, stage arrivals, trunk routing and enable slack against
-       the clocking plan, at SS and FF
+       the clocking plan, at SS and FF, at the rate's period
      - as for the clock check, at least 4 gated RCLK regions, enables met,
        gates within 31 um of their sites
-     - final DEF, sign-off SPEF of SS and FF, plan and gate lists
+     - final DEF, the rate's sign-off SPEF of SS and FF, plan and gate
+       lists
      - ``check-trunk``
    * - Bin-read time-out
      - response to a bin read with RCLK stopped, and the traffic around it
@@ -128,14 +130,77 @@ time-out is a failure, never a pass.
      - ``check-abstract``, ``test-check-abstract``
 
 The targets are defined in ``tools/checks.mk``, which the top ``Makefile``
-includes. Inputs are taken from ``build/flow/`` and can be given on the
-command line, for example ``make check-slvt CHECK_NETLIST=build/flow/synth/fte.v``.
-Work files go to ``build/checks/``. ``make check-cases`` runs every bad input
-in ``tests/cases/`` and fails unless each one is caught and each control case
-passes.
+runs in a make of its own. Inputs are taken from the routed design in
+``build/be/eco/`` and from ``build/flow/``, and can be given on the command
+line, for example ``make check-slvt CHECK_NETLIST=build/flow/synth/fte.v``.
+``make check-cases`` runs every bad input in ``tests/cases/`` and fails
+unless each one is caught and each control case passes.
 
-``make signoff`` runs ``checks`` and ``gate-proofs`` after the sign-off
-command, whatever its verdict.
+Lane rates
+----------
+
+One layout must sign off at both lane rates (*Ubrique-FTE specification*,
+Lane rates). ``make signoff`` runs the sign-off command on both configurations
+side by side, ``signoff/fte.toml`` at 941 ps into ``build/signoff/`` and
+``signoff/fte_1125.toml`` at 888 ps into ``build/signoff_1125/``, and
+prints their logs (``build/signoff.log``, ``build/signoff_1125.log``) when
+both have ended. Whatever their verdicts, it then runs:
+
+* ``checks-once``, the checks that no clock period or workload rate enters,
+* ``checks-rate`` at 941 ps and then at 888 ps,
+* ``gate-proofs``.
+
+The target fails if any of these parts failed. ``make checks`` runs
+``checks-once`` and ``checks-rate`` at one rate.
+
+A check of ``checks-rate`` runs at ``LINE_PERIOD``, which the functional
+constraints read, and writes its reports to the folder of that rate.
+``LINE_PERIOD`` is 888 where it is not given, as in the top ``Makefile``,
+so a check started on its own runs at 888 ps unless ``LINE_PERIOD=941`` is
+set. ``CHECK_SIGNOFF`` names the sign-off folder that the trunk report
+reads its parasitics from, and defaults to that of the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Targets
+     - Period
+     - Reports
+   * - ``checks-once``
+     - ``check-xcheck``, ``check-slvt``, ``check-scan``,
+       ``check-timeout``, ``check-ltap-pair``, ``check-apply``,
+       ``check-empty-slots``, ``check-scan-clock``
+     - none
+     - ``build/checks/``
+   * - ``checks-rate``, 941 ps
+     - ``check-idle-power``, ``check-clock``, ``check-trunk``
+     - 941 ps, parasitics of ``build/signoff/``
+     - ``build/checks/``
+   * - ``checks-rate``, 888 ps
+     - the same
+     - 888 ps, parasitics of ``build/signoff_1125/``
+     - ``build/checks_1125/``
+   * - ``check-handoff``
+     - the read-back of the hand-off views, after ``check-abstract``
+     - 941 ps, then 888 ps
+     - ``build/checks/handoff/``, ``build/checks_1125/handoff/``
+
+Within a rate's folder the idle power check writes to ``idle_power/``,
+the clock check to ``clock_insertion.txt`` (``clock_insertion_cts.txt``
+for the tree's DEF) and the trunk report to ``trunk_report.txt``, with
+each session's record in ``trunk/``. ``check-abstract``, ``check-cases``
+and ``test-check-handoff`` keep their work in ``build/checks/`` at either
+rate (``abstract/``, ``cases/``, ``handoff_cases/``).
+``check-handoff`` and ``test-check-handoff`` are not part of
+``make signoff``.
+
+CI runs the early sign-off of both configurations on the placed design
+(``make early``), into ``build/signoff-early/`` and
+``build/signoff_1125-early/``, and fails if either fails. Its own checks
+are those that need no routed design: ``check-xcheck``, ``check-slvt``,
+``check-scan``, ``check-cases``, ``check-timeout``, ``check-ltap-pair`` and
+``check-scan-clock``, on the placed netlist. None of them takes the rate.
 
 Changed units
 -------------
@@ -432,12 +497,18 @@ each window, and ``scripts/idle_power.tcl`` reads each one into OpenROAD and
 reports power. Standard-cell power is the sequential, combinational and clock
 groups, without the macros.
 
+``--period-ps`` runs the workload with RCLK and TCLK at the rate's period
+(941 or 888), and the power sessions read the constraints at the same
+``LINE_PERIOD``. Without it the bench takes the first clock's period of
+``design.json`` (0.941 ns). The report names the period that the workload
+ran at, and the limit of 15% is the same at both rates.
+
 We use the SS corner (0.63 V, 100 C). Leakage is a larger part of the power
 there and switching power is lower, so the idle share is higher than at TT.
 On a synthesized netlist of the RTL at ``TAPS`` = 3, without parasitics or
 clock tree, it came to 6.2% at SS and 5.0% at TT. On the routed design of
 run 030, with its parasitics and clock tree, it is 6.29% at SS (7.78% in
-run 026).
+run 026). These figures are at 941 ps.
 The check also fails when the workload does not pass on the netlist, or when
 fewer than 95% of the pins get activity from the VCD. With ``--spef`` the
 clocks are propagated. Without it the figure has neither wire load nor clock
@@ -463,11 +534,11 @@ Clock insertion and skew
 ------------------------
 
 ``scripts/clock_insertion.tcl`` runs in OpenROAD on a DEF, with the SS
-libraries of every Vt flavour, ``constraints/func.sdc`` and propagated
-clocks. Each register and macro clock pin belongs to the first clock gate
-found by walking back through buffers and inverters, or else to the ungated
-trunk. The table gives the earliest and latest rising arrival for each clock
-and region.
+libraries of every Vt flavour, ``constraints/func.sdc`` at the rate's
+``LINE_PERIOD`` and propagated clocks. Each register and macro clock pin
+belongs to the first clock gate found by walking back through buffers and
+inverters, or else to the ungated trunk. The table gives the earliest and
+latest rising arrival for each clock and region.
 
 Insertion is the latest arrival of the clock with the derates of the SDC, so
 it includes the 5% OCV of the corner. Skew is the latest minus the earliest
@@ -475,17 +546,21 @@ nominal arrival over every register of the clock, gated or not, with the
 derates removed, because the timing sign-off already applies OCV to every
 path between two branches. Without ``CHECK_SPEF`` the
 parasitics are estimated from placement, which suits the database after the
-clock tree.
+clock tree. The period enters neither figure, and both rates read the same
+DEF and parasitics (``CHECK_SPEF``), so the two tables should agree. The
+check runs at each rate because the functional constraints stop without
+``LINE_PERIOD``.
 
 Clock trunks
 ------------
 
 ``scripts/trunk_report.tcl`` runs in the router once at SS and once at FF,
 each session with that corner's Liberty and sign-off parasitics alone
-(``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``). Each writes a record of the gates,
-the local gates, the trunk nets, the taps, the arrivals by region and the
-timing of every enable at its gate's clock pin, with the median x of the
-cells behind each gate, and ends it with an ``end`` line.
+(``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``, from the rate's sign-off folder).
+Each writes a record of the gates, the local gates, the trunk nets, the
+taps, the arrivals by region and the timing of every enable at its gate's
+clock pin, with the median x of the cells behind each gate, and ends it
+with an ``end`` line.
 ``scripts/trunk_report.py`` joins the two records with the routed lengths
 and rules of the trunk nets from the DEF, the floorplan's ``plan.json``
 (``CHECK_PLAN``) and the planned and placed gate lists (``CHECK_GATES_PLANNED``,
@@ -494,8 +569,11 @@ first site of the plan is reported beside it. Insertion and skew are taken
 as in the clock check. A
 record without its end line or one of its sections, a line it cannot read,
 a die that differs from the plan's, or a placed gate list that disagrees
-with the DEF fails the check. The sign-off parasitics exist only after a
-sign-off run into ``build/signoff``, so ``make checks`` fails without one.
+with the DEF fails the check. The sign-off parasitics exist only after
+the sign-off run of the rate (``build/signoff`` at 941 ps,
+``build/signoff_1125`` at 888 ps), so the check fails without it. The
+enables are timed at the rate's period, so the two reports differ in their
+setup slack.
 
 Synthesis also puts local clock gates in front of groups of registers that
 have a load enable. The six gates of the plan are known by their wrapper
@@ -531,36 +609,81 @@ Hand-off views
 would, from ``CHECK_HANDOFF`` (``build/handoff``) against the routed DEF in
 ``CHECK_HANDOFF_DEF``, so it can also run on a release build. Each timing
 view (``func`` at SS, TT and FF, ``shift`` at SS and FF) gets a router
-session of its own, which reads the abstract LEF and that view at a top
-that instantiates ``fte`` once. Every pin must have the name, direction,
-layer, die edge and shapes of the DEF, the macro must have the size of the
-outline, every LEF pin must have a Liberty pin and the reverse, and the
-Liberty library must be named for its mode and corner. The functional views
-must hold no path from ``mrst_n`` to ``pkt_in_ready``, and after the chip's
+session of its own, which reads the abstract LEF and that view at a top that
+instantiates ``fte`` once. Every pin must have the name, direction, layer,
+die edge and shapes of the DEF, the macro must have the size of the outline,
+every LEF pin must have a Liberty pin and the reverse, and the Liberty
+library must be named for its mode and corner. The functional views must
+hold no path from ``mrst_n`` to ``pkt_in_ready``, and after the chip's
 ``instance.sdc`` is read at the top no such path may be timed.
 
-A second session per view reads the routed DEF, the hand-off parasitics
-and the same mode's constraints without the driving cell, as the views were
-written. It gives the worst setup and hold slack of 21 ports in ``func``
-and 10 in ``shift`` beside those through the view at the top, with nothing
-set on the instance. Every compared port must agree within 1 ps, and so
-must the earliest and latest clock arrival at the block's registers
+A second session per view reads the routed DEF, the hand-off parasitics and
+the hand-off's constraints of the same mode without the driving cell, as the
+views were written. It gives the worst setup and hold slack of 21 ports in
+``func`` and 10 in ``shift`` beside those through the view at the top, with
+nothing set on the instance. Every compared port must agree within 1 ps, and
+so must the earliest and latest clock arrival at the block's registers
 against the view's clock tree arcs. In ``func`` the resets and scan ports
-keep a bound of one cycle that ignores clock latency, so their figures are
+keep a bound of one period that ignores clock latency, so their figures are
 listed and not compared. The session also counts the output paths that pass
 through a register file, which must be none, because the views take one
 derate for every output arc. Every driver that the parasitics leave out must
 be unconnected or drive no load. The GDS is read with KLayout's Python
 module: its one top cell must be ``fte`` and its bounding box the outline.
 
-``make test-check-handoff`` runs the check on five bad copies of the views,
-made in ``build/checks/handoff_cases/``: a LEF without ``scan_en`` and with
-``pcs_tx_data[5]`` on the south edge, a folder without the typical view,
-parasitics cut off after 50,000 nets, the fast view in place of the slow
-one, and the model writer's own views without the block's derate
-(``build/handoff_model``) in place of the slow functional and the fast shift
-view. Each must fail with its fault named. The cases need the routed views,
-so they are not part of ``make check-cases``.
+One set of views serves both lane rates, so the check runs twice, at 941 ps
+into ``build/checks/handoff/`` and at 888 ps into
+``build/checks_1125/handoff/``, and fails if either run fails. In each run
+the top's constraints set RCLK and TCLK to the run's period, and the block's
+session reads the functional constraints of that rate (``func_941.sdc`` or
+``func_888.sdc``), which must be among the views. The block's session runs
+with ``LINE_PERIOD`` unset, so the handed constraints must carry their
+period themselves. Each run writes its lines to ``handoff_check.txt`` and
+ends with ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL`` and its count of
+faults, followed by the period (for example ``at 941 ps``).
+
+``make test-check-handoff`` runs the check on seven bad copies of the views,
+made in ``build/checks/handoff_cases/``. Each must fail with its fault
+named. The first five run at ``LINE_PERIOD`` (888 ps where it is not
+given) and the last two at 888 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Copy of the views
+     - Fault named
+   * - bad LEF
+     - a LEF without ``scan_en`` and with ``pcs_tx_data[5]`` on the south
+       edge
+     - the missing pin, the pin on the wrong side and the Liberty pin
+       without a LEF pin
+   * - no typical view
+     - a folder without ``fte_TT.lib``
+     - the missing view
+   * - short parasitics
+     - parasitics cut off after 50,000 nets
+     - drivers with loads but no parasitics
+   * - swapped corner
+     - the fast view in place of the slow one
+     - ``serdes_rx_data[0]`` against the block
+   * - underated
+     - the model writer's own views without the block's derate
+       (``build/handoff_model``) in place of the slow functional and the
+       fast shift view
+     - ``serdes_tx_data[0]``, the arc from ``mrst_n`` to ``pkt_in_ready``,
+       ``scan_out[0]`` and the ``sclk`` insertion
+   * - wrong period
+     - ``func_941.sdc`` handed off as ``func_888.sdc``
+     - ``serdes_rx_data[0]`` at the top against the block timed at 941 ps
+   * - unset period
+     - ``constraints/func.sdc``, which needs ``LINE_PERIOD``, handed off as
+       ``func_888.sdc``
+     - the constraints' own error in the block session's log
+       (``LINE_PERIOD must be 941 or 888``)
+
+The cases need the routed views, so they are not part of
+``make check-cases``.
 
 Floorplan and scan
 ------------------
