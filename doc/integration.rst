@@ -8,6 +8,13 @@ its short edges abut the adjacent lanes. The outline is frozen at RTL freeze
 and given in *Ubrique-FTE floorplan*. Every figure below is of the layout
 of run 030, and those read from the hand-off views were read in run 040.
 
+One layout serves lanes of two grades, with RCLK and TCLK at 941 ps
+(1.0625 GHz, 106.25 Gb/s) or at 888 ps (1.125 GHz, 112.5 Gb/s), as
+*Ubrique-FTE specification*, Lane rates, gives them. The figures in these
+notes are at 941 ps. No layout has yet passed sign-off at 888 ps, and
+release 1.5's layout misses setup there (run 067), so the releases up to
+1.5 are for the 1.0625 GHz grade only.
+
 Release 1.3 hands off a new layout of the same function, with local clock
 gates added for power (run 052). The outline, the pins and their order, the
 macro places and the M8 and M9 grid are those of releases 1.0 to 1.2, and
@@ -112,11 +119,11 @@ Clocks
      - Relation
    * - ``rclk``
      - PHY CDR, recovered
-     - 1.0625 GHz
+     - 1.0625 GHz (941 ps) or 1.125 GHz (888 ps), by grade
      - main clock of the receive path, correlator and controller
    * - ``tclk``
      - PHY transmit PLL
-     - 1.0625 GHz
+     - the grade of ``rclk``
      - asynchronous to ``rclk`` (+-100 ppm)
    * - ``mclk``
      - port management
@@ -127,8 +134,11 @@ Clocks
      - 200 MHz
      - scan shift only
 
-No phase relation is assumed between any two clocks. Every crossing is a
-handshake inside the block, so the chip needs no constraint between them.
+RCLK and TCLK of one lane run at the same grade. MCLK and SCLK, the
+insertion and skew limits and the port budgets in picoseconds are the same
+at both grades. No phase relation is assumed between any two clocks. Every
+crossing is a handshake inside the block, so the chip needs no constraint
+between them.
 The insertion delay of RCLK is budgeted at 350 ps at most at SS. The Liberty
 views carry that of the routed block as early and late clock tree paths,
 with the block's derate, given below for a rising edge at zero slew. They
@@ -254,9 +264,11 @@ the block's constraints assume.
 The register file ``fakeregfile_32x46`` has a typical timing view only,
 derated by 10% at every corner. None of the port paths traced in run 035
 passes through it. The minimum periods that the views give (926 ps for RCLK
-at SS) come from the block's internal paths, those into and out of the 16
-macros among them, so at SS and FF they are estimates. The chip must not
-run a clock faster than the clock table gives on their strength.
+at SS in run 040, above the 888 ps of the faster grade) come from the
+block's internal paths, those into and out of the 16 macros among them, so
+at SS and FF they are estimates. The chip must not run a clock faster than
+its grade in the clock table, and the views that it reads must give a
+minimum period no longer than that grade's period.
 
 What the chip supplies
 ----------------------
@@ -455,7 +467,8 @@ Hand-off views
 repository. ``make check-handoff`` reads them back: each view's LEF and
 Liberty in a session of its own at a top that instantiates ``fte`` once,
 the GDS in KLayout, and the routed block's own port timing in the same
-mode beside them.
+mode beside them. It does so once at 941 ps and once at 888 ps, each time
+with that rate's functional constraints from the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +491,26 @@ mode beside them.
      - parasitics of the routed layout; the kit has one set of extraction
        rules, which serves every corner
    * - SDC
-     - the block's constraints for ``func`` and for ``shift``, and
-       ``instance.sdc``, the exceptions that the chip sets on each instance
+     - the block's functional constraints once for each grade
+       (``func_941.sdc``, ``func_888.sdc``), ``shift.sdc``, ``common.sdc``,
+       which both modes read, and ``instance.sdc``, the exceptions that the
+       chip sets on each instance
+
+Every view but the functional constraints serves both grades. A chip
+whose lane runs at 1.0625 GHz reads ``func_941.sdc``, and one at 1.125 GHz
+reads ``func_888.sdc``. Each is written by ``make handoff`` from the
+block's ``constraints/func.sdc`` with the period written in, so the chip
+needs no ``LINE_PERIOD``, and the build stops if the period line is not
+found. ``shift.sdc`` and ``instance.sdc`` hold no period.
+
+The timing views are written once, at the period that the build sets
+(888 ps where none is given). A timing model holds the delays and checks
+of the block's arcs, which the clock period does not change. Functional
+views written from release 1.5's layout at 941 ps and at 888 ps differed
+only in the last digit of their minimum period arcs, but that comparison
+is not kept as a run. The Liberty files, LEF, netlist, parasitics and GDS
+are therefore the same for both grades, and only the constraints that the
+chip times them with differ.
 
 Note the following about the views:
 
