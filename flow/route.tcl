@@ -20,9 +20,13 @@ report_worst_slack -min >> $out/groute_summary.txt
 # REPAIR ON GLOBAL ROUTES
 # Placement estimates read the long reset and broadcast nets far too short,
 # so setup and hold are repaired again on the routes before they are fixed.
+# The global routes read 8 to 49 ps below the detailed routes at 888 ps
+# (runs 069 and 071), and buffers added for that gap cost cell area, so
+# setup repair stops 20 ps short and the ECO stage's threshold swaps take
+# the rest on the routed database (run 072).
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin -20
 report_cells $out/cells_repair.txt
 unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin 10 {*}$::hold_repair_flags
