@@ -651,6 +651,17 @@ router's marker count.
        FAIL on it alone with the release bars; 587 free M8 tracks in
        bands; drop 1.09% and 1.02%; gate proofs 26 of 26, mutant proofs
        13 of 17; CI passed in 564 s
+   * - 067
+     - 3
+     - no layout; run 066's layout timed at 888 ps
+     - -23.9 (888 ps)
+     - 
+     - +1.7
+     -
+     - 0
+     - 14,238.4 (cells)
+     - 126 RCLK endpoints miss at 888 ps: 64 Vt, 48 logic depth, 12
+       clock arrival, 2 other; the grade's plan starts from it
    * - 068
      - 3
      - no layout; run 066's layout timed again in shift at FF
@@ -663,3 +674,49 @@ router's marker count.
      - hold at ``scan_in[0]``: chain 0 starts at a late register 167 um
        from its pin, with no port buffer; a buffer at the pin is
        estimated at +15.1 ps
+   * - 069
+     - 3
+     - ECO stage, two layouts at 888 ps; one signed off for timing
+     - +20.4 (888 ps)
+     - 0
+     - +6.4
+     -
+     - 0
+     - 14,354.0 and 14,296.4 (cells)
+     - synthesis stays at 941 ps: at 888 ps it builds 103 um2 more logic
+       for the same slack
+   * - 070
+     - 3
+     - tree or global routes, five settings, all stopped
+     -
+     -
+     -
+     -
+     -
+     - 14,241.4 to 14,334.5 (cells, after the tree)
+     - threshold swaps first, failing paths only, a negative aim, power
+       recovery and synthesis for area: none saves area
+   * - 071
+     - 3
+     - ECO stage or global routes, six settings
+     - +16.0 (router, 888 ps)
+     - 0
+     - +6.9 (router)
+     -
+     - 0
+     - 14,226.7 to 14,327.4 (cells)
+     - no sizing to a larger outline and a placement slew margin of
+       20 ps: 14,226.7 um2
+   * - 072
+     - 3
+     - ECO stage, two layouts; sign-off slack, size and power at both
+       rates
+     - +15.5 (888 ps), +68.5 (941 ps)
+     - 0
+     - +7.3
+     -
+     - 0
+     - 14,259.7 (cells)
+     - pin buffers on 19 inputs; repair on the global routes stops at
+       -20 ps; 140.82 mW at 888 ps and 135.74 mW at 941 ps; the layout
+       of release 1.6
