@@ -408,7 +408,9 @@ $(CHECK_TARGETS):
 # rate, the project's own checks of the routed design and the proofs of the
 # gated units. The two rates' sign-off runs go side by side, each with
 # SIGNOFF_CORES, since most of a run's time is in single-threaded timing
-# sessions of about 2.4 GB each. The rate's checks read that rate's
+# sessions of about 2.4 GB each. Their RTL checks take 6 to 7 GB each at
+# the start: beside CI and the mutant proofs on 47 GB, the kernel stopped
+# one run for memory (run 073). The rate's checks read that rate's
 # sign-off folder, so they wait for both runs. Each part runs whatever the
 # one before it gave, and the target fails if any did.
 signoff: gds

@@ -867,3 +867,98 @@ physical means fits the path, a proof against release 1.5 register for
 register, and, where it moves registers, a design review before it is
 built, the gate proofs again, the echo loop at two RCLK cycles and sample
 to decision within five.
+
+Closure at 888 ps
+~~~~~~~~~~~~~~~~~
+
+The layout was built against 888 ps from placement on, and every class of
+run 067 was closed in the stages that already repair timing. No RTL change
+was needed, and no useful skew was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (run 067)
+     - What closed it
+     - Runs
+   * - Vt, 64 endpoints
+     - The repair after the tree meets 888 ps mostly by threshold swaps,
+       since it may not size a cell to a larger outline (70,090 swaps,
+       433 cells sized up), and the ECO stage swaps 795 more cells on the
+       routed database
+     - 071, 072
+   * - Logic depth, 48 endpoints
+     - Sizing within the outline and buffers in the same repairs. The ECO
+       stage's last endpoint under its aim had no cell left to swap
+     - 071, 072
+   * - Clock arrival, 12 endpoints
+     - Nothing of its own: the new tree and the repairs met these
+       endpoints in every trial layout
+     - 069, 071
+   * - Wire
+     - None in run 067
+     -
+
+What cost the most was cell area, not slack. Synthesis at 888 ps, repair
+moves chosen by threshold, a negative aim, power recovery and synthesis
+for area all failed to bring the layout under 14,280 um2 (runs 069 and
+070). Three changes did: sizing to no larger outline, a placement slew
+margin of 20 ps in place of 50 ps, whose buffers the timing repair after
+the tree would have sized anyway (run 071), and setup repair on the
+global routes stopped at -20 ps, since the global routes read 8 to 49 ps
+below the detailed routes (run 072). Between trials with nearly the same
+settings the routed area moved by up to 60 um2, so the margin under the
+goal, not the exact figure, is what a setting was judged by.
+
+Results of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+One layout, judged by both configurations in run 073:
+
+.. list-table:: Sign-off of release 1.6 (run 073) beside release 1.5 (run 066)
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 at 941 ps
+     - 1.6 at 941 ps
+     - 1.6 at 888 ps
+   * - Setup, hold (ps)
+     - +29.1, +1.7
+     - +68.5, +7.3
+     - +15.5, +7.3
+   * - Power at the workload (mW)
+     - 135.10
+     - 135.74
+     - 140.82
+   * - Of it, clock tree and leakage (mW)
+     - 6.72, 2.25
+     - 7.16, 2.28
+     - 7.47, 2.28
+   * - Cell area (um2)
+     - 14,238.4
+     - 14,259.7
+     - 14,259.7
+   * - SLVT share
+     - 15.87%
+     - 19.91%
+     - 19.91%
+   * - Drop, VDD and VSS
+     - 1.09%, 1.02%
+     - 1.09%, 1.02%
+     - 1.13%, 1.06%
+   * - Idle ratio
+     - 6.05%
+     - 6.39%
+     - 6.10%
+
+The threshold swaps cost little leakage at the typical corner that power is
+judged at (0.03 mW). The power rises at 941 ps by 0.64 mW, 0.44 mW of it in
+the clock tree, whose RCLK insertion grew from 327.4 to 344.1 ps and skew
+from 57.3 to 74.9 ps on the new placement. At 888 ps the power stays 4.2 mW
+under the grade's goal, and the goal's derivation (141.9 mW before its
+allowance) was 1.1 mW above the result.
+
+The worst hold is +7.3 ps, on shift paths between registers at FF. The 16
+scan inputs, with their buffers at the pins, hold +15.7 ps and more in
+shift at FF, and ``scan_in[0]`` +42.2 ps, against +1.7 ps in release 1.5
+(run 068).

@@ -610,3 +610,22 @@ supply pins:
   before.
 - The gates opened by a source's load are now proved from reset by the
   property checker (*Ubrique-FTE checks*, Gate proofs).
+
+Release 1.6 is a drop-in for release 1.5 and adds the 1.125 GHz grade:
+
+- The outline, the signal and supply pins, the macro places and the supply
+  grid are those of 1.5. The signal PIN sections of the abstract LEF equal
+  those of 1.2 to 1.5 and the supply PIN sections those of 1.5 (run 073).
+  The function at the ports is that of 1.5.
+- The layout is built against 888 ps and signs off at both grades. The
+  chip reads ``func_941.sdc`` for a lane at 1.0625 GHz and ``func_888.sdc``
+  for one at 1.125 GHz, with the same timing views.
+- The layout is new, so the timing views, the netlist, the parasitics and
+  the GDS are new. The power at the workload is 135.74 mW at 1.0625 GHz
+  (135.10 in 1.5) and 140.82 mW at 1.125 GHz, and the standard-cell area
+  14,259.7 um2.
+- Hold slack inside the block is +7.3 ps at sign-off, and the scan inputs
+  hold at least +15.7 ps in shift at FF, since each now has a buffer at its
+  pin. RCLK's insertion is 344.1 ps and its skew 74.9 ps at SS, against
+  327.4 and 57.3 ps in 1.5, which the chip's clock balance at the facing
+  PCS and SerDes registers should take up (Port timing).
