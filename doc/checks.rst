@@ -1052,3 +1052,7 @@ its fifth on ``active-4``:
 
    active-2-induction-open: engine_0: 6 : 0 1 1 71 748 1643 1801 ~428   0  1459   347.14 sec  T/O =  1  PRV =  0
    active-4-induction-open: engine_0: 5 : 0 1 1 77 817 3178 ~355        0  1008   355.46 sec  T/O =  1  PRV =  0
+
+On release 1.6, whose RTL and proof cases are those of 1.5, the target
+ends 13 of 17 again, in 4,128 s beside the release run (run 073), with the
+same four cases undecided.

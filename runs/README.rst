@@ -720,3 +720,16 @@ router's marker count.
      - pin buffers on 19 inputs; repair on the global routes stops at
        -20 ps; 140.82 mW at 888 ps and 135.74 mW at 941 ps; the layout
        of release 1.6
+   * - 073
+     - 3
+     - fresh clone, sign-off of both configurations, hand-off and release
+       runs; mutant proofs and CI beside it
+     - +15.5 (888 ps), +68.5 (941 ps)
+     - 0
+     - +7.3
+     -
+     - 0
+     - 14,259.7 (cells)
+     - release 1.6 on commit d4eb4ae: ``fte_1125`` SIGNOFF PASS with the
+       release bars; ``fte`` OPEN on the power goal (135.74 mW), FAIL on
+       it alone with the bars; pins equal to 1.5; CI passed in 970 s
