@@ -1056,3 +1056,32 @@ its fifth on ``active-4``:
 On release 1.6, whose RTL and proof cases are those of 1.5, the target
 ends 13 of 17 again, in 4,128 s beside the release run (run 073), with the
 same four cases undecided.
+
+Open items
+----------
+
+These stand open on release 1.6 (run 073) and concern the project's own
+checks and proofs rather than the chip:
+
+- ``make mutant-proofs`` ends 13 of 17 (4,128 s at 3 threads, beside the
+  release run): ``active-2`` and ``active-4`` and their induction cases get
+  no answer from the equivalence checker or from the property checker on
+  the gated canceler (runs 057 and 061).
+- The gate proofs take the strobes and pending flags from proof tops that
+  build them as ``fte`` does, and the script compares those sections with
+  ``fte`` as text; ``fte`` as a whole is not proved. ``make gate-proofs``
+  took about 615 s in run 073, beside the 941 ps sign-off, against its
+  budget of about 600 s.
+- ``make signoff`` runs both configurations at once, and each one's RTL
+  check takes 6 to 7 GB at the start. With CI and the mutant proofs beside
+  it on 47 GB, the 941 ps run was stopped for memory in run 073 and was
+  run again alone.
+- The placed WNS at SS with ideal clocks is -366.3 ps at 888 ps (-167.6
+  ps in release 1.5 at 941 ps), far from the placement stage's aim of 5%
+  of the period. Placement repairs no timing and keeps 20 ps of slew in
+  hand, and the repairs after the tree meet the clock.
+- The flow's own drop estimate at placement has no limit.
+- The sign-off's rtl check rests some compare points on random cycles; the
+  flow's equivalence check proves the placed netlist in full.
+- The trunk report covers rising edges in ``func`` at SS and FF only.
+- The cell count lies far above the plan's 50,000 (run 000).
