@@ -25,7 +25,7 @@ Numbers and notation
      - Value
      - Meaning
    * - ``TAPS``
-     - 4 (3 to 5)
+     - 3 (3 to 5)
      - floating taps per direction, package parameter
    * - W
      - 50
@@ -94,10 +94,11 @@ delay is 100 UI: symbol 49 of word w - 2 is the newest decision that word w
 can use. ``pcs_rx_data`` carries the decisions of word w after edge
 t_w + 4 (``RX_LATENCY``), within the PCS's budget of five cycles.
 ``pcs_rx_valid`` is 1 for words w >= 13 and 0 for refill words, while the lane
-is disabled and while ``rrst_n`` acts. Once the lane is disabled, the receive
-clock gates close within eight RCLK cycles, and from then on ``pcs_rx_data``
-holds the word it last carried, because no register of the receive path is
-clocked.
+is disabled and while ``rrst_n`` acts. It is 0 from the first RCLK edge at
+which the lane is disabled, so words still in the pipeline are dropped. Once
+the lane is disabled, the receive clock gates close within eight RCLK cycles,
+and from then on ``pcs_rx_data`` holds the word it last carried, because no
+register of the receive path is clocked.
 
 Local tap tracking
 ~~~~~~~~~~~~~~~~~~
@@ -113,6 +114,8 @@ and ``cfull`` is saturated to 12 bits after each step. The step of word w
 is in force from word w + 5 (``LMS_LAG``): c_k(m) includes the steps of words
 up to m - 5. A step is only taken for words for which the tap had the same
 delay; a tap newly placed or moved starts from its stated coefficient.
+The steps of words taken before a disable are still applied, and ``LSLOT``
+then shows the coefficient after them.
 
 Correlator
 ~~~~~~~~~~
@@ -123,7 +126,8 @@ macro word hold ``acc_dec``, bits [45:23] hold ``acc_err``, both 23-bit two's
 complement.
 
 The correlator accumulates words w >= 13, at phase k = (w - 13) mod 32. Word w
-is in sweep (w - 13) div 32 and epoch E = (w - 13) div (32 S). At phase k,
+is in sweep (w - 13) div 32 and epoch E = (w - 13) div (32 S). A new s takes
+effect at the next epoch boundary. At phase k,
 each bank b adds to bin n = 16k + b
 
 .. code-block:: text
@@ -153,10 +157,13 @@ The controller keeps ``TAPS`` local slots (en, d, cfull) and ``TAPS`` partner
 slots (en, d, t, with t a 6-bit two's complement coefficient in the partner's
 transmit units). With ``CTRL.search`` = 0 the local slots follow the manual
 registers ``LTAP`` and the partner slots are empty. A changed ``LTAP`` entry is
-loaded, with its coefficient, on a word boundary a few cycles after it arrives
-in the RCLK domain, and pending LMS steps of that slot are dropped. Manual taps
-are meant to be set before the lane is enabled. When ``search`` rises, all
-slots start empty.
+loaded, with its coefficient, on a word boundary at most 24 RCLK cycles after
+it arrives in the RCLK domain, and pending LMS steps of that slot are dropped.
+With ``search`` at 0, each enable loads every ``LTAP`` entry again,
+coefficient included. While the lane is disabled, ``LSLOT`` keeps the slots
+in force at the disable, so a changed ``LTAP`` entry reads back only after the
+next enable. Manual taps are meant to be set before the lane is enabled. When
+``search`` rises, all slots start empty.
 
 Ranking pass
 ~~~~~~~~~~~~
@@ -168,7 +175,9 @@ macros then hold power-up contents or a partial epoch. A bin read by packet is
 answered from the same pass (see the interface specification).
 
 Everything below is computed from epoch E's bins, ``M = M(E)`` and the slots as
-they were during the pass. Products are exact integers.
+they were during the pass. Products are exact integers. A write of
+``thr_mult``, ``margin``, ``pshift`` or ``search`` while a pass is computed
+may take effect in that pass, in whole or in part, or from the next.
 
 .. code-block:: text
 
@@ -385,7 +394,8 @@ by a synchronized copy of the other domain's, so no stale toggle survives.
 When a far end leaves reset, the MCLK source sends its whole image again, so
 the state in force matches what reads back. The MCLK side sends a tap request
 to the partner whenever a partner slot differs from the copy it last sent, so
-a request lost to a reset is sent again.
+a request lost to a reset is sent again. Because ``mrst_n`` clears that copy,
+every enabled partner slot is then sent again.
 
 Every reset must be held low for at least 16 ns with all clocks running. That
 covers two edges of the slowest clock that a reset must reach (MCLK at 3.2 ns)
@@ -398,8 +408,8 @@ Once ``rrst_n`` has been held for its minimum length, ``pcs_rx_data`` in every
 later cycle depends only on ``serdes_rx_data`` since the assertion and on the
 MCLK registers, never on the state before the reset. With the lane down, the
 loop gate passes one edge after the release and then closes again, so
-``pcs_rx_data`` holds a word sliced during the reset, with ``pcs_rx_valid``
-at 0.
+``pcs_rx_data`` holds a word sliced with A = 0 during the reset, with
+``pcs_rx_valid`` at 0.
 
 Modes
 -----
