@@ -158,15 +158,14 @@ packet. Every packet starts with a header word; payload words follow.
      - bin response
      - out
      - 3
-     - acc_dec and acc_err sign-extended to 31 bits, then [15:0] the epoch
-       number; address = 0 (done), 1 (lane disabled) or 2 (no reply in time);
-       with code 1 or 2 the three payload words are 0
+     - acc_dec and acc_err sign-extended to 31 bits, then [15:0] E, the epoch
+       whose final bins these are; address = 0 (done), 1 (lane disabled) or
+       2 (no reply in time); with code 1 or 2 the three payload words are 0
    * - 9
      - status
      - out
      - 1
-     - [15:0] dropped packets, [16] receive valid, [17] receive enabled,
-       [18] transmit enabled; tag 0
+     - [18:0] as register ``STATUS``; tag 0
 
 .. list-table:: Tap word (payload)
    :header-rows: 1
@@ -184,7 +183,8 @@ Parsing
 ~~~~~~~
 
 After ``mrst_n`` the parser hunts: it drops every word until a header (bit 31
-set and start code 7'h5A). A packet takes effect only if ``last`` comes with
+set and start code 7'h5A). A word that is not a header where a header is due
+is dropped and not counted. A packet takes effect only if ``last`` comes with
 the payload word that the header's length counts (with the header itself for
 length 0). A packet is dropped, counted in ``STATUS.dropped``, and the parser
 hunts again when:
@@ -221,8 +221,12 @@ Registers
 
 Registers are 31 bits wide and live in the MCLK domain. Reads of unused
 addresses return 0, and writes to them or to read-only registers are ignored
-(the packet still counts as taken). A register write reaches the RCLK or TCLK
-domain a few cycles of each clock later, through the crossing of its image.
+(the packet still counts as taken). Bits outside the listed fields read 0 and
+are not stored, and fields are stored as written (s and the delays are clamped
+only where used). A register write reaches the RCLK or TCLK domain through the
+crossing of its image, at most 12 MCLK cycles plus 24 cycles of the far clock
+after the write's last word is taken, while the far clock runs and the far
+end is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +251,19 @@ domain a few cycles of each clock later, through the crossing of its image.
    * - 0x10
      - ``STATUS``
      - ro
-     - [15:0] dropped, [16] receive valid, [17] receive enabled in RCLK,
-       [18] transmit enabled in TCLK
+     - [15:0] dropped packets, which stops at 65535, [16] receive valid
+       (``pcs_rx_valid``), [17] receive enabled in RCLK, [18] transmit
+       enabled in TCLK
    * - 0x11
      - ``EPOCHS``
      - ro
-     - [15:0] epochs ranked since the lane was enabled
+     - [15:0] epochs ranked since the lane was enabled, 0 while the lane is
+       disabled and until the first ranked pass after an enable
    * - 0x12
      - ``MEAN``
      - ro
-     - [15:0] M of the last ranked epoch
+     - [15:0] M of the last ranked epoch, 0 while the lane is disabled and
+       until the first ranked pass after an enable
    * - 0x20 + k
      - ``LTAP[k]``
      - rw
@@ -275,10 +282,12 @@ domain a few cycles of each clock later, through the crossing of its image.
      - ro
      - partner slot k, tap word format
 
-k runs from 0 to ``TAPS`` - 1. A delay written outside 100 to 611 is clamped
-into that range when it is used. Read-only registers show the last status image
-from RCLK, so they lag the RCLK state by a few MCLK cycles, and hold their
-last value while RCLK is in reset or stopped.
+k runs from 0 to ``TAPS`` - 1. A delay outside 100 to 611 acts as the nearer
+end of that range. Read-only registers show the last status image from RCLK,
+except ``STATUS[15:0]``, counted in MCLK, and ``STATUS[18]``, synchronized
+from TCLK. The fields from the status image lag the RCLK state by at most
+20 MCLK cycles while RCLK runs, and hold their last value while RCLK is in
+reset or stopped. ``mrst_n`` clears them to 0 until the next image arrives.
 
 A local slot whose enable is 0 is empty, and ``LSLOT`` reads it as 0 in
 every field (*Ubrique-FTE specification*, Placement controller). That holds
