@@ -107,3 +107,18 @@ top = "fte_clocks_tb"
 files = ["tb/fte_tb_pkg.sv", "tb/fte_tb.sv", "tb/fte_clocks_tb.sv"]
 plusargs = ["+test=r1 +sclk=running", "+test=ltap_pair", "+test=empty_slots", "+test=apply",
             "+test=timeout +held=slow"]
+
+# The port bench drives fte without the testbench, from generators of its
+# own, so that every simulator sends the same samples for a seed.
+#
+# - drop_count: a STATUS read taken in the cycle after a header that lost its
+#   payload, for a write, a tap request and a bin read, counts that drop.
+# - level_write: MEAN of an epoch in which LEVEL was written equals M(E) with
+#   one A for each word, in eight epochs.
+# - slot_kept: a slot placed on an echo of -1 LSB stays placed for 14 passes,
+#   for four seeds whose coefficient reads near 0 at the start of some pass.
+#   It takes about 20 s, so it comes last.
+[[extra_bench]]
+top = "fte_ports_tb"
+files = ["tb/fte_ports_tb.sv"]
+plusargs = ["+test=drop_count", "+test=level_write", "+test=slot_kept"]
