@@ -85,9 +85,38 @@ reason = "held images, taken only after the synchronized toggle request shows th
 
 [[crossing]]
 scheme = "other"
-from = ["rrst_n", "mrst_n", "trst_n"]
+from = ["rrst_n"]
+to = ["u_rx_canceler.*", "u_rx_history.*", "u_rx_seq.*", "u_place_ctrl.*", "g_rx_tap*", "lane_drain",
+      "level_pending", "loop_gate_enable", "corr_west_gate_enable", "corr_east_gate_enable", "control_gate_enable",
+      "u_config_handshake.acknowledge", "u_config_handshake.dst_load", "u_config_handshake.dst_data",
+      "u_status_handshake.request"]
 modes = ["func"]
-reason = "every other register has a synchronous reset from the last stage of its domain's synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes on their own clock two edges after the port rises; where that reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+reason = "RCLK registers with a synchronous reset from the last stage of the RCLK reset synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes two RCLK edges after the port rises; where the reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tx_fir.*", "u_tx_front.*", "g_tx_tap*", "tx_drain", "transmit_pending", "tx_west_gate_enable",
+      "tx_east_gate_enable", "u_transmit_handshake.acknowledge", "u_transmit_handshake.dst_load",
+      "u_transmit_handshake.dst_data"]
+modes = ["func"]
+reason = "TCLK registers with a synchronous reset from the last stage of the TCLK reset synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes two TCLK edges after the port rises; where the reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+
+[[crossing]]
+scheme = "other"
+from = ["mrst_n"]
+to = ["u_cfg_regs.*", "u_pkt_port.*", "u_config_handshake.request", "u_config_handshake.pending",
+      "u_transmit_handshake.request", "u_transmit_handshake.pending", "u_status_handshake.acknowledge",
+      "u_status_handshake.dst_load", "u_status_handshake.dst_data"]
+modes = ["func"]
+reason = "MCLK registers with a synchronous reset from the last stage of the MCLK reset synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes two MCLK edges after the port rises; where the reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+
+[[crossing]]
+scheme = "other"
+from = ["rrst_n"]
+to = ["g_bank*.u_corr_bank.u_bins.u_macro.ren_in", "g_bank*.u_corr_bank.u_bins.u_macro.wen_in"]
+modes = ["func"]
+reason = "the RCLK reset shuts the read and write enables of the correlator's register files; a word that the assertion corrupts is written again in the clearing sweep of the first epoch after the release, before any read of it is ranked or answered"
 
 # EXTRA BENCH
 # Tests of the testbench beyond its twelve runs, through a top that leaves
