@@ -195,11 +195,11 @@ on ``scan_en``.
    * - ``u_config_handshake.u_held_gate``, ``u_transmit_handshake.u_held_gate``,
        ``u_status_handshake.u_held_gate``
      - the image at the source end, ``held``
-     - the image's take, outside the source reset
+     - the image's take, outside the source reset as registered at that end
      - MCLK, MCLK, RCLK (tap)
    * - ``u_*_handshake.u_data_gate``
      - the image at the destination, ``dst_data``
-     - its reset or its take
+     - its own reset, registered at that end, or its take
      - RCLK (tap), TCLK (tap), MCLK
    * - ``g_rx_tap[k].u_rx_tap_select.u_code_gate``
      - the word, wrap, coarse and fine codes of tap k

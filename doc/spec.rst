@@ -362,6 +362,9 @@ Each reset is asynchronous, active low, and released through a two-flop
 synchronizer in its own domain. Registers other than the synchronizers have
 synchronous resets. Each handshake end is reset by its own domain's reset and
 by a synchronized copy of the other domain's, so no stale toggle survives.
+Each end takes both through one flop of its own clock, so a reset's
+asynchronous assertion never reaches a take or an image gate between edges;
+an image is cleared one edge later than the other registers of its domain.
 
 .. list-table::
    :header-rows: 1

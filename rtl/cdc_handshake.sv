@@ -5,13 +5,13 @@ module cdc_handshake #(
 ) (
   // SOURCE
   input  logic             src_clk,
-  input  logic             src_rst,       // own or far reset, synchronous to src_clk
+  input  logic             src_rst,       // own or far reset, released on src_clk
   input  logic             src_send,      // the image changed
   input  logic [WIDTH-1:0] src_data,
 
   // DESTINATION
   input  logic             dst_clk,
-  input  logic             dst_rst,       // own or far reset, synchronous to dst_clk
+  input  logic             dst_rst,       // own or far reset, released on dst_clk
   input  logic             dst_data_rst,  // own reset only
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_load,      // dst_data took a new image
@@ -29,6 +29,23 @@ module cdc_handshake #(
   logic             destination_take;
   logic             held_clk;
   logic             data_clk;
+  logic             src_reset;
+  logic             dst_reset;
+  logic             dst_data_reset;
+
+  // RESETS
+  // Each end takes its resets through a flop of its own clock. A reset's
+  // assertion is asynchronous, and in a take qualifier or a gate enable it
+  // could reach an image gate's latch between edges, so that some bits of
+  // the image took the new word and others kept the old.
+  always_ff @(posedge src_clk) begin
+    src_reset <= src_rst;
+  end
+
+  always_ff @(posedge dst_clk) begin
+    dst_reset      <= dst_rst;
+    dst_data_reset <= dst_data_rst;
+  end
 
   // SOURCE END
   // A reset of either end leaves pending set, so the whole image is sent
@@ -42,7 +59,7 @@ module cdc_handshake #(
   assign source_take = pending && (request == acknowledge_sync);
 
   always_ff @(posedge src_clk) begin
-    if (src_rst) begin
+    if (src_reset) begin
       request <= 1'b0;
       pending <= 1'b1;
     end else if (source_take) begin
@@ -56,7 +73,7 @@ module cdc_handshake #(
   // Both images are clocked only in the cycles that load them.
   clock_gate u_held_gate (
     .clk       (src_clk),
-    .enable    (source_take && !src_rst),
+    .enable    (source_take && !src_reset),
     .scan_en,
     .clk_gated (held_clk)
   );
@@ -72,10 +89,10 @@ module cdc_handshake #(
     .q   (request_sync)
   );
 
-  assign destination_take = (request_sync != acknowledge) && !dst_rst;
+  assign destination_take = (request_sync != acknowledge) && !dst_reset;
 
   always_ff @(posedge dst_clk) begin
-    if (dst_rst) begin
+    if (dst_reset) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;
@@ -84,17 +101,17 @@ module cdc_handshake #(
 
   clock_gate u_data_gate (
     .clk       (dst_clk),
-    .enable    (dst_data_rst || destination_take),
+    .enable    (dst_data_reset || destination_take),
     .scan_en,
     .clk_gated (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    dst_data <= dst_data_rst ? RESET_VALUE : held;
+    dst_data <= dst_data_reset ? RESET_VALUE : held;
   end
 
   always_ff @(posedge dst_clk) begin
-    if (dst_rst) begin
+    if (dst_reset) begin
       dst_load <= 1'b0;
     end else begin
       dst_load <= destination_take;
