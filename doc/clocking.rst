@@ -205,9 +205,10 @@ on ``scan_en``.
      - the word, wrap, coarse and fine codes of tap k
      - reset or ``slot_apply``
      - RCLK, loop gate
-   * - ``u_rx_canceler.u_rank_gate``
-     - ``rank_cfull``, the coefficients as ranked
-     - reset or the snapshot
+   * - ``u_rx_canceler.g_sum[k].u_sum_gate``
+     - ``sum``, the coefficient sum of slot k, 22 bits
+     - reset, a ``slot_apply`` that changes slot k, or a word that feeds
+       its bin
      - RCLK, loop gate
    * - ``u_place_ctrl.u_window_gate``
      - the magnitudes beside each slot (``own_mag``, ``own_neg``,
@@ -216,7 +217,7 @@ on ``scan_en``.
      - RCLK, controller gate
    * - ``u_place_ctrl.u_estimate_gate``
      - the estimates, figures and weakest slots of a pass
-     - the start, the cycles and the last sum of a ranking, and any
+     - ``sum_capture``, the cycles and the last sum of a ranking, and any
        operation in flight
      - RCLK, controller gate
    * - ``u_rx_canceler.g_group[g].u_product_gate``, g = 0 to 4

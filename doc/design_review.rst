@@ -41,8 +41,9 @@ Review of the architecture plan
        drops to noise and leaves the top set, while noise bins are placed in
        its stead.
      - serious
-     - Slots are ranked by the echo estimate U_k, which adds the
-       coefficient in bin units to the residual. Placement needs Uc > TH,
+     - Slots are ranked by the echo estimate U_k, which adds to the
+       residual, in bin units, the coefficients that the slot applied in
+       the words of its bin during the epoch. Placement needs Uc > TH,
        and a slot is replaced only by a larger estimate (Ranking pass).
      - ``r2``
    * - R3

@@ -175,16 +175,27 @@ they were during the pass. Products are exact integers.
    N      = NOISE[s], the noise level round(sqrt(250 * 2^s)) of one bin
    TH     = thr_mult * N * M                      (placement threshold)
    MG     = margin * N * M                        (neighbour replacement margin)
-   local slot k:    V_k = cfull_k * 15916 * 2^s  +  C_dec[d_k] * M
+   local slot k:    V_k = 16 * 15916 * Q_k  +  C_dec[d_k] * M
    partner slot k:  V_k = -t_k * A * 7958 * 2^s  +  C_dec[d_k] * M
    U_k = abs(V_k)                                 (echo estimate, scaled by M)
 
+Q_k is the cancellation that local slot k gave during epoch E. It is the sum of
+c_k(w) over the words w of epoch E that were added to bin d_k (one word in each
+sweep, at the bin's phase), counting only the words from the one at which the
+slot was last loaded (placed, moved, or set by ``LTAP`` or a ``search`` edge).
+A slot placed in sweep 3 of epoch E thus counts S - 3 words, and Q_k fits in 22
+bits.
+
 NOISE[s] for s = 2 to 14 is 32, 45, 63, 89, 126, 179, 253, 358, 506, 716,
 1012, 1431, 2024. The constants 15916 and 7958 convert a coefficient to bin
-units for an epoch of S sweeps: an echo of r LSB gives an expected bin value of
+units. An echo of r LSB that nothing cancels gives an expected bin value of
 50 S x 5 x r x 2/(pi m) = 159.15 S r / m for a mean error magnitude m (the
-error is taken as Gaussian), so r in 1/16 LSB units scaled by M = 1600 S m
-gives 15916 x 2^s, and a partner coefficient t moves our sample by t A / 32.
+error is taken as Gaussian). M is 1600 m, so C_dec x M is about 254,650 S r,
+or 16 x 15916 for each LSB and sweep. A local tap leaves r - c_k in each word
+that it covers, and the term 16 x 15916 x Q_k adds back what the tap took out,
+so V_k estimates the whole echo however well the tap cancels it. With c_k held
+for a whole epoch, 16 Q_k equals cfull_k x 2^s. A partner coefficient t moves
+our sample by t A / 32, which gives 7958 x t A x 2^s.
 
 Steps, in this order:
 
@@ -214,17 +225,16 @@ Steps, in this order:
    and saturates to [-32, 31].
 
 The slots during the pass are those in force for word 13 + 32 S (E + 1), the
-first word of the pass, with the local coefficients of that word. The new slots
-are in force for the canceler from word 13 + 32 S (E + 1) + 96, the first word
-of sweep 3 of epoch E + 1 (S >= 4, so sweep 3 exists). A local slot that keeps
-its delay keeps the coefficient that LMS has reached; a placed or moved slot
-starts at 0. A freed or empty slot reads as enable 0, delay 0 and
-coefficient 0. ``EPOCHS`` counts every pass with ``rank_ok``, with or without
-``search``, and ``EPOCHS``, ``MEAN`` and the partner slots change at the same
-word as the local slots. A bin read is answered from the next pass with
-``rank_ok``. The
-partner slots are published to the packet port at the same time. Acquiring
-2 TAPS echoes therefore takes 2 TAPS epochs.
+first word of the pass. The new slots are in force for the canceler from word
+13 + 32 S (E + 1) + 96, the first word of sweep 3 of epoch E + 1 (S >= 4, so
+sweep 3 exists). A local slot that keeps its delay keeps the coefficient that
+LMS has reached; a placed or moved slot starts at 0. A freed or empty slot
+reads as enable 0, delay 0 and coefficient 0. ``EPOCHS`` counts every pass with
+``rank_ok``, with or without ``search``, and ``EPOCHS``, ``MEAN`` and the
+partner slots change at the same word as the local slots. A bin read is
+answered from the next pass with ``rank_ok``. The partner slots are published
+to the packet port at the same time. Acquiring 2 TAPS echoes therefore takes 2
+TAPS epochs.
 
 Transmit path
 -------------
@@ -436,7 +446,8 @@ the units can be built and tested apart.
        choice inside each symbol slice, then one rotation by d mod 50
    * - ``rx_canceler``
      - rclk (loop gate)
-     - products, sum, slicer, error, per-tap LMS, tap registers, abs(e) sum
+     - products, sum, slicer, error, per-tap LMS, tap registers and their
+       coefficient sums, abs(e) sum
    * - ``rx_seq``
      - rclk (ungated)
      - word count, refill, correlator phase, sweep and epoch counters, the
@@ -467,7 +478,8 @@ the units can be built and tested apart.
 Controller interface
 ~~~~~~~~~~~~~~~~~~~~
 
-``rx_seq`` and the correlator deliver one ranking pass per epoch:
+``rx_seq``, the canceler and the correlator deliver one ranking pass per
+epoch:
 
 .. list-table::
    :header-rows: 1
@@ -494,10 +506,15 @@ Controller interface
    * - ``rank_bins``
      - 16 x 46
      - macro word k of banks 0 to 15, bank b at [46b+45:46b]
-   * - ``rank_cfull``
-     - TAPS x 12
-     - local coefficients in force for the first word of the pass, valid
-       with ``rank_start``
+   * - ``sum_capture``
+     - 1
+     - from ``rx_seq``, while the first word of an epoch is in the
+       canceler's select stage, five cycles before ``rank_start``
+   * - ``coefficient_sum``
+     - TAPS x 22
+     - from ``rx_canceler``, Q_k of each local slot; the controller takes it
+       at the edge that ends ``sum_capture``, before any word of the new
+       epoch is added
    * - ``slot_apply``
      - 1
      - from ``rx_seq``, at least 56 cycles after the last ``rank_valid``;
@@ -587,3 +604,15 @@ what its sources would load, every gate opens when a source has changed,
 and the RTL with the gates held open loads the same into every register
 (*Ubrique-FTE checks*, Gate proofs). No function changes at the ports, and the outline
 is kept.
+
+A seventh change mends the estimate of a local slot for a fault found on
+release 1.6 at ``TAPS`` = 3 and 5. The estimate took ``cfull`` at the first
+word of the pass, which near a step of c can read almost 0 while the slot
+cancelled 1 LSB through the whole epoch, so a slot that cancelled an echo of
+about 1 LSB exactly could be freed. Each slot of the canceler now sums the c
+that it applied in the words of its bin, behind a clock gate of its own (Q_k
+in Ranking pass), and the controller takes the sums at the start of each
+pass. Synthesis gives 83,251 cells (14,599 registers, 13,631 um2) against
+82,243 (14,562 registers, 13,565 um2) without it. With the units kept apart,
+``rx_canceler`` grows by 605 cells (54 um2) and ``place_ctrl`` by 45 (6 um2).
+The outline above is kept.

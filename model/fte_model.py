@@ -148,12 +148,15 @@ def epoch_fields(word):
 
 
 # PLACEMENT CONTROLLER
-def rank_pass(bins, mean, s, level, local, partner,
+def rank_pass(bins, mean, s, level, local, partner, sums,
               thr_mult=8, margin=2, pshift=3):
     """One ranking pass over the final bins of an epoch.
 
-    Returns (local, partner, actions), where actions maps (side, k) to
-    'free', 'move', 'place', 'replace' or 'track' for every slot that changed.
+    sums holds the coefficient sum of each local slot over the epoch: its
+    c = cfull >> 4 in every word that fed its own bin, since the slot was
+    last loaded. Returns (local, partner, actions), where actions maps
+    (side, k) to 'free', 'move', 'place', 'replace' or 'track' for every
+    slot that changed.
     """
     scale = 1 << s
     noise = NOISE[s]
@@ -173,7 +176,7 @@ def rank_pass(bins, mean, s, level, local, partner,
         if not en:
             continue
         if key[0] == 'local':
-            v = coef * LOCAL_SCALE * scale + acc_dec[d - DELAY_MIN] * mean
+            v = sums[key[1]] * LOCAL_SCALE * 16 + acc_dec[d - DELAY_MIN] * mean
         else:
             v = -coef * level * PARTNER_SCALE * scale + acc_dec[d - DELAY_MIN] * mean
         estimate[key] = abs(v)
@@ -277,6 +280,7 @@ class RxLane:
         self.local_slots = [(0, 0, 0)] * taps
         self.partner_slots = [(0, 0, 0)] * taps
         self.pending = [deque() for _ in range(taps)]
+        self.sums = [0] * taps
         self.scheduled = None
         self.events = []
         self.ranks = []
@@ -335,6 +339,7 @@ class RxLane:
         if side == 'local':
             self.local_slots[k] = slot
             self.pending[k].clear()
+            self.sums[k] = 0
         else:
             self.partner_slots[k] = slot
         self.events.append((self.w, side, k, reason, slot))
@@ -406,6 +411,7 @@ class RxLane:
 
         # CORRELATOR
         if not refill:
+            self._sum_coefficients(w)
             self._correlate(w, start, sg_word, e_word)
 
         self._trim()
@@ -414,6 +420,16 @@ class RxLane:
 
     def run(self, words):
         return [self.word(samples) for samples in words]
+
+    def _sum_coefficients(self, w):
+        """Add c of word w to the sum of each enabled local slot whose bin the
+        word feeds. A sum starts again at its word in the clearing sweep."""
+        offset = w - REFILL
+        phase = offset % PHASES
+        clearing = offset % self.epoch_words < PHASES
+        for k, (en, d, cfull) in enumerate(self.local_slots):
+            if en and (d - DELAY_MIN) // BANKS == phase:
+                self.sums[k] = (0 if clearing else self.sums[k]) + (cfull >> 4)
 
     def _correlate(self, w, start, sg_word, e_word):
         offset = w - REFILL
@@ -447,7 +463,7 @@ class RxLane:
         actions = {}
         if self.search:
             local, partner, actions = rank_pass(
-                self.final[epoch], mean, self.s, self.level, local, partner,
+                self.final[epoch], mean, self.s, self.level, local, partner, list(self.sums),
                 self.thr_mult, self.margin, self.pshift)
         self.scheduled = (self.apply_word(epoch), epoch, mean, local, partner, actions)
         self.ranks.append((self.w, epoch, mean, self.apply_word(epoch), actions))

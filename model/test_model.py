@@ -151,6 +151,32 @@ def test_lms_steps_and_lag():
             assert cfull[k][w] == value, (k, w)
 
 
+def test_coefficient_sums():
+    # Slot 0 is tracked across epochs; slot 1 is rewritten in the middle of
+    # an epoch and sums only from its new entry on.
+    s = 2
+    lane = RxLane(s=s, track=True, ltaps=[(1, 230, -9), (1, 611, 40)])
+    rng = random.Random(13)
+    rewrite = REFILL + lane.epoch_words + 50
+    applied = {0: [], 1: []}
+    checked = 0
+    for w in range(REFILL + 4 * lane.epoch_words):
+        if w == rewrite:
+            lane.set_manual([(1, 230, -9), (1, 140, -70)])
+        lane.word([rng.randint(-120, 120) for _ in range(SYMBOLS)])
+        for k in (0, 1):
+            applied[k].append(lane.local_slots[k])
+        if w >= REFILL and (w + 1 - REFILL) % lane.epoch_words == 0:
+            first = w + 1 - lane.epoch_words
+            for k in (0, 1):
+                start = max(first, rewrite) if k == 1 and w >= rewrite else first
+                expected = sum(cfull >> 4 for v, (_, d, cfull) in enumerate(applied[k])
+                               if v >= start and (v - REFILL) % 32 == (d - DELAY_MIN) // 16)
+                assert lane.sums[k] == expected, (w, k, lane.sums[k], expected)
+                checked += 1
+    assert checked == 8 and len({cfull for _, _, cfull in applied[0]}) > 1
+
+
 # CORRELATOR
 def test_correlator_bins_match_direct_sum():
     s = 2
@@ -213,24 +239,30 @@ def bins_with(values, errors=None):
 
 
 EMPTY = [(0, 0, 0)] * 4
+NO_SUMS = [0] * 4
+
+
+def held_sums(local, s):
+    """Coefficient sums of local slots that held their coefficient for a whole epoch."""
+    return [(cfull >> 4) << s if en else 0 for en, _, cfull in local]
 
 
 def test_rank_place_side_and_threshold():
     s, mean = 2, 1000
     threshold = 8 * NOISE[s]
     bins = bins_with({250: threshold + 1, 470: -(threshold + 40)}, errors={470: 1})
-    local, partner, actions = rank_pass(bins, mean, s, 32, EMPTY, EMPTY)
+    local, partner, actions = rank_pass(bins, mean, s, 32, EMPTY, EMPTY, NO_SUMS)
     assert actions == {('local', 0): 'place'}
     assert local[0] == (1, 470, 0)
 
     bins = bins_with({470: threshold}, errors={470: 0})
-    assert rank_pass(bins, mean, s, 32, EMPTY, EMPTY)[2] == {}
+    assert rank_pass(bins, mean, s, 32, EMPTY, EMPTY, NO_SUMS)[2] == {}
 
     # 800 >> 3 against 5 * abs(C_err): a tie goes local.
     bins = bins_with({300: 800}, errors={300: -20})
-    assert rank_pass(bins, mean, s, 32, EMPTY, EMPTY)[2] == {('local', 0): 'place'}
+    assert rank_pass(bins, mean, s, 32, EMPTY, EMPTY, NO_SUMS)[2] == {('local', 0): 'place'}
     bins = bins_with({300: 800}, errors={300: -21})
-    _, partner, actions = rank_pass(bins, mean, s, 32, EMPTY, EMPTY)
+    _, partner, actions = rank_pass(bins, mean, s, 32, EMPTY, EMPTY, NO_SUMS)
     assert actions == {('partner', 0): 'place'} and partner[0] == (1, 300, 0)
 
 
@@ -239,7 +271,7 @@ def test_rank_free_move_track():
     local = [(1, 300, 16 * 6), (1, 400, 16 * 6), (0, 0, 0), (0, 0, 0)]
     partner = [(1, 500, -31), (1, 550, 31), (1, 200, 0), (0, 0, 0)]
     bins = bins_with({301: 500, 500: 100, 550: -100, 200: 10, 399: 9000})
-    new_local, new_partner, actions = rank_pass(bins, mean, s, 32, local, partner)
+    new_local, new_partner, actions = rank_pass(bins, mean, s, 32, local, partner, held_sums(local, s))
     assert actions[('local', 1)] == 'move' and new_local[1] == (1, 399, 0)
     assert ('local', 0) not in actions
     assert actions[('partner', 0)] == 'track' and new_partner[0] == (1, 500, -32)
@@ -249,17 +281,36 @@ def test_rank_free_move_track():
     # Two slots share one free neighbour, and the first in slot order takes it.
     local = [(1, 300, 16), (1, 302, 16), (0, 0, 0), (0, 0, 0)]
     bins = bins_with({300: -25, 302: -25, 301: 9000})
-    new_local, _, actions = rank_pass(bins, mean, s, 32, local, EMPTY)
+    new_local, _, actions = rank_pass(bins, mean, s, 32, local, EMPTY, held_sums(local, s))
     assert new_local[0] == (1, 301, 0) and actions == {('local', 0): 'move'}
 
     # Margin edge: U = 1 * 32 * 7958 * 4 * 1 and MG = 2 * 32 * 1000.
     partner = [(1, 300, -1), (0, 0, 0), (0, 0, 0), (0, 0, 0)]
     for value, moved in ((1082, False), (1083, True)):
         bins = bins_with({300: 0, 299: value, 301: -value})
-        _, new_partner, actions = rank_pass(bins, mean, s, 32, EMPTY, partner)
+        _, new_partner, actions = rank_pass(bins, mean, s, 32, EMPTY, partner, NO_SUMS)
         assert (actions.get(('partner', 0)) == 'move') == moved
         if moved:
             assert new_partner[0] == (1, 299, 0)
+
+
+def test_rank_counts_coefficient_sum():
+    # A slot that cancels a 1 LSB echo leaves its bin near 0. Its coefficient
+    # sum of -64 over the 64 sweeps keeps it, wherever cfull stood at the
+    # start of the pass (here C_dec = 48 at M = 1004, TH = 2,024,064).
+    s, mean = 6, 1004
+    local = [(1, 171, 0), (0, 0, 0), (0, 0, 0), (0, 0, 0)]
+    bins = bins_with({171: 48})
+    kept = rank_pass(bins, mean, s, 40, local, EMPTY, [-64, 0, 0, 0], thr_mult=16)
+    assert kept[2] == {}
+    freed = rank_pass(bins, mean, s, 40, local, EMPTY, NO_SUMS, thr_mult=16)
+    assert freed[2] == {('local', 0): 'free'}
+
+    # At M = 15916 a sum of 3 and C_dec = 16 x 123 give U = TH exactly.
+    mean = 15916
+    for value, action in ((16 * 123 - 2, {('local', 0): 'free'}), (16 * 123, {})):
+        bins = bins_with({171: value})
+        assert rank_pass(bins, mean, s, 40, local, EMPTY, [3, 0, 0, 0], thr_mult=16)[2] == action
 
 
 def test_rank_replace_weakest():
@@ -267,16 +318,16 @@ def test_rank_replace_weakest():
     local = [(1, 200 + 10 * k, 16 * (8 - k)) for k in range(4)]
     partner = [(1, 400 + 10 * k, -20) for k in range(4)]
     bins = bins_with({600: 6000}, errors={600: 0})
-    new_local, _, actions = rank_pass(bins, mean, s, 32, local, partner)
+    new_local, _, actions = rank_pass(bins, mean, s, 32, local, partner, held_sums(local, s))
     assert actions[('local', 3)] == 'replace' and new_local[3] == (1, 600, 0)
 
     bins = bins_with({600: 300}, errors={600: 0})
-    assert 'replace' not in rank_pass(bins, mean, s, 32, local, partner)[2].values()
+    assert 'replace' not in rank_pass(bins, mean, s, 32, local, partner, held_sums(local, s))[2].values()
 
     # The partner side is full, so the lowest free local slot is taken.
     local = [(1, 200, 64), (0, 0, 0), (0, 0, 0), (0, 0, 0)]
     bins = bins_with({600: 300}, errors={600: 100})
-    new_local, _, actions = rank_pass(bins, mean, s, 32, local, partner)
+    new_local, _, actions = rank_pass(bins, mean, s, 32, local, partner, held_sums(local, s))
     assert actions == {('local', 1): 'place'} and new_local[1] == (1, 600, 0)
 
 
@@ -316,6 +367,25 @@ def test_neighbour_move():
     assert after[0][3] == 'free' and after[-1][3] in ('place', 'move') and after[-1][4][1] == 301
     assert after[-1][0] <= lane.apply_word(8)
     assert enabled_delays(lane) == [301]
+
+
+def test_cancelled_echo_keeps_its_slot():
+    # An echo of -1 LSB is cancelled exactly by c = -1, and LMS then moves
+    # cfull between -16 and 0 on noise alone. The slot's estimate must hold
+    # the echo whatever cfull reads at the start of a pass.
+    level, d, passes = 40, 171, 3
+    lane = RxLane(taps=3, level=level, s=6, thr_mult=16, margin=2, pshift=3, search=True, track=True)
+    rng = random.Random(1)
+    sent = []
+    for w in range(REFILL + lane.epoch_words * passes + 100):
+        levels = [rng.choice(LEVELS) for _ in range(SYMBOLS)]
+        sent.extend(levels)
+        base = SYMBOLS * w
+        lane.word([round(level * levels[j] - (sent[base + j - d] if base + j >= d else 0) + rng.gauss(0, 0.7))
+                   for j in range(SYMBOLS)])
+    changes = [(event[3], event[4]) for event in lane.events if event[3] != 'search']
+    assert changes == [('place', (1, d, 0))], changes
+    assert lane.epochs_ranked == passes and lane.local_slots[0][:2] == (1, d)
 
 
 # TRANSMIT PATH

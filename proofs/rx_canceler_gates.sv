@@ -20,7 +20,7 @@ module rx_canceler_gates
   // CANCELER
   input  logic                                track,
   input  logic                                refill,
-  input  logic                                cfull_snapshot,
+  input  logic                                epoch_next,
   input  logic                                slot_apply,
   input  logic [TAPS-1:0]                     lslot_en,
   input  logic [TAPS-1:0][DELAY_BITS-1:0]     lslot_d,
@@ -35,7 +35,7 @@ module rx_canceler_gates
   output logic [TAPS-1:0]                     tap_en,
   output logic [TAPS-1:0][DELAY_BITS-1:0]     tap_d,
   output logic [TAPS-1:0][CFULL_BITS-1:0]     tap_cfull,
-  output logic [TAPS-1:0][CFULL_BITS-1:0]     rank_cfull
+  output logic [TAPS-1:0][COEF_SUM_BITS-1:0]  coefficient_sum
 );
 
   localparam int RESET_EDGES = 4;
@@ -84,9 +84,9 @@ module rx_canceler_gates
   rx_canceler_level u_unit (
     .mclk, .config_source_rst, .config_send, .level_source,
     .rclk_root, .rclk_rst, .mclk_rst_in_rclk, .lane_gates_on,
-    .track, .refill, .cfull_snapshot, .slot_apply, .lslot_en, .lslot_d, .lslot_cfull, .lslot_load,
+    .track, .refill, .epoch_next, .slot_apply, .lslot_en, .lslot_d, .lslot_cfull, .lslot_load,
     .sample, .selected, .select_delay, .decision, .error_sign, .abs_sum,
-    .tap_en, .tap_d, .tap_cfull, .rank_cfull,
+    .tap_en, .tap_d, .tap_cfull, .coefficient_sum,
     .scan_en (1'b0)
   );
 

@@ -17,7 +17,7 @@ module rx_canceler_level
   // CANCELER
   input  logic                                track,
   input  logic                                refill,
-  input  logic                                cfull_snapshot,
+  input  logic                                epoch_next,
   input  logic                                slot_apply,
   input  logic [TAPS-1:0]                     lslot_en,
   input  logic [TAPS-1:0][DELAY_BITS-1:0]     lslot_d,
@@ -32,7 +32,7 @@ module rx_canceler_level
   output logic [TAPS-1:0]                     tap_en,
   output logic [TAPS-1:0][DELAY_BITS-1:0]     tap_d,
   output logic [TAPS-1:0][CFULL_BITS-1:0]     tap_cfull,
-  output logic [TAPS-1:0][CFULL_BITS-1:0]     rank_cfull,
+  output logic [TAPS-1:0][COEF_SUM_BITS-1:0]  coefficient_sum,
 
   input  logic                                scan_en
 );
@@ -89,7 +89,7 @@ module rx_canceler_level
     .level,
     .level_load,
     .refill,
-    .cfull_snapshot,
+    .epoch_next,
     .slot_apply,
     .lslot_en,
     .lslot_d,
@@ -104,7 +104,7 @@ module rx_canceler_level
     .tap_en,
     .tap_d,
     .tap_cfull,
-    .rank_cfull,
+    .coefficient_sum,
     .scan_en
   );
 

@@ -7,7 +7,7 @@ module rx_canceler_seen
   input  logic                                track,
   input  logic [LEVEL_BITS-1:0]               level,
   input  logic                                refill,
-  input  logic                                cfull_snapshot,
+  input  logic                                epoch_next,
   input  logic                                slot_apply,
   input  logic [TAPS-1:0]                     lslot_en,
   input  logic [TAPS-1:0][DELAY_BITS-1:0]     lslot_d,
@@ -22,7 +22,7 @@ module rx_canceler_seen
   output logic [TAPS-1:0]                     tap_en,
   output logic [TAPS-1:0][DELAY_BITS-1:0]     tap_d,
   output logic [TAPS-1:0][CFULL_BITS-1:0]     tap_cfull,
-  output logic [TAPS-1:0][CFULL_BITS-1:0]     rank_cfull,
+  output logic [TAPS-1:0][COEF_SUM_BITS-1:0]  coefficient_sum,
   input  logic                                scan_en
 );
 
@@ -44,12 +44,12 @@ module rx_canceler_seen
   // level_load at 1 lets the levels load at every edge, as they did
   // before they had a gate, so that the cases keep their meaning.
   rx_canceler u_unit (
-    .clk, .rst, .track, .level, .level_load (1'b1), .refill, .cfull_snapshot, .slot_apply,
+    .clk, .rst, .track, .level, .level_load (1'b1), .refill, .epoch_next, .slot_apply,
     .lslot_en, .lslot_d, .lslot_cfull, .lslot_load, .sample, .selected,
     .select_delay, .decision,
     .error_sign (unit_error_sign),
     .abs_sum    (unit_abs_sum),
-    .tap_en, .tap_d, .tap_cfull, .rank_cfull, .scan_en
+    .tap_en, .tap_d, .tap_cfull, .coefficient_sum, .scan_en
   );
 
   // The error sign of the first edge after the release is still formed with

@@ -348,9 +348,10 @@ module fte
   logic [ABS_WORD_BITS-1:0]                   abs_sum;
   logic [DEC_WORDS-1:0][2*SYMBOLS-1:0]        dec_history;
   logic [ERR_WORDS-1:0][SYMBOLS-1:0]          err_history;
-  logic [TAPS-1:0][CFULL_BITS-1:0]            rank_cfull;
+  logic [TAPS-1:0][COEF_SUM_BITS-1:0]         coefficient_sum;
   logic                                       refill;
-  logic                                       cfull_snapshot;
+  logic                                       epoch_next;
+  logic                                       sum_capture;
   logic                                       slot_apply;
   logic                                       pass_apply;
   logic [TAPS-1:0]                            lslot_en;
@@ -385,7 +386,7 @@ module fte
     .level          (config_held.level),
     .level_load,
     .refill,
-    .cfull_snapshot,
+    .epoch_next,
     .slot_apply,
     .lslot_en,
     .lslot_d,
@@ -400,7 +401,7 @@ module fte
     .tap_en         (status_source.lslot_en),
     .tap_d          (status_source.lslot_d),
     .tap_cfull      (status_source.lslot_cfull),
-    .rank_cfull,
+    .coefficient_sum,
     .scan_en
   );
 
@@ -436,7 +437,8 @@ module fte
     .abs_sum,
     .lslot_req,
     .refill,
-    .cfull_snapshot,
+    .epoch_next,
+    .sum_capture,
     .slot_apply,
     .pass_apply,
     .corr_read,
@@ -520,7 +522,8 @@ module fte
     .rank_valid,
     .rank_phase,
     .rank_bins,
-    .rank_cfull,
+    .sum_capture,
+    .coefficient_sum,
     .slot_apply,
     .pass_apply,
     .lslot_en,

@@ -44,5 +44,6 @@ package fte_pkg;
   parameter int SUM_ABS_BITS = 40;
   parameter int EPOCH_SHIFT_MIN = 2;
   parameter int EPOCH_SHIFT_MAX = 14;
+  parameter int COEF_SUM_BITS = COEF_BITS + EPOCH_SHIFT_MAX;  // sum of c over the sweeps of one epoch
 
 endpackage

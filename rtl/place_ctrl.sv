@@ -34,7 +34,8 @@ module place_ctrl
   input  logic                          rank_valid,
   input  logic [PHASE_BITS-1:0]         rank_phase,
   input  logic [BANKS*2*ACC_BITS-1:0]   rank_bins,
-  input  logic [TAPS-1:0][CFULL_BITS-1:0] rank_cfull,
+  input  logic                          sum_capture,
+  input  logic [TAPS-1:0][COEF_SUM_BITS-1:0] coefficient_sum,
   input  logic                          slot_apply,
   input  logic                          pass_apply,
 
@@ -428,7 +429,7 @@ module place_ctrl
         issue_op   = OP_COEF;
         issue_slot = SLOT_BITS'(k);
         for (int j = 0; j < TAPS; j++)
-          if (k == SEQ_BITS'(j)) mul_x = X_BITS'($signed(est[j][CFULL_BITS-1:0]));
+          if (k == SEQ_BITS'(j)) mul_x = X_BITS'($signed(est[j][COEF_SUM_BITS-1:0]));
         mul_y      = Y_BITS'(LOCAL_SCALE);
       end else if (seq == SEQ_BITS'(PRE_TH)) begin
         issue_op = OP_TH;
@@ -505,8 +506,10 @@ module place_ctrl
   end
 
   // ESTIMATES
-  // est[k] holds cfull from rank_cfull (local slots), then the scaled
-  // coefficient, then V_k and last U_k = abs(V_k).
+  // est[k] holds the coefficient sum of a local slot from the capture, then
+  // the scaled coefficient, then V_k and last U_k = abs(V_k). A sum counts
+  // whole LSB where cfull counts sixteenths, so a local product is shifted
+  // by COEF_FRAC and a partner product by s.
   op_t                          result_op;
   logic [SLOT_BITS-1:0]         result_slot;
   logic                         result_side;
@@ -532,7 +535,8 @@ module place_ctrl
   assign result_op   = op_q[MUL_LAT-1];
   assign result_slot = slot_q[MUL_LAT-1];
   assign result_side = side_q[MUL_LAT-1];
-  assign scaled      = EST_BITS'(product) << epoch_s;
+  assign scaled      = result_slot < SLOT_BITS'(TAPS) ? EST_BITS'(product) << COEF_FRAC
+                                                   : EST_BITS'(product) << epoch_s;
   assign estimate    = sum[EST_BITS-1] ? EST_BITS'(-sum) : EST_BITS'(sum);
   assign sum_partner = sum_slot >= SLOT_BITS'(TAPS);
 
@@ -551,20 +555,20 @@ module place_ctrl
   end
 
   // The estimates and the figures of a pass change only while it ranks,
-  // in the cycle after its last sum, and at its start.
+  // in the cycle after its last sum, and at the capture.
   logic estimate_clk;
 
   clock_gate u_estimate_gate (
     .clk       (clk),
-    .enable    (rank_start || ranking || sum_valid || issue_op == OP_OWN || result_op != OP_NONE),
+    .enable    (sum_capture || ranking || sum_valid || issue_op == OP_OWN || result_op != OP_NONE),
     .scan_en,
     .clk_gated (estimate_clk)
   );
 
   always_ff @(posedge estimate_clk) begin
-    if (rank_start)
+    if (sum_capture)
       for (int k = 0; k < TAPS; k++)
-        est[k] <= EST_BITS'($signed(rank_cfull[k]));
+        est[k] <= EST_BITS'($signed(coefficient_sum[k]));
 
     if (issue_op == OP_OWN)
       over_noise[issue_slot] <= mul_x > X_BITS'(noise);

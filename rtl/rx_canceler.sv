@@ -12,7 +12,7 @@ module rx_canceler
 
   // SEQUENCER
   input  logic                                refill,         // word in the select stage is masked
-  input  logic                                cfull_snapshot,
+  input  logic                                epoch_next,     // the next word in the select stage starts an epoch
   input  logic                                slot_apply,
 
   // CONTROLLER SLOTS
@@ -33,7 +33,7 @@ module rx_canceler
   output logic [TAPS-1:0]                     tap_en,
   output logic [TAPS-1:0][DELAY_BITS-1:0]     tap_d,
   output logic [TAPS-1:0][CFULL_BITS-1:0]     tap_cfull,
-  output logic [TAPS-1:0][CFULL_BITS-1:0]     rank_cfull,
+  output logic [TAPS-1:0][COEF_SUM_BITS-1:0]  coefficient_sum,
 
   input  logic                                scan_en
 );
@@ -141,17 +141,61 @@ module rx_canceler
     end
   end
 
-  logic rank_clk;
+  // COEFFICIENT SUMS
+  // Each slot adds the c it applies in the words that feed its own bin, one
+  // word in each sweep, from the word at which it was last loaded. It starts
+  // again at its word in the clearing sweep, so the sums of an epoch stand
+  // until the controller takes them at the capture.
+  logic [PHASE_BITS-1:0] select_phase;                       // correlator phase of the word in the select stage
+  logic                  select_clearing;                    // the word is in a clearing sweep
 
-  clock_gate u_rank_gate (
-    .clk       (clk),
-    .enable    (rst || cfull_snapshot),
-    .scan_en,
-    .clk_gated (rank_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (rst || refill) begin
+      select_phase <= '0;
+    end else begin
+      select_phase <= select_phase + 1'b1;
+    end
+  end
 
-  always_ff @(posedge rank_clk) begin
-    rank_cfull <= rst ? '0 : tap_cfull;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_clearing <= 1'b0;
+    end else begin
+      select_clearing <= epoch_next || (select_clearing && select_phase != '1);
+    end
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_sum
+    logic [DELAY_BITS-1:0]           bin;
+    logic                            due;                    // the word feeds the slot's bin
+    logic                            clear;
+    logic signed [COEF_SUM_BITS-1:0] coefficient;
+    logic signed [COEF_SUM_BITS-1:0] sum;
+    logic                            sum_clk;
+
+    assign bin = tap_d[k] - DELAY_BITS'(DELAY_MIN);
+    assign due = !refill && tap_en[k] && bin[$clog2(BANKS) +: PHASE_BITS] == select_phase;
+    assign clear = rst || (slot_apply && changed[k]);
+    assign coefficient = COEF_SUM_BITS'(signed'(tap_cfull[k][CFULL_BITS-1:COEF_FRAC]));
+
+    clock_gate u_sum_gate (
+      .clk       (clk),
+      .enable    (clear || due),
+      .scan_en,
+      .clk_gated (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (clear) begin
+        sum <= '0;
+      end else if (select_clearing) begin
+        sum <= coefficient;
+      end else begin
+        sum <= sum + coefficient;
+      end
+    end
+
+    assign coefficient_sum[k] = sum;
   end
 
   // PRODUCT MAGNITUDES

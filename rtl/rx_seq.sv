@@ -14,7 +14,8 @@ module rx_seq
   input  logic [ABS_WORD_BITS-1:0]           abs_sum,
   input  logic                               lslot_req,
   output logic                               refill,
-  output logic                               cfull_snapshot,
+  output logic                               epoch_next,     // the next word in the select stage starts an epoch
+  output logic                               sum_capture,
   output logic                               slot_apply,
   output logic                               pass_apply,     // apply word of every pass, search or not
 
@@ -51,12 +52,12 @@ module rx_seq
 
   // Strobes loaded one edge ahead of the word they serve, by phase of the
   // correlator word in the current state.
-  localparam int SNAPSHOT_PHASE = PHASES - CORR_DELAY - 1;
+  localparam int CAPTURE_PHASE = PHASES - CORR_DELAY - 1;
   localparam int APPLY_PHASE = PHASES - CORR_DELAY - 2;
   localparam int APPLY_SWEEP = 2;
 
   if (PHASES != BINS || BINS * BANKS != DELAY_MAX - DELAY_MIN + 1
-      || SNAPSHOT_PHASE < 0 || APPLY_PHASE < 0) begin : g_size_check
+      || CAPTURE_PHASE < 1 || APPLY_PHASE < 0) begin : g_size_check
     $error("rx_seq: %0d phases do not cover the bins with this pipeline", PHASES);
   end
 
@@ -209,11 +210,11 @@ module rx_seq
 
   assign rank_phase = corr_write_phase;
 
-  // SNAPSHOT AND APPLY
-  // The snapshot marks the first word of each pass in the select stage. A
-  // pass's slots apply from the first word of sweep 3, and a request of the
-  // controller is answered two edges after it is seen, so that the delays
-  // reach the select codes first.
+  // CAPTURE AND APPLY
+  // The capture marks the first word of each epoch in the select stage, and
+  // epoch_next the word before it. A pass's slots apply from the first word
+  // of sweep 3, and a request of the controller is answered two edges after
+  // it is seen, so that the delays reach the select codes first.
   logic request_seen;
   logic pass_due;
 
@@ -222,14 +223,18 @@ module rx_seq
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfull_snapshot <= 1'b0;
+      epoch_next <= 1'b0;
+      sum_capture <= 1'b0;
       slot_apply <= 1'b0;
       pass_apply <= 1'b0;
       request_seen <= 1'b0;
     end else begin
-      cfull_snapshot <= rx_enable && running
-                        && ((!corr_active && word == WORD_BITS'(REFILL_WORDS - 1))
-                            || (corr_active && last_sweep && corr_phase == PHASE_BITS'(SNAPSHOT_PHASE)));
+      epoch_next <= rx_enable && running
+                    && ((!corr_active && word == WORD_BITS'(REFILL_WORDS - 2))
+                        || (corr_active && last_sweep && corr_phase == PHASE_BITS'(CAPTURE_PHASE - 1)));
+      sum_capture <= rx_enable && running
+                     && ((!corr_active && word == WORD_BITS'(REFILL_WORDS - 1))
+                         || (corr_active && last_sweep && corr_phase == PHASE_BITS'(CAPTURE_PHASE)));
       request_seen <= rx_enable && running && lslot_req && !request_seen && !slot_apply;
       slot_apply <= (rx_enable && running && request_seen) || (search && pass_due);
       pass_apply <= pass_due;
