@@ -175,7 +175,9 @@ macros then hold power-up contents or a partial epoch. A bin read by packet is
 answered from the same pass (see the interface specification).
 
 Everything below is computed from epoch E's bins, ``M = M(E)`` and the slots as
-they were during the pass. Products are exact integers. A write of
+they were during the pass. Products are exact integers. N and the partner
+term take the s in force when the pass starts, which is that of epoch E + 1,
+while M(E) and Q_k follow epoch E's own S. A write of
 ``thr_mult``, ``margin``, ``pshift`` or ``search`` while a pass is computed
 may take effect in that pass, in whole or in part, or from the next.
 
