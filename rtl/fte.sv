@@ -199,7 +199,7 @@ module fte
   logic [7:0]  reg_address;
   logic [30:0] reg_write_data;
   logic [30:0] reg_read_data;
-  logic [15:0] dropped;
+  logic [15:0] read_dropped;
   logic        config_write;
   logic        transmit_write;
   logic        bin_request;
@@ -236,7 +236,7 @@ module fte
     .pslot_en           (status_held.pslot_en),
     .pslot_d            (status_held.pslot_d),
     .pslot_t            (status_held.pslot_t),
-    .dropped
+    .read_dropped
   );
 
   cfg_regs u_cfg_regs (
@@ -246,7 +246,7 @@ module fte
     .address        (reg_address),
     .write_data     (reg_write_data),
     .read_data      (reg_read_data),
-    .dropped,
+    .dropped        (read_dropped),
     .rx_valid       (status_held.rx_valid),
     .rx_enabled     (status_held.rx_enabled),
     .tx_enabled     (tx_enabled_mclk),

@@ -41,7 +41,7 @@ module pkt_port
   input  logic [TAPS-1:0]                      pslot_en,
   input  logic [TAPS-1:0][DELAY_BITS-1:0]      pslot_d,
   input  logic [TAPS-1:0][TX_COEF_BITS-1:0]    pslot_t,
-  output logic [15:0]                          dropped
+  output logic [15:0]                          read_dropped      // dropped as a read in this cycle sees it
 );
 
   // PACKET CODES
@@ -147,6 +147,7 @@ module pkt_port
   end
 
   // DROP COUNT
+  logic [15:0] dropped;
   logic [1:0]  drops;
   logic [16:0] dropped_sum;
 
@@ -162,6 +163,11 @@ module pkt_port
       dropped <= dropped_sum[15:0];
     end
   end
+
+  // A read takes the count one higher while a payload is expected, because
+  // its header drops that packet at the same edge. No other drop can come
+  // with a read, and the adder stays off the path from pkt_in_data.
+  assign read_dropped = (expecting && dropped != '1) ? dropped + 1'b1 : dropped;
 
   // REGISTER ACCESS
   logic tap_slot_ok;
