@@ -180,10 +180,13 @@ $(BUILD)/equiv/proved.txt: $(BUILD)/equiv/inputs.sha256
 # of its registers has changed (_strobes), and with the first claim the
 # RTL with those gates held open loads the same value into every register
 # (_open). The equivalence checker could not decide the first and last of
-# these (run 060). The target took 673 s at THREADS=3 in run 061, against
-# about 600 s, of which the checker's place_ctrl and its bad copy took 402
-# to 497 s over two runs.
-GATE_UNITS := cdc_handshake rx_tap_select rx_canceler place_ctrl rx_history tx_history tx_tap_set
+# these (run 060). The canceler's offsets follow its thresholds one edge
+# later than in release 1.3, and rx_canceler_offsets proves that change at
+# the outputs, since register pairing found no answer for it. The target
+# took 673 s at THREADS=3 in run 061, against about 600 s, of which the
+# checker's place_ctrl and its bad copy took 402 to 497 s over two runs.
+GATE_UNITS := cdc_handshake rx_tap_select rx_canceler rx_canceler_offsets place_ctrl rx_history tx_history \
+  tx_tap_set
 GATE_PROPERTIES := rx_canceler_gates rx_canceler_strobes rx_canceler_open \
   tx_tap_set_gates tx_tap_set_strobes tx_tap_set_open
 GATE_TOPS := proofs/rx_canceler_level.sv proofs/tx_tap_set.sv

@@ -233,18 +233,24 @@ the verdict fails on it.
 Gates opened by a source's load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gates of release 1.4 hold their registers unless a strobe says that a
-source may have changed. There are 20 of them at ``TAPS`` = 3:
+These gates hold their registers unless a strobe says that a source may
+have changed. There are 21 of them at ``TAPS`` = 3:
 ``u_product_gate`` and ``u_level_gate`` in each of the five groups of
-``rx_canceler``, and in each half ``u_tap_gate`` of ``tx_front`` and of
-``tx_fir`` and ``u_code_gate`` of each of the three tap selects. At the
-unit alone a free strobe input makes them differ from release 1.3, so each
-such unit is proved in two parts:
+``rx_canceler`` and its ``u_offset_level_gate``, and in each half
+``u_tap_gate`` of ``tx_front`` and of ``tx_fir`` and ``u_code_gate`` of
+each of the three tap selects. At the unit alone a free strobe input makes
+them differ from release 1.3, so each such unit is proved in two parts:
 
 * With its new gates taken out and their clocks passed straight through,
   against release 1.3, register by register (``rx_canceler`` and
   ``tx_tap_set`` in the table below). This covers every change but the
-  gating.
+  gating. The canceler's offsets are the exception: they follow its
+  thresholds one edge later than in release 1.3, through a copy of the
+  level (``offset_level``), a change of function, and against a golden
+  given the same change the checker found no pairing of the registers. The
+  register-by-register case therefore loads them from the level as release
+  1.3 does, and ``rx_canceler_offsets`` compares the canceler as it is at
+  its outputs from reset with that golden.
 * With its gates as they are, by a property checker (SymbiYosys with the
   PDR engine of ABC), from reset. The equivalence checker pairs registers
   one to one and left this part undecided (run 060): a held register
@@ -280,9 +286,10 @@ included. Three claims are proved for each top:
 * ``_strobes``: each gate is open whenever a source of its registers
   differs from its value at the last edge that the gate passed. The
   sources are ``rst``, ``refill``, ``tap_en`` and the integer part of
-  ``tap_cfull`` for the products, ``rst`` and ``level`` for the levels,
-  ``tap_d`` and ``tap_t`` for ``tx_front``, ``quotient``, ``remainder``
-  and ``remainder_held`` for a select, and ``tap_coef``, ``coef`` and
+  ``tap_cfull`` for the products, ``rst``, ``level`` and ``offset_level``
+  for the levels, ``rst`` and ``level`` for ``offset_level``, ``tap_d``
+  and ``tap_t`` for ``tx_front``, ``quotient``, ``remainder`` and
+  ``remainder_held`` for a select, and ``tap_coef``, ``coef`` and
   ``active[2]`` for the FIR. This closes D15 of *Ubrique-FTE design
   review*, Review of the release 1.4 gates.
 * ``_open``: every register of the top becomes an input for its present
@@ -338,9 +345,14 @@ The locked testbench tests that exercise these gates are:
        each symbol (700 bits)
      - age 0 stored true, so every age has the wrong polarity
    * - ``rx_canceler``
-     - new gates taken out, against release 1.3, ``selected_staged_n``
-       complemented (300 bits)
+     - new gates taken out and the offsets loaded from the level, against
+       release 1.3, ``selected_staged_n`` complemented (300 bits)
      - the reset taken out of the enable of ``u_rank_gate``
+   * - ``rx_canceler_offsets``
+     - new gates taken out, at the outputs, against release 1.3 with its
+       offsets taken from a copy of the level one edge after the
+       thresholds
+     - the offsets taken from the level at the thresholds' edge
    * - ``tx_tap_set``
      - new gates taken out, against release 1.3, with the select of tap 0
      - the FIR's multiples formed from the first coefficient stage
@@ -364,10 +376,12 @@ same module on their own taps of the same held set. The property cases
 take all three.
 
 Each case has its own time limit, after which it ends as a failure: 480 s
-for ``place_ctrl``, 240 s for the other cases of the equivalence checker,
-300 s for the ``_gates`` cases and 120 s for the other property cases.
-The property cases run one at a time beside the equivalence checker, which
-takes 3 threads, so the target takes 4 cores (``GATE_PROPERTY_JOBS``).
+for ``place_ctrl``, 360 s for ``rx_canceler_offsets``, which compares the
+whole canceler with free registers, 240 s for the other cases of the
+equivalence checker, 300 s for the ``_gates`` cases and 120 s for the
+other property cases. The property cases run one at a time beside the
+equivalence checker, which takes 3 threads, so the target takes 4 cores
+(``GATE_PROPERTY_JOBS``).
 
 ``make gate-proofs THREADS=3`` on commit d06c3b4 ended with ``GATE PROOFS
 PASS: 26 of 26 as expected`` after 673 s (run 061), against 1,009 s and 16

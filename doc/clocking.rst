@@ -227,6 +227,10 @@ on ``scan_en``.
      - RCLK, loop gate
    * - ``u_rx_canceler.g_group[g].u_level_gate``
      - the offsets and thresholds of group g, 70 bits each
+     - reset, ``level_load`` or ``offset_load``
+     - RCLK, loop gate
+   * - ``u_rx_canceler.u_offset_level_gate``
+     - ``offset_level``, the copy of A that the offsets take, 8 bits
      - reset or ``level_load``
      - RCLK, loop gate
    * - ``u_tx_front.g_half[h].u_tap_gate``, h = 0 (west) and 1 (east)
@@ -256,15 +260,16 @@ holds it to release 1.3.
 Gates opened by a source's load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gates of release 1.4 (the last five rows) serve registers that have no
+The gates of release 1.4 and the offset level's gate (the last six rows)
+serve registers that have no
 load condition of their own. They load at every edge a function of other
 registers, their sources, which seldom change. Such a register can take a
 new value at an edge only if a source took a new value at the edge before,
 as seen on the register's own clock. Its gate therefore opens on the load
 strobe of its sources, registered once on that clock, and the gated bits
 are never compared. In a pipeline each stage takes the strobe of the stage
-before it one edge later. At ``TAPS`` = 3 we count 1,271 bits behind 20
-such gates (22 gates at ``TAPS`` = 4, since each tap's select has a gate
+before it one edge later. At ``TAPS`` = 3 we count 1,279 bits behind 21
+such gates (23 gates at ``TAPS`` = 4, since each tap's select has a gate
 in each half).
 
 Three cases need more than the strobe:
@@ -308,17 +313,24 @@ them, and ``rst`` and ``refill`` open it directly while the products load
 edges matters, and ``product_load`` samples it at each of them. Steps that
 stay within the fraction bits leave the gate closed.
 
-**Offsets and thresholds.** They follow ``level`` of ``config_held``,
-which the configuration handshake loads on the RCLK tap under its
-``u_data_gate``. Its ``dst_load`` (``config_load`` in ``fte``) is 1 for the
-edge after each take. While the lane is down the loop gate is closed, and
-an image lands, the one that enables the lane among them, with no loop edge
-to see ``config_load``. ``fte`` holds it in ``level_pending``, a flag on
-the tap as above, cleared by an edge with ``loop_gate_enable`` at 1, and
-``level_load`` is ``config_load`` or ``level_pending``. The first loop
-edge after any take thus sees ``level_load`` at 1. So does the first loop
-edge after each reset, at which the offsets leave 0 for the level, because
-the reset sets ``level_pending`` and the loop gate is forced open in it.
+**Offsets and thresholds.** The thresholds and ``offset_level`` follow
+``level`` of ``config_held``, which the configuration handshake loads on
+the RCLK tap under its ``u_data_gate``. Its ``dst_load`` (``config_load``
+in ``fte``) is 1 for the edge after each take. While the lane is down the
+loop gate is closed, and an image lands, the one that enables the lane
+among them, with no loop edge to see ``config_load``. ``fte`` holds it in
+``level_pending``, a flag on the tap as above, cleared by an edge with
+``loop_gate_enable`` at 1, and ``level_load`` is ``config_load`` or
+``level_pending``. The first loop edge after any take thus sees
+``level_load`` at 1. So does the first loop edge after each reset, at which
+the thresholds leave 0 for the level, because the reset sets
+``level_pending`` and the loop gate is forced open in it. The offsets are
+the next stage: they take A from ``offset_level`` one edge after the
+thresholds take it, because the error stage meets them with the decisions
+that the old thresholds sliced at that edge. ``offset_load`` registers the
+reset or ``level_load`` in each group and opens the group's gate once more
+at the next loop edge. One copy of ``offset_level`` serves all five groups,
+as ``level`` does, so the sums that form the offsets are built once.
 
 **Transmit tap set.** ``transmit_held`` is loaded on the TCLK tap under
 the transmit handshake's ``u_data_gate``, with ``transmit_load`` at 1 for

@@ -5,7 +5,8 @@ prepare UNIT --dir D   writes D/UNIT: the golden's sources, the units of
                        release 1.3 (with the ports that only the new units
                        have added, inputs unread and outputs tied to 0), and
                        the candidate, the units as they are now lowered to
-                       gate cells by Yosys with the clock gate cell kept
+                       gate cells by Yosys with the clock gate cell kept;
+                       either side may take the edits that the case lists
 prepare UNIT --bad     the same with the case's bad edit, which must fail
 verdict UNITS --dir D  reads the status of each run and judges them
 
@@ -57,6 +58,9 @@ def words(name, width, indices, lowest=0):
     return [f"{name}[{(index - lowest) * width + bit}]" for index in indices for bit in range(width)]
 
 
+OFFSETS_NOW = "single_level = signed'(OFFSET_BITS'(offset_level));"
+OFFSETS_BEFORE = "single_level = signed'(OFFSET_BITS'(level));"
+
 UNITS = {
     "cdc_handshake": {
         "files": ["sync_2ff.sv", "cdc_handshake.sv"],
@@ -71,15 +75,42 @@ UNITS = {
         "reset": {"rst": 1},
         "bad": (".enable    (rst || load)", ".enable    (load)"),
     },
-    # The canceler with its new gates held open, against release 1.3.
+    # The canceler with its new gates held open, against release 1.3. Its
+    # offsets load from the level here, as in release 1.3: the checker found
+    # no pairing of the registers against a golden whose offsets follow the
+    # thresholds one edge later, as they do now, and offset_level then has no
+    # reader. rx_canceler_offsets proves the canceler as it is at its outputs.
     "rx_canceler": {
         "files": ["rx_canceler.sv"],
         "clocks": ["clk"],
         "reset": {"rst": 1},
         "added": {"rx_canceler": ["input logic level_load"]},
-        "open_gates": ["u_product_gate", "u_level_gate"],
+        "open_gates": ["u_product_gate", "u_level_gate", "u_offset_level_gate"],
+        "candidate_edits": [("rtl/rx_canceler.sv", OFFSETS_NOW, OFFSETS_BEFORE)],
         "complemented": words("selected_staged_n", 300, [0]),
         "bad": (".enable    (rst || cfull_snapshot)", ".enable    (cfull_snapshot)"),
+    },
+    # The same canceler as it is, at its outputs, against release 1.3 with
+    # the offsets taken from a copy of the level one edge after the
+    # thresholds. The bad copy takes them from the level again, at the
+    # thresholds' edge.
+    "rx_canceler_offsets": {
+        "unit": "rx_canceler",
+        "files": ["rx_canceler.sv"],
+        "clocks": ["clk"],
+        "reset": {"rst": 1},
+        "added": {"rx_canceler": ["input logic level_load"]},
+        "golden_edits": {"rx_canceler.sv": [
+            ("  // LEVELS\n",
+             "  logic [LEVEL_BITS-1:0] offset_level;\n\n"
+             "  always_ff @(posedge clk) begin\n"
+             "    offset_level <= rst ? '0 : level;\n"
+             "  end\n\n"
+             "  // LEVELS\n"),
+            (OFFSETS_BEFORE, OFFSETS_NOW)]},
+        "open_gates": ["u_product_gate", "u_level_gate", "u_offset_level_gate"],
+        "bad": (OFFSETS_NOW, OFFSETS_BEFORE),
+        "wall": 360,
     },
     "place_ctrl": {
         "files": ["place_mult.sv", "place_ctrl.sv"],
@@ -185,7 +216,7 @@ PROPERTY_CASES = {
                                 fte_sections={"rx_canceler_level": ["LEVEL STROBE"]}, bad=RX_LEVEL_BAD, wall=120),
     "rx_canceler_open": dict(top="rx_canceler_gates", files=RX_PROPERTY_FILES, claim="HELD_ASSUMED",
                              fte_sections={"rx_canceler_level": ["LEVEL STROBE"]},
-                             open_gates=["u_product_gate", "u_level_gate"], wall=120),
+                             open_gates=["u_product_gate", "u_level_gate", "u_offset_level_gate"], wall=120),
     "tx_tap_set_gates": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="HELD_CLAIMED",
                              fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_PENDING_BAD, wall=300),
     "tx_tap_set_strobes": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="STROBES_CLAIMED",
@@ -336,7 +367,8 @@ def hold_open(text, names, how):
 def prepare(unit, folder, bad):
     spec = UNITS[unit]
     case = folder / (f"{unit}-bad" if bad else unit)
-    top = spec.get("top", unit)
+    own = spec.get("unit", unit)
+    top = spec.get("top", own)
     for part in ("golden", "candidate", "result"):
         (case / part).mkdir(parents=True, exist_ok=True)
 
@@ -354,6 +386,10 @@ def prepare(unit, folder, bad):
     sources = []
     for name in [PACKAGE, "clock_gate.sv"] + spec["files"]:
         text = release_file(name)
+        for old, new in spec.get("golden_edits", {}).get(name, []):
+            if text.count(old) != 1:
+                raise ProofError(f"rtl/{name} of release 1.3 has {text.count(old)} copies of {old!r}, not one")
+            text = text.replace(old, new)
         module = Path(name).stem
         ports = list(spec.get("added", {}).get(module, []))
         if has_scan_en((ROOT / "rtl" / name).read_text(), module) and not has_scan_en(text, module):
@@ -372,7 +408,7 @@ def prepare(unit, folder, bad):
     (case / "golden" / "sources.txt").write_text("\n".join(sources) + "\n")
 
     # CANDIDATE
-    # A bad edit names its file where it is not the unit's own.
+    # An edit names its file where it is not the unit's own.
     files = [ROOT / "rtl" / PACKAGE, ROOT / "rtl" / "clock_gate.sv"] + [ROOT / "rtl" / name for name in spec["files"]]
     if top_file:
         files.append(top_file)
@@ -386,18 +422,19 @@ def prepare(unit, folder, bad):
     missing = set(spec.get("open_gates", [])) - opened
     if missing:
         raise ProofError(f"no clock gate {', '.join(sorted(missing))} in the sources of {unit}")
+    edits = list(spec.get("candidate_edits", []))
     if bad:
-        edits = spec["bad"] if isinstance(spec["bad"], list) else [spec["bad"]]
-        for edit in edits:
-            path, old, new = edit if len(edit) == 3 else (f"rtl/{unit}.sv", *edit)
-            source = ROOT / path
-            target = case / "candidate" / source.name
-            text = (target if target in files else source).read_text()
-            if text.count(old) != 1:
-                raise ProofError(f"{path} has {text.count(old)} copies of {old!r}, not one")
-            target.write_text(text.replace(old, new))
-            if source in files:
-                files[files.index(source)] = target
+        edits += spec["bad"] if isinstance(spec["bad"], list) else [spec["bad"]]
+    for edit in edits:
+        path, old, new = edit if len(edit) == 3 else (f"rtl/{own}.sv", *edit)
+        source = ROOT / path
+        target = case / "candidate" / source.name
+        text = (target if target in files else source).read_text()
+        if text.count(old) != 1:
+            raise ProofError(f"{path} has {text.count(old)} copies of {old!r}, not one")
+        target.write_text(text.replace(old, new))
+        if source in files:
+            files[files.index(source)] = target
     platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     gate_library = sorted((platform / "lib/NLDM").glob("asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib*"))
     if not gate_library:
@@ -424,7 +461,7 @@ def prepare(unit, folder, bad):
     (case / "wall.txt").write_text(f"{spec.get('wall', WALL)}\n")
     (case / "clocks.txt").write_text("[" + ", ".join(f"'{clock}'" for clock in spec["clocks"]) + "]\n")
     (case / "reset.txt").write_text("{" + ", ".join(f"{k}: {v}" for k, v in spec["reset"].items()) + "}\n")
-    scan_en = has_scan_en((top_file or ROOT / "rtl" / f"{unit}.sv").read_text(), top)
+    scan_en = has_scan_en((top_file or ROOT / "rtl" / f"{own}.sv").read_text(), top)
     (case / "constants.txt").write_text("{scan_en: 0}\n" if scan_en else "{}\n")
     (case / "registers.txt").write_text("paired\n" if paired else "free\n")
     (case / "complemented.txt").write_text("".join(f"{name}\n" for name in sorted(spec.get("complemented", []))))

@@ -95,11 +95,22 @@ module rx_canceler_gates
   // shut. The loads are those of the canceler, written out again.
   logic                           rst;
   logic [LEVEL_BITS-1:0]          level;
+  logic [LEVEL_BITS-1:0]          offset_level;
   logic signed [OFFSET_BITS-1:0]  single_level;
+  logic                           offset_level_held;
 
   assign rst = u_unit.u_rx_canceler.rst;
   assign level = u_unit.u_rx_canceler.level;
-  assign single_level = signed'(OFFSET_BITS'(level));
+  assign offset_level = u_unit.u_rx_canceler.offset_level;
+  assign single_level = signed'(OFFSET_BITS'(offset_level));
+  assign offset_level_held = offset_level == (rst ? '0 : level);
+
+`ifdef HELD_CLAIMED
+  always_comb assert (u_unit.u_rx_canceler.u_offset_level_gate.enable || offset_level_held);
+`endif
+`ifdef HELD_ASSUMED
+  always_comb assume (u_unit.u_rx_canceler.u_offset_level_gate.enable || offset_level_held);
+`endif
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic products_held;
@@ -154,11 +165,26 @@ module rx_canceler_gates
   // Each gate is open at every edge at which a source of its registers
   // differs from what it was at the last edge that the gate passed.
 `ifdef STROBES_CLAIMED
+  logic [LEVEL_BITS:0] offset_level_sources;
+  logic [LEVEL_BITS:0] offset_level_seen;
+
+  assign offset_level_sources = {rst, level};
+
+  always_ff @(posedge u_unit.u_rx_canceler.offset_level_clk) begin
+    offset_level_seen <= offset_level_sources;
+  end
+
+  always_comb begin
+    if (rclk_edges == 3'(RESET_EDGES)) begin
+      assert (u_unit.u_rx_canceler.u_offset_level_gate.enable || offset_level_sources == offset_level_seen);
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_seen
     logic [2+TAPS+TAPS*COEF_BITS-1:0] product_sources;
     logic [2+TAPS+TAPS*COEF_BITS-1:0] product_seen;
-    logic [LEVEL_BITS:0]              level_sources;
-    logic [LEVEL_BITS:0]              level_seen;
+    logic [2*LEVEL_BITS:0]            level_sources;
+    logic [2*LEVEL_BITS:0]            level_seen;
 
     always_comb begin
       product_sources = {rst, refill, tap_en, {(TAPS*COEF_BITS){1'b0}}};
@@ -167,7 +193,7 @@ module rx_canceler_gates
       end
     end
 
-    assign level_sources = {rst, level};
+    assign level_sources = {rst, level, offset_level};
 
     always_ff @(posedge u_unit.u_rx_canceler.g_group[g].product_clk) begin
       product_seen <= product_sources;

@@ -83,6 +83,25 @@ module rx_canceler
     end
   end
 
+  // OFFSET LEVEL
+  // The offsets take A one edge after the thresholds, because the error
+  // stage meets them with the decisions that the old thresholds sliced at
+  // the thresholds' edge. One copy serves every group, so the offsets'
+  // sums are formed once.
+  logic [LEVEL_BITS-1:0] offset_level;
+  logic                  offset_level_clk;
+
+  clock_gate u_offset_level_gate (
+    .clk       (clk),
+    .enable    (rst || level_load),
+    .scan_en,
+    .clk_gated (offset_level_clk)
+  );
+
+  always_ff @(posedge offset_level_clk) begin
+    offset_level <= rst ? '0 : level;
+  end
+
   // TAP REGISTERS
   // A slot that slot_apply changes drops the steps still in flight, which
   // were taken at its old delay or before its coefficient was loaded: the one
@@ -226,14 +245,17 @@ module rx_canceler
     logic [E_BITS-1:0]              threshold_pos;           // 2A
     logic [E_BITS-1:0]              threshold_neg;           // -2A
     logic                           product_load;            // refill or a tap move at the last edge
+    logic                           offset_load;             // the reset or a level load at the last edge
     logic                           product_clk;
     logic                           level_clk;
 
     // GATE ENABLES
-    // The products open at the edge after a tap moves or the refill ends.
+    // The products open at the edge after a tap moves or the refill ends,
+    // and the levels once more at the edge after the thresholds load.
     // level_load covers the first edge after each reset.
     always_ff @(posedge clk) begin
       product_load <= refill || tap_moved != '0;
+      offset_load <= rst || level_load;
     end
 
     clock_gate u_product_gate (
@@ -245,7 +267,7 @@ module rx_canceler
 
     clock_gate u_level_gate (
       .clk       (clk),
-      .enable    (rst || level_load),
+      .enable    (rst || level_load || offset_load),
       .scan_en,
       .clk_gated (level_clk)
     );
@@ -272,7 +294,7 @@ module rx_canceler
     // a = +3 up to +3A for a = -3.
     always_ff @(posedge level_clk) begin
       logic signed [OFFSET_BITS-1:0] single_level;
-      single_level = signed'(OFFSET_BITS'(level));
+      single_level = signed'(OFFSET_BITS'(offset_level));
       if (rst) begin
         offset_triple_neg <= '0;
         offset_single_neg <= '0;
