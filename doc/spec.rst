@@ -631,3 +631,15 @@ pass. Synthesis gives 83,251 cells (14,599 registers, 13,631 um2) against
 82,243 (14,562 registers, 13,565 um2) without it. With the units kept apart,
 ``rx_canceler`` grows by 605 cells (54 um2) and ``place_ctrl`` by 45 (6 um2).
 The outline above is kept.
+
+An eighth change mends two faults of release 1.6 at the ports. A register
+read of ``STATUS`` whose header cuts short the payload of the packet before
+it now counts that drop, as packets take effect in order of arrival:
+``pkt_port`` gives ``cfg_regs`` the count one higher while a payload is
+expected. In ``rx_canceler`` the error offsets take A one edge after the
+slicer thresholds, from one copy of the level for all groups
+(``offset_level``), so that the error of every word is formed with the A
+that sliced it. ``make gate-proofs`` proves the new gate and the canceler
+at its outputs against release 1.3 with the same change (*Ubrique-FTE
+checks*, Changed units). Synthesis gives 82,103 cells (14,575 registers,
+13,555 um2), the ports of ``fte`` are unchanged, and the outline is kept.
