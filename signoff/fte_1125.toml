@@ -83,33 +83,27 @@ from = ["u_config_handshake.held", "u_transmit_handshake.held", "u_status_handsh
 to = ["u_config_handshake.dst_data", "u_transmit_handshake.dst_data", "u_status_handshake.dst_data"]
 reason = "held images, taken only after the synchronized toggle request shows that they have stopped changing"
 
+# The check reaches a reset's registers around its synchronizer, through
+# the gates of the test-mode bypass, and not through the synchronizer's
+# asynchronous set, so each entry lists what that path reaches in the final
+# netlist. On this layout no register is reached that way from trst_n, and a
+# crossing from it would be reported.
 [[crossing]]
 scheme = "other"
 from = ["rrst_n"]
 to = ["u_rx_canceler.*", "u_rx_history.*", "u_rx_seq.*", "u_place_ctrl.*", "g_rx_tap*", "lane_drain",
       "level_pending", "loop_gate_enable", "corr_west_gate_enable", "corr_east_gate_enable", "control_gate_enable",
-      "u_config_handshake.acknowledge", "u_config_handshake.dst_load", "u_config_handshake.dst_data",
-      "u_status_handshake.request"]
+      "u_config_handshake.dst_reset", "u_config_handshake.dst_data_reset", "u_status_handshake.src_reset"]
 modes = ["func"]
-reason = "RCLK registers with a synchronous reset from the last stage of the RCLK reset synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes two RCLK edges after the port rises; where the reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_tx_fir.*", "u_tx_front.*", "g_tx_tap*", "tx_drain", "transmit_pending", "tx_west_gate_enable",
-      "tx_east_gate_enable", "u_transmit_handshake.acknowledge", "u_transmit_handshake.dst_load",
-      "u_transmit_handshake.dst_data"]
-modes = ["func"]
-reason = "TCLK registers with a synchronous reset from the last stage of the TCLK reset synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes two TCLK edges after the port rises; where the reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+reason = "RCLK registers with a synchronous reset from the RCLK reset synchronizer, the gates that the reset opens, and the flops through which the RCLK ends of the handshakes take the reset; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two RCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
 
 [[crossing]]
 scheme = "other"
 from = ["mrst_n"]
-to = ["u_cfg_regs.*", "u_pkt_port.*", "u_config_handshake.request", "u_config_handshake.pending",
-      "u_transmit_handshake.request", "u_transmit_handshake.pending", "u_status_handshake.acknowledge",
-      "u_status_handshake.dst_load", "u_status_handshake.dst_data"]
+to = ["u_cfg_regs.*", "u_pkt_port.*", "u_config_handshake.src_reset", "u_transmit_handshake.src_reset",
+      "u_status_handshake.dst_reset", "u_status_handshake.dst_data_reset"]
 modes = ["func"]
-reason = "MCLK registers with a synchronous reset from the last stage of the MCLK reset synchronizer; that stage's asynchronous set makes the assertion reach them at their next edge, and the release comes two MCLK edges after the port rises; where the reset opens a local clock gate, the gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+reason = "MCLK registers with a synchronous reset from the MCLK reset synchronizer, the gates that the reset opens, and the flops through which the MCLK ends of the handshakes take the reset; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two MCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
 
 [[crossing]]
 scheme = "other"
