@@ -14,7 +14,7 @@ module cdc_handshake #(
   input  logic             dst_rst,       // own or far reset, released on dst_clk
   input  logic             dst_data_rst,  // own reset only
   output logic [WIDTH-1:0] dst_data,
-  output logic             dst_load,      // dst_data took a new image
+  output logic             dst_load,      // dst_data was loaded at the last edge
 
   input  logic             scan_en
 );
@@ -110,12 +110,11 @@ module cdc_handshake #(
     dst_data <= dst_data_reset ? RESET_VALUE : held;
   end
 
+  // The image's clear counts as a load, because it comes one edge after the
+  // other registers of the domain take the reset, and their gates must open
+  // for it as well.
   always_ff @(posedge dst_clk) begin
-    if (dst_reset) begin
-      dst_load <= 1'b0;
-    end else begin
-      dst_load <= destination_take;
-    end
+    dst_load <= dst_data_reset || destination_take;
   end
 
 endmodule
