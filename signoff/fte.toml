@@ -101,9 +101,10 @@ reason = "RCLK registers with a synchronous reset from the RCLK reset synchroniz
 scheme = "other"
 from = ["mrst_n"]
 to = ["u_cfg_regs.*", "u_pkt_port.*", "u_config_handshake.src_reset", "u_transmit_handshake.src_reset",
-      "u_status_handshake.dst_reset", "u_status_handshake.dst_data_reset"]
+      "u_status_handshake.dst_reset", "u_status_handshake.dst_data_reset", "u_config_handshake.pending",
+      "u_transmit_handshake.pending"]
 modes = ["func"]
-reason = "MCLK registers with a synchronous reset from the MCLK reset synchronizer, the gates that the reset opens, and the flops through which the MCLK ends of the handshakes take the reset; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two MCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+reason = "MCLK registers with a synchronous reset from the MCLK reset synchronizer, the gates that the reset opens, the flops through which the MCLK ends of the handshakes take the reset, and the sources' pending flags, which a write sets and the registered reset sets one edge later; the port itself shuts pkt_in_ready, so a write in the cycle of the assertion may or may not be taken, which leaves the same states as a write just before or after it; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two MCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
 
 [[crossing]]
 scheme = "other"
