@@ -93,18 +93,16 @@ scheme = "other"
 from = ["rrst_n"]
 to = ["u_rx_canceler.*", "u_rx_history.*", "u_rx_seq.*", "u_place_ctrl.*", "g_rx_tap*", "lane_drain",
       "level_pending", "loop_gate_enable", "corr_west_gate_enable", "corr_east_gate_enable", "control_gate_enable",
-      "u_config_handshake.dst_reset", "u_config_handshake.dst_data_reset", "u_status_handshake.src_reset"]
+      "u_*_handshake.*_reset"]
 modes = ["func"]
-reason = "RCLK registers with a synchronous reset from the RCLK reset synchronizer, the gates that the reset opens, and the flops through which the RCLK ends of the handshakes take the reset; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two RCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+reason = "RCLK registers with a synchronous reset from the RCLK reset synchronizer, the gates that the reset opens, and the flops through which the handshake ends take their resets; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two RCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
 
 [[crossing]]
 scheme = "other"
 from = ["mrst_n"]
-to = ["u_cfg_regs.*", "u_pkt_port.*", "u_config_handshake.src_reset", "u_transmit_handshake.src_reset",
-      "u_status_handshake.dst_reset", "u_status_handshake.dst_data_reset", "u_config_handshake.pending",
-      "u_transmit_handshake.pending"]
+to = ["u_cfg_regs.*", "u_pkt_port.*", "u_*_handshake.*_reset", "u_*_handshake.pending"]
 modes = ["func"]
-reason = "MCLK registers with a synchronous reset from the MCLK reset synchronizer, the gates that the reset opens, the flops through which the MCLK ends of the handshakes take the reset, and the sources' pending flags, which a write sets and the registered reset sets one edge later; the port itself shuts pkt_in_ready, so a write in the cycle of the assertion may or may not be taken, which leaves the same states as a write just before or after it; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two MCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
+reason = "MCLK registers with a synchronous reset from the MCLK reset synchronizer, the gates that the reset opens, the flops through which the handshake ends take their resets, and the sources' pending flags, which a write sets and the registered reset sets one edge later; the port itself shuts pkt_in_ready, so a write in the cycle of the assertion may or may not be taken, which leaves the same states as a write just before or after it; the synchronizer's last stage is set from the port, so the assertion reaches them at their next edge, and the release comes two MCLK edges after the port rises; a gate's latch takes the enable only while the clock is low, and the reset is held for two edges at least"
 
 [[crossing]]
 scheme = "other"
