@@ -527,9 +527,9 @@ epoch:
        canceler's select stage, five cycles before ``rank_start``
    * - ``coefficient_sum``
      - TAPS x 22
-     - from ``rx_canceler``, Q_k of each local slot; the controller takes it
-       at the edge that ends ``sum_capture``, before any word of the new
-       epoch is added
+     - from ``rx_canceler``, Q_k of each local slot, which the controller
+       takes at the edge that ends ``sum_capture``, before any word of the
+       new epoch is added
    * - ``slot_apply``
      - 1
      - from ``rx_seq``, at least 56 cycles after the last ``rank_valid``;
@@ -627,9 +627,9 @@ cancelled 1 LSB through the whole epoch, so a slot that cancelled an echo of
 about 1 LSB exactly could be freed. Each slot of the canceler now sums the c
 that it applied in the words of its bin, behind a clock gate of its own (Q_k
 in Ranking pass), and the controller takes the sums at the start of each
-pass. Synthesis gives 83,251 cells (14,599 registers, 13,631 um2) against
+pass. Synthesis gives 82,955 cells (14,599 registers, 13,614 um2) against
 82,243 (14,562 registers, 13,565 um2) without it. With the units kept apart,
-``rx_canceler`` grows by 605 cells (54 um2) and ``place_ctrl`` by 45 (6 um2).
+``rx_canceler`` grows by 830 cells (85 um2) and ``place_ctrl`` by 49 (5 um2).
 The outline above is kept.
 
 An eighth change mends two faults of release 1.6 at the ports. A register

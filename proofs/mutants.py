@@ -45,9 +45,9 @@ SEEN = "proofs/rx_canceler_seen.sv"
 
 # The open tools take no derived clock without a model of the clock edges,
 # so the miters hold the canceler's clock gates open and the registers
-# behind them load at every edge in both copies. The coefficient sums then
-# add c at every edge, the same in both copies, and none of the faults
-# reaches them.
+# behind them load at every edge in both copies. Each keeps its own load
+# condition behind its gate, so this shows the copies more often and cannot
+# hide a difference.
 GATE_MODEL = "proofs/clock_gate_cell.sv"
 
 # The induction cases keep the canceler's gates as latches and ANDs, which

@@ -185,17 +185,15 @@ module rx_canceler
   end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_sum
-    logic [DELAY_BITS-1:0]           bin;
+    logic [PHASE_BITS-1:0]           phase;                  // correlator phase of the slot's bin
     logic                            due;                    // the word feeds the slot's bin
     logic                            clear;
-    logic signed [COEF_SUM_BITS-1:0] coefficient;
     logic signed [COEF_SUM_BITS-1:0] sum;
     logic                            sum_clk;
 
-    assign bin = tap_d[k] - DELAY_BITS'(DELAY_MIN);
-    assign due = !refill && tap_en[k] && bin[$clog2(BANKS) +: PHASE_BITS] == select_phase;
+    assign phase = PHASE_BITS'((tap_d[k] - DELAY_BITS'(DELAY_MIN)) >> $clog2(BANKS));
+    assign due = !refill && tap_en[k] && phase == select_phase;
     assign clear = rst || (slot_apply && changed[k]);
-    assign coefficient = COEF_SUM_BITS'(signed'(tap_cfull[k][CFULL_BITS-1:COEF_FRAC]));
 
     clock_gate u_sum_gate (
       .clk       (clk),
@@ -207,10 +205,8 @@ module rx_canceler
     always_ff @(posedge sum_clk) begin
       if (clear) begin
         sum <= '0;
-      end else if (select_clearing) begin
-        sum <= coefficient;
-      end else begin
-        sum <= sum + coefficient;
+      end else if (due) begin
+        sum <= (select_clearing ? '0 : sum) + COEF_SUM_BITS'(signed'(tap_cfull[k][CFULL_BITS-1:COEF_FRAC]));
       end
     end
 
