@@ -190,6 +190,7 @@ GATE_UNITS := cdc_handshake rx_tap_select rx_canceler rx_canceler_offsets place_
 GATE_PROPERTIES := rx_canceler_gates rx_canceler_strobes rx_canceler_open \
   tx_tap_set_gates tx_tap_set_strobes tx_tap_set_open
 GATE_TOPS := proofs/rx_canceler_level.sv proofs/tx_tap_set.sv
+GATE_PATCHES := proofs/coefficient_sums.patch
 GATE_PROPERTY_TOPS := proofs/rx_canceler_gates.sv proofs/tx_tap_set_gates.sv proofs/clock_gate_latch.sv
 GATE_DIR := build/gate-proofs
 GATE_PROPERTY_CASES := $(GATE_PROPERTIES) $(GATE_PROPERTIES:%=%-bad)
@@ -214,7 +215,7 @@ gate-proofs:
 # Both sides may reach the same case, so its preparation holds a lock.
 .SECONDARY: $(GATE_CASES:%=$(GATE_DIR)/%/prepared)
 
-$(GATE_DIR)/%/prepared: $(RTL) $(GATE_TOPS) proofs/gate_proofs.py scripts/unit_reference.py
+$(GATE_DIR)/%/prepared: $(RTL) $(GATE_TOPS) $(GATE_PATCHES) proofs/gate_proofs.py scripts/unit_reference.py
 	mkdir -p $(GATE_DIR) && flock $(GATE_DIR)/.$*.lock sh -c '[ -f $@ ] && [ -z "$$(find $^ -newer $@)" ] || { \
 	  python3 proofs/gate_proofs.py prepare $(patsubst %-bad,%,$*) $(if $(filter %-bad,$*),--bad) --dir $(GATE_DIR) && \
 	  touch $@; }'

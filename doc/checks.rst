@@ -209,17 +209,20 @@ Changed units
 release 1.3 by ``git show`` and writes it as word-level cells. Ports that
 only the new unit has are added to the old one, inputs unread and outputs
 tied to 0 (``scripts/unit_reference.py``), so that the old unit fits the
-same port list. The unit as it is now is lowered to gate cells by Yosys,
-with the gate cell from the kit's Liberty. The candidate's unused constant
-x bits are tied to 0, which the checker needs. Every case starts from a
-reset of 4 edges with ``scan_en`` held at 0, and every input is free after
-it, the resets included.
+same port list. A change of function made since release 1.3 is patched into
+the golden first (``proofs/coefficient_sums.patch``, the coefficient sums
+of the ranking pass), so that the cases compare the gates alone. The unit
+as it is now is lowered to gate cells by Yosys, with the gate cell from the
+kit's Liberty. The candidate's unused constant x bits are tied to 0, which
+the checker needs. Every case starts from a reset of 4 edges with
+``scan_en`` held at 0, and every input is free after it, the resets
+included.
 
 The units with local clock gates alone (``cdc_handshake``,
 ``rx_tap_select`` and ``place_ctrl``) are compared with the registers free,
 and must be equal at their outputs. Their bad copies have one term of one
-enable taken out (the reset, or the start of a ranking). The handshake is
-proved with a width of 4 bits.
+enable taken out (the reset, or the capture of the coefficient sums). The
+handshake is proved with a width of 4 bits.
 
 The other cases are proved register by register: every register holds the
 value of its register in the golden at every edge, or the complement where
@@ -347,7 +350,7 @@ The locked testbench tests that exercise these gates are:
    * - ``rx_canceler``
      - new gates taken out and the offsets loaded from the level, against
        release 1.3, ``selected_staged_n`` complemented (300 bits)
-     - the reset taken out of the enable of ``u_rank_gate``
+     - the reset and the apply taken out of the enable of ``u_sum_gate``
    * - ``rx_canceler_offsets``
      - new gates taken out, at the outputs, against release 1.3 with its
        offsets taken from a copy of the level one edge after the
@@ -375,7 +378,7 @@ lowering of the candidate took 160 s for each copy, and the selects are the
 same module on their own taps of the same held set. The property cases
 take all three.
 
-Each case has its own time limit, after which it ends as a failure: 480 s
+Each case has its own time limit, after which it ends as a failure: 600 s
 for ``place_ctrl``, 360 s for ``rx_canceler_offsets``, which compares the
 whole canceler with free registers, 240 s for the other cases of the
 equivalence checker, 300 s for the ``_gates`` cases and 120 s for the
@@ -1081,6 +1084,16 @@ checks and proofs rather than the chip:
   release run): ``active-2`` and ``active-4`` and their induction cases get
   no answer from the equivalence checker or from the property checker on
   the gated canceler (runs 057 and 061).
+- Since the ranking pass sums each slot's coefficients, the
+  ``rx_canceler`` case of the gate proofs ends undecided, with the sums
+  patched into its golden. The checker finds the decision registers
+  different once it fails to pair some registers by name. Taking only the
+  ``rank_cfull`` snapshot out of both sides, with no sums, is enough to
+  stop it pairing the registers, while the same case on the RTL before
+  the change is proved in 79 s. ``rx_canceler_offsets`` still proves the
+  canceler at its outputs (123 s), and the canceler's property cases and
+  bad copies pass. ``place_ctrl`` took 474 s alone and 544 s in the whole
+  target, over its old limit of 480 s, so its limit is now 600 s.
 - The gate proofs take the strobes and pending flags from proof tops that
   build them as ``fte`` does, and the script compares those sections with
   ``fte`` as text; ``fte`` as a whole is not proved. ``make gate-proofs``

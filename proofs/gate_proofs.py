@@ -2,7 +2,8 @@
 """Proofs that each changed unit stores what release 1.3 stored.
 
 prepare UNIT --dir D   writes D/UNIT: the golden's sources, the units of
-                       release 1.3 (with the ports that only the new units
+                       release 1.3 (with the later changes of function
+                       patched in, and the ports that only the new units
                        have added, inputs unread and outputs tied to 0), and
                        the candidate, the units as they are now lowered to
                        gate cells by Yosys with the clock gate cell kept;
@@ -46,11 +47,18 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 RELEASE = "cd367e1"          # release 1.3
 PACKAGE = "fte_pkg.sv"
+
+# CHANGES OF FUNCTION
+# A change of function made after release 1.3 goes into the golden as well,
+# so that each case still proves what the gates changed and nothing else.
+# A patch holds unified diffs of files of rtl/ and must apply to the release.
+GOLDEN_PATCHES = ["proofs/coefficient_sums.patch"]
 
 
 def words(name, width, indices, lowest=0):
@@ -88,7 +96,7 @@ UNITS = {
         "open_gates": ["u_product_gate", "u_level_gate", "u_offset_level_gate"],
         "candidate_edits": [("rtl/rx_canceler.sv", OFFSETS_NOW, OFFSETS_BEFORE)],
         "complemented": words("selected_staged_n", 300, [0]),
-        "bad": (".enable    (rst || cfull_snapshot)", ".enable    (cfull_snapshot)"),
+        "bad": (".enable    (clear || due)", ".enable    (due)"),
     },
     # The same canceler as it is, at its outputs, against release 1.3 with
     # the offsets taken from a copy of the level one edge after the
@@ -116,8 +124,8 @@ UNITS = {
         "files": ["place_mult.sv", "place_ctrl.sv"],
         "clocks": ["clk"],
         "reset": {"rst": 1},
-        "bad": (".enable    (rank_start || ranking", ".enable    (ranking"),
-        "wall": 480,
+        "bad": (".enable    (sum_capture || ranking", ".enable    (ranking"),
+        "wall": 600,
     },
     # Odd words of both lines are stored complemented. The bad copy keeps
     # the error-sign line in the other polarity, which is still equivalent
@@ -281,7 +289,23 @@ def release_file(name):
     result = subprocess.run(["git", "show", f"{RELEASE}:rtl/{name}"], cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         raise ProofError(f"rtl/{name} of release 1.3 ({RELEASE}) is not in this clone: {result.stderr.strip()}")
-    return result.stdout
+    text = result.stdout
+    for patch in GOLDEN_PATCHES:
+        text = patched(text, name, ROOT / patch)
+    return text
+
+
+def patched(text, name, patch):
+    """The text of rtl/name with the patch's diff of that file applied, if it has one."""
+    with tempfile.TemporaryDirectory() as folder:
+        target = Path(folder) / "rtl" / name
+        target.parent.mkdir()
+        target.write_text(text)
+        result = subprocess.run(["git", "apply", "--include", f"rtl/{name}", str(patch)], cwd=folder,
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise ProofError(f"{patch.name} does not apply to rtl/{name} of release 1.3: {result.stderr.strip()}")
+        return target.read_text()
 
 
 REGISTER = re.compile(r"(\\\$_[A-Z]*DFF[A-Z0-9_]*\s+\S+\s+(?:/\*.*?\*/\s*)?\()(.*?)(\);)", re.S)
