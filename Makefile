@@ -190,7 +190,7 @@ GATE_UNITS := cdc_handshake rx_tap_select rx_canceler rx_canceler_offsets place_
 GATE_PROPERTIES := rx_canceler_gates rx_canceler_strobes rx_canceler_open \
   tx_tap_set_gates tx_tap_set_strobes tx_tap_set_open
 GATE_TOPS := proofs/rx_canceler_level.sv proofs/tx_tap_set.sv
-GATE_PATCHES := proofs/coefficient_sums.patch
+GATE_PATCHES := proofs/coefficient_sums.patch proofs/handshake_resets.patch
 GATE_PROPERTY_TOPS := proofs/rx_canceler_gates.sv proofs/tx_tap_set_gates.sv proofs/clock_gate_latch.sv
 GATE_DIR := build/gate-proofs
 GATE_PROPERTY_CASES := $(GATE_PROPERTIES) $(GATE_PROPERTIES:%=%-bad)

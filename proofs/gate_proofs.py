@@ -58,7 +58,7 @@ PACKAGE = "fte_pkg.sv"
 # A change of function made after release 1.3 goes into the golden as well,
 # so that each case still proves what the gates changed and nothing else.
 # A patch holds unified diffs of files of rtl/ and must apply to the release.
-GOLDEN_PATCHES = ["proofs/coefficient_sums.patch"]
+GOLDEN_PATCHES = ["proofs/coefficient_sums.patch", "proofs/handshake_resets.patch"]
 
 
 def words(name, width, indices, lowest=0):
@@ -75,7 +75,7 @@ UNITS = {
         "clocks": ["src_clk", "dst_clk"],
         "reset": {"src_rst": 1, "dst_rst": 1, "dst_data_rst": 1},
         "parameters": {"WIDTH": 4},
-        "bad": (".enable    (dst_data_rst || destination_take)", ".enable    (destination_take)"),
+        "bad": (".enable    (dst_data_reset || destination_take)", ".enable    (destination_take)"),
     },
     "rx_tap_select": {
         "files": ["rx_tap_select.sv"],
