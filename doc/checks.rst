@@ -18,7 +18,9 @@ changed for power or area against release 1.3, and two more judge the
 mutants that outlive the testbench, by the tests that kill them and by
 proofs at their units. Two more hold the layout to its plans: the
 floorplan check, which CI runs on the placed DEF, and the abstract check,
-which reads the hand-off LEF at a top that routes over the block. Each
+which reads the hand-off LEF at a top that routes over the block. A port
+bench of three tests, which the sign-off runs as an extra bench, holds
+three behaviours at the ports that release 1.6 got wrong. Each
 script prints a table, ends with a ``PASS`` or ``FAIL`` line and exits
 non-zero on a failure. A
 missing or unreadable input, a line that a script cannot read, a crash or a
@@ -211,7 +213,9 @@ only the new unit has are added to the old one, inputs unread and outputs
 tied to 0 (``scripts/unit_reference.py``), so that the old unit fits the
 same port list. A change of function made since release 1.3 is patched into
 the golden first (``proofs/coefficient_sums.patch``, the coefficient sums
-of the ranking pass), so that the cases compare the gates alone. The unit
+of the ranking pass, and ``proofs/handshake_resets.patch``, the registered
+resets of the crossing handshakes), so that the cases compare the gates
+alone. The unit
 as it is now is lowered to gate cells by Yosys, with the gate cell from the
 kit's Liberty. The candidate's unused constant x bits are tied to 0, which
 the checker needs. Every case starts from a reset of 4 edges with
@@ -304,10 +308,13 @@ included. Three claims are proved for each top:
   register at every edge, by induction over the edges.
 
 Each bad copy must fail. For ``_gates`` and ``_strobes`` the copy drops
-the reset term of ``level_pending`` or ``transmit_pending``, and the proof
-script makes it from the proof top, whose section is that of ``fte``. Both
-claims then fail for the levels and for ``tx_front`` at the first edges
-after the reset (steps 7 and 9 of the traces, run 061). For ``_open`` the
+the reset term of ``level_pending``, or the image's own load strobe from
+``tx_tap_load``, and the proof script makes it from the proof top, whose
+section is that of ``fte``. Both claims then fail, for the levels at the
+first edges after the reset (run 061) and for ``tx_front`` at the first
+image after it. Since an image's clear sets the load strobe too, dropping
+the reset term of ``transmit_pending`` no longer breaks a claim, and the
+checker proved that copy (run 075). For ``_open`` the
 copy leaves out the first claim, and the two designs then differ in one
 step.
 
@@ -875,6 +882,42 @@ runs it on a copy of the RTL with the fault ``request-repeat``
 and requires it to fail with a ``pcs_rx_data`` mismatch. Like the
 time-out test it is an extra bench of the sign-off configuration, so
 coverage and mutants include it and gate simulation does not.
+
+Port bench
+----------
+
+``tb/fte_ports_tb.sv`` drives the ports of ``fte`` itself, from generators
+of its own, so that the simulator and Verilator send the same samples for
+a seed, at either lane rate. Each test ends with ``TEST name PASS`` or
+``FAIL``, then the bench's verdict. Release 1.6 failed all three, at
+``TAPS`` = 3 and 5 (run 075).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it holds
+   * - ``drop_count``
+     - A STATUS read taken in the cycle after a header that lost its
+       payload (a write, a tap request and a bin read of length 1) counts
+       that drop, and so does a second read (*Ubrique-FTE interface*,
+       Parsing).
+   * - ``level_write``
+     - In eight epochs with ``LEVEL`` written at word 20 to 100, ``MEAN``
+       equals M(E) computed from the samples sent, with one A for each
+       word, whichever word the new A takes effect at (specification,
+       Canceler).
+   * - ``slot_kept``
+     - One echo of -1 LSB at a delay of 150 to 549 UI with noise of 0.7 LSB
+       rms, ``LEVEL`` 40, ``EPOCH`` 0x302106, ``CTRL`` 0xD, seeds 4, 6, 7 and
+       10: a slot placed at the echo stays for 14 passes (specification,
+       Ranking pass).
+
+``slot_kept`` takes about 20 s in Verilator and comes last in the list.
+The fourth fault found at the ports of release 1.6, a reset's assertion
+reaching the far end's image gate, cannot be shown in simulation. The
+sign-off's crossing check with one entry for each reset reported the take
+qualifiers of the three handshakes, where the fault lay (run 074).
 
 Local slots read back
 ---------------------

@@ -215,7 +215,8 @@ TX_PROPERTY_FILES = ["rtl/fte_pkg.sv", "proofs/clock_gate_latch.sv", "rtl/clock_
                      "rtl/cdc_handshake.sv", "rtl/tx_front.sv", "rtl/tx_tap_select.sv", "rtl/tx_fir.sv",
                      "proofs/tx_tap_set.sv", "proofs/tx_tap_set_gates.sv"]
 RX_LEVEL_BAD = ("proofs/rx_canceler_level.sv", "level_pending <= rclk_rst || (", "level_pending <= (")
-TX_PENDING_BAD = ("proofs/tx_tap_set.sv", "transmit_pending[h] <= tclk_rst || (", "transmit_pending[h] <= (")
+TX_LOAD_BAD = ("proofs/tx_tap_set.sv", "assign tx_tap_load = transmit_pending | {2{transmit_load}};",
+               "assign tx_tap_load = transmit_pending;")
 
 PROPERTY_CASES = {
     "rx_canceler_gates": dict(top="rx_canceler_gates", files=RX_PROPERTY_FILES, claim="HELD_CLAIMED",
@@ -226,9 +227,9 @@ PROPERTY_CASES = {
                              fte_sections={"rx_canceler_level": ["LEVEL STROBE"]},
                              open_gates=["u_product_gate", "u_level_gate", "u_offset_level_gate"], wall=120),
     "tx_tap_set_gates": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="HELD_CLAIMED",
-                             fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_PENDING_BAD, wall=300),
+                             fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_LOAD_BAD, wall=300),
     "tx_tap_set_strobes": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="STROBES_CLAIMED",
-                               fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_PENDING_BAD, wall=120),
+                               fte_sections={"tx_tap_set": ["TAP SET STROBE"]}, bad=TX_LOAD_BAD, wall=120),
     "tx_tap_set_open": dict(top="tx_tap_set_gates", files=TX_PROPERTY_FILES, claim="HELD_ASSUMED",
                             fte_sections={"tx_tap_set": ["TAP SET STROBE"]},
                             open_gates=["u_tap_gate", "u_code_gate"], wall=120),
