@@ -1120,8 +1120,15 @@ same four cases undecided.
 Open items
 ----------
 
-These stand open on release 1.6 (run 073) and concern the project's own
+These stand open on release 1.7 (run 076) and concern the project's own
 checks and proofs rather than the chip:
+
+- The sign-off's mutants group leaves survivor 94, ``'!refill'`` stuck at
+  1 in the due term of a coefficient sum in ``rx_canceler``. We expect it
+  to change no output, because the sums taken in refill words are
+  restarted at the clearing sweep of epoch 0, whose pass is never ranked.
+  That was not proved, and no test kills it. The bars of a release still
+  pass (the design's own bench catches 90% of the control mutants).
 
 - ``make mutant-proofs`` ends 13 of 17 (4,128 s at 3 threads, beside the
   release run): ``active-2`` and ``active-4`` and their induction cases get
@@ -1143,9 +1150,10 @@ checks and proofs rather than the chip:
   took about 615 s in run 073, beside the 941 ps sign-off, against its
   budget of about 600 s.
 - ``make signoff`` runs both configurations at once, and each one's RTL
-  check takes 6 to 7 GB at the start. With CI and the mutant proofs beside
-  it on 47 GB, the 941 ps run was stopped for memory in run 073 and was
-  run again alone.
+  check takes 6 to 7 GB at the start, the main process about 10 GB and
+  its four timing audits at the end 2.6 GB each. With CI and the mutant
+  proofs beside it on 47 GB, the 941 ps run was stopped for memory in run
+  073 and again in run 076, where its last groups were run again alone.
 - The placed WNS at SS with ideal clocks is -366.3 ps at 888 ps (-167.6
   ps in release 1.5 at 941 ps), far from the placement stage's aim of 5%
   of the period. Placement repairs no timing and keeps 20 ps of slew in
