@@ -962,3 +962,45 @@ The worst hold is +7.3 ps, on shift paths between registers at FF. The 16
 scan inputs, with their buffers at the pins, hold +15.7 ps and more in
 shift at FF, and ``scan_in[0]`` +42.2 ps, against +1.7 ps in release 1.5
 (run 068).
+
+Results of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of the four mends at the ports (run 076) keeps the outline,
+pins, macro places and grid, and is built against 888 ps as before. The
+mends add 62.6 um2 at synthesis (13,564.7 to 13,627.3 um2 at 941 ps), and
+the repair after the tree spent 360 um2 where a trial layout of nearly the
+same synthesis spent 282 (run 075), so the cell area reached 14,356 um2,
+76 um2 over the goal at 941 ps.
+
+.. list-table:: Sign-off of release 1.7 at 888 ps (run 076) beside release 1.6 (run 073)
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 at 888 ps
+     - 1.7 at 888 ps
+   * - Setup, hold (ps)
+     - +15.5, +7.3
+     - +20.8, +6.8
+   * - Power at the workload (mW)
+     - 140.82
+     - 140.10
+   * - Cell area (um2)
+     - 14,259.7
+     - 14,356
+   * - SLVT share
+     - 19.91%
+     - 21.80%
+   * - RCLK insertion, skew at SS (ps)
+     - 344.1, 74.9
+     - 337.5, 61.9
+   * - Drop, VDD and VSS
+     - 1.13%, 1.06%
+     - 1.13%, 1.06%
+   * - Idle ratio
+     - 6.10%
+     - 6.33%
+
+The 941 ps run stopped for memory before its figures; its instance table
+sums to 115.85 mW, about 135.1 mW with the register files' fixed power.
+

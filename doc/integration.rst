@@ -629,3 +629,35 @@ Release 1.6 is a drop-in for release 1.5 and adds the 1.125 GHz grade:
   pin. RCLK's insertion is 344.1 ps and its skew 74.9 ps at SS, against
   327.4 and 57.3 ps in 1.5, which the chip's clock balance at the facing
   PCS and SerDes registers should take up (Port timing).
+
+Release 1.7 keeps the pins of release 1.6 and mends four faults at the
+ports:
+
+- A STATUS read whose header cuts short the payload of the packet before
+  it counts that drop (*Ubrique-FTE interface*, Parsing).
+- A ``LEVEL`` write takes effect for a word's slicing and for its error
+  together, so ``MEAN`` is M(E) with one A for each word.
+- The ranking pass estimates a local slot's echo with the cancellation
+  that the slot gave during the epoch (Q_k in the specification, Ranking
+  pass), so a slot that cancels an echo well above TH is no longer freed.
+  Searches therefore place and keep slots differently from 1.6 wherever
+  the coefficient at the pass's first word differed from what the slot
+  applied.
+- Each handshake end takes its resets through a flop of its own clock, so
+  no reset's assertion reaches an image gate between edges. An image is
+  cleared one edge later than the other registers of its domain, well
+  inside the minimum reset of 16 ns.
+
+The outline, the signal and supply pins, the macro places and the supply
+grid are those of 1.6, and the layout is new, so the timing views, the
+netlist, the parasitics and the GDS are new (run 076):
+
+- The power at the workload is 140.10 mW at 1.125 GHz (140.82 in 1.6),
+  and about 135.1 mW at 1.0625 GHz from the instance table of a run that
+  did not reach its verdict. The standard-cell area is 14,356 um2, 96 um2
+  more than in 1.6, of which 62.6 um2 come from the mends at synthesis.
+- Setup slack is +20.8 ps at 888 ps and hold slack +6.8 ps at FF. RCLK's
+  insertion is 337.5 ps and its skew 61.9 ps at SS, against 344.1 and
+  74.9 ps in 1.6.
+- The hand-off views of this layout were not written in run 076, and
+  neither configuration reached SIGNOFF PASS (README, Status).

@@ -733,3 +733,41 @@ router's marker count.
      - release 1.6 on commit d4eb4ae: ``fte_1125`` SIGNOFF PASS with the
        release bars; ``fte`` OPEN on the power goal (135.74 mW), FAIL on
        it alone with the bars; pins equal to 1.5; CI passed in 970 s
+   * - 074
+     - 3
+     - crossing check alone on three layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - one crossing entry for each reset: release 1.6 reports the six take
+       qualifiers of the handshakes; the mended layout reports none
+   * - 075
+     - 3
+     - port bench, a trial layout and two layouts of the mends; crossing,
+       slack and size checks
+     - +15.0 (router, 888 ps)
+     - 0
+     - +5.2 (router)
+     -
+     - 0
+     - 14,355.7 (logic cells)
+     - four faults at the ports mended, each test failing on release 1.6
+       and passing on the mends at ``TAPS`` = 3 and 5; the image's clear
+       sets its load strobe
+   * - 076
+     - 3
+     - sign-off of both configurations, own checks, gate and mutant proofs
+       and CI on commit 42af79a
+     - +20.8 (888 ps)
+     - 0
+     - +6.8
+     -
+     - 0
+     - 14,356 (cells)
+     - release 1.7 on commit 42af79a: ``fte_1125`` SIGNOFF FAIL with the
+       release bars on the record alone (wire length and excepted
+       endpoints against 1.6's record); the 941 ps run stopped for memory
+       after 22 groups; CI passed in 1,806 s
