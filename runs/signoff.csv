@@ -26,19 +26,19 @@ fte_1125,bench_rx_words_per_cycle,1
 fte_1125,bench_search_end_ns,1363
 fte_1125,bench_search_start_ns,117.3
 fte_1125,bench_tx_words_per_cycle,1
-fte_1125,cell_area_um2,14259.7
+fte_1125,cell_area_um2,14355.7
 fte_1125,core_area_um2,27926.8
 fte_1125,die_area_um2,28410.9
-fte_1125,excepted_endpoints,6953
+fte_1125,excepted_endpoints,5305
 fte_1125,exceptions,19
-fte_1125,hold_slack_ns,0.007329
+fte_1125,hold_slack_ns,0.006813
 fte_1125,max_delays_ns,0.888
 fte_1125,period_ns,0.888
-fte_1125,power_mw,140.817
-fte_1125,setup_slack_ns,0.015546
-fte_1125,synth_cells,82227
-fte_1125,timed_endpoints,61085
-fte_1125,wire_length_um,816742
+fte_1125,power_mw,140.104
+fte_1125,setup_slack_ns,0.020804
+fte_1125,synth_cells,82870
+fte_1125,timed_endpoints,61322
+fte_1125,wire_length_um,798732
 fte_eco1,bench_cycles,2052
 fte_eco1,bench_idle_end_ns,1931.7
 fte_eco1,bench_idle_start_ns,1513.9
