@@ -246,16 +246,20 @@ $(GATE_PROPERTY_CASES:%=$(GATE_DIR)/%/status): $(GATE_DIR)/%/status: $(RTL) $(GA
 # get no answer on its gated canceler (run 057). The induction cases take
 # the gated canceler to the property checker, which finds offset-kept's
 # difference and gets no answer on active-2 and active-4 either (run 061).
+# The property cases prove that the sign-off's survivor 94 of release 1.7
+# changes no estimate that a ranking pass reads, with a bad case that must
+# fail (run 077).
 # Cases are named by fault (proofs/mutants.py). The verdict fails on any case that ends
 # otherwise than expected, and on one left without an answer.
 MUTANT_CASES := canceler-unchanged seq-unchanged offset-kept active-2 active-4 request-repeat threshold-kept \
   offset-kept-open offset-kept-settled-open threshold-kept-settled-open request-repeat-open \
   offset-kept-settled-frames offset-kept-settled-once-frames threshold-kept-settled-once-frames \
-  active-2-induction-open active-4-induction-open offset-kept-induction-open
+  active-2-induction-open active-4-induction-open offset-kept-induction-open \
+  refill-sums-property refill-sums-bad-property
 MUTANT_DIR := build/mutant-proofs
 MUTANT_OPEN_WALL ?= 900
 MUTANT_INPUTS := rtl/fte_pkg.sv rtl/clock_gate.sv rtl/rx_canceler.sv rtl/rx_seq.sv proofs/mutants.py \
-  proofs/rx_canceler_seen.sv proofs/clock_gate_cell.sv proofs/clock_gate_latch.sv
+  proofs/rx_canceler_seen.sv proofs/clock_gate_cell.sv proofs/clock_gate_latch.sv proofs/rx_sums_refill.sv
 
 mutant-proofs: $(MUTANT_CASES:%=$(MUTANT_DIR)/%/status)
 	python3 proofs/mutants.py verdict $(MUTANT_CASES) --dir $(MUTANT_DIR)
@@ -275,6 +279,17 @@ $(MUTANT_DIR)/%-open/status: $(MUTANT_INPUTS)
 	  case "$$(cat $(@D)/open/proof/status 2>/dev/null | cut -d' ' -f1)" in \
 	    PASS) echo 0 ;; FAIL) echo 1 ;; *) echo 2 ;; esac > $@; \
 	  echo "$*-open: $$(tail -1 $(@D)/open.log)"
+
+# The property cases keep 0 when the claim is proved, 1 when it fails and 2
+# for anything else, a time-out included.
+$(MUTANT_DIR)/%-property/status: $(MUTANT_INPUTS)
+	python3 proofs/mutants.py prepare $*-property --dir $(MUTANT_DIR)
+	@start=$$(date +%s); \
+	  (cd $(@D) && timeout $(MUTANT_OPEN_WALL) sby -f proof.sby) > $(@D)/proof.log 2>&1 || true; \
+	  echo $$(( $$(date +%s) - start )) > $(@D)/seconds; \
+	  case "$$(cat $(@D)/proof/status 2>/dev/null | cut -d' ' -f1)" in \
+	    PASS) echo 0 ;; FAIL) echo 1 ;; *) echo 2 ;; esac > $@; \
+	  echo "$*-property: $$(tail -1 $(@D)/proof.log)"
 
 # The unrolled cases run the same miter through Yosys and ABC and keep 0 for
 # no difference in their cycles, 1 for one found and 2 for anything else.

@@ -39,6 +39,9 @@ FAULTS = {
     # the test_mode input of the RCLK root multiplexer's sclk term stuck at 1,
     # which lets sclk through in functional mode as well
     "rclk-mux-sclk": ("rtl/fte.sv", ".clk(rclk), .scan_clk(sclk)", ".clk(rclk | sclk), .scan_clk(sclk)"),
+    # the ranking pass of epoch 0 is allowed, whose estimates come from the
+    # sums of the refill words
+    "rank-epoch-0": ("rtl/rx_seq.sv", "rank_ok <= epoch_seen;", "rank_ok <= 1'b1;"),
 }
 
 SEEN = "proofs/rx_canceler_seen.sv"
@@ -110,6 +113,52 @@ OPEN_CASES = {
     "active-4-induction-open": dict(case="active-4", expect="equivalent", induction=True),
     "offset-kept-induction-open": dict(case="offset-kept", expect="different", induction=True),
 }
+
+# PROPERTY CASES
+# A claim about the design, proved by k-induction from the reset with
+# SymbiYosys. The sign-off's survivor 94 of release 1.7, '!refill' stuck at
+# 1 in the due term of a coefficient sum, adds the c of the refill words to
+# the sums; proofs/rx_sums_refill.sv holds a copy of the sum logic with that
+# fault beside the design's, and claims that every estimate that a ranking
+# pass can read is the same in both. Its bad case gives the sequencer a fault
+# of its own, under which a pass takes the estimates of the refill, and a
+# bounded run of the claim alone, without its supports, must break it. The canceler's tap coefficients are cut free, and
+# the design and the copy read them alike: the claim then holds for any
+# coefficients, and the datapath that forms them, which reaches the claim
+# only through them, stays out of the model.
+PROPERTY_SOURCES = ["rtl/fte_pkg.sv", "rtl/clock_gate.sv", GATE_MODEL, "rtl/rx_seq.sv", "rtl/rx_canceler.sv",
+                    "proofs/rx_sums_refill.sv"]
+PROPERTY_CASES = {
+    "refill-sums-property": dict(top="rx_sums_refill", fault=None, depth=24, expect="proved"),
+    "refill-sums-bad-property": dict(top="rx_sums_refill", fault="rank-epoch-0", depth=30, mode="bmc",
+                                     defines=["CLAIM_ONLY"], expect="failed"),
+}
+PROPERTY_SCRIPT = """read_slang {defines}--top {top} {files}
+prep -top {top}
+flatten
+opt_clean -purge
+cutpoint w:tap_cfull
+"""
+PROPERTY_STATUS = {0: "proved", 1: "failed", 2: "undecided"}
+
+
+def prepare_property(case, folder):
+    spec = PROPERTY_CASES[case]
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    names = []
+    for source in PROPERTY_SOURCES:
+        shutil.copy(ROOT / source, folder / Path(source).name)
+        names.append(Path(source).name)
+    if spec["fault"]:
+        mutate(folder / Path(FAULTS[spec["fault"]][0]).name, spec["fault"])
+    defines = "".join(f"-D {name} " for name in spec.get("defines", []))
+    script = PROPERTY_SCRIPT.format(defines=defines, top=spec["top"], files=" ".join(names))
+    (folder / "proof.sby").write_text(
+        f"[options]\nmode {spec.get('mode', 'prove')}\ndepth {spec['depth']}\n\n[engines]\nsmtbmc yices\n\n[script]\n{script}\n"
+        "[files]\n" + "\n".join(names) + "\n")
+
 
 # The model steps of SymbiYosys's AIGER flow. Registers that no reset sets
 # are free at power-up, and bits that nothing drives are free in every cycle.
@@ -408,9 +457,14 @@ def verdict(folder, cases):
     for case in cases:
         status_file = folder / case / "status"
         status = status_file.read_text().strip() if status_file.exists() else "missing"
-        names = OPEN_STATUS if case in OPEN_CASES and not OPEN_CASES[case].get("induction") else STATUS
+        if case in PROPERTY_CASES:
+            names = PROPERTY_STATUS
+        elif case in OPEN_CASES and not OPEN_CASES[case].get("induction"):
+            names = OPEN_STATUS
+        else:
+            names = STATUS
         outcome = names.get(int(status), f"no answer (exit {status})") if status.isdigit() else status
-        expect = (CASES.get(case) or OPEN_CASES[case])["expect"]
+        expect = (CASES.get(case) or OPEN_CASES.get(case) or PROPERTY_CASES[case])["expect"]
         ok = outcome == expect
         failed += not ok
         seconds_file = folder / case / "seconds"
@@ -434,7 +488,7 @@ def main():
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--dir", type=Path, required=True)
     args = parser.parse_args()
-    known = sorted(FAULTS) if args.step == "tree" else sorted(CASES) + sorted(OPEN_CASES)
+    known = sorted(FAULTS) if args.step == "tree" else sorted(CASES) + sorted(OPEN_CASES) + sorted(PROPERTY_CASES)
     for case in args.cases:
         if case not in known:
             parser.error(f"no case {case}; the {args.step} step takes {', '.join(known)}")
@@ -444,7 +498,9 @@ def main():
         return 0
     if args.step == "prepare":
         for case in args.cases:
-            if case in OPEN_CASES:
+            if case in PROPERTY_CASES:
+                prepare_property(case, args.dir / case)
+            elif case in OPEN_CASES:
                 spec = OPEN_CASES[case]
                 prepare(spec["case"], args.dir / case)
                 miter(args.dir / case, spec["case"], spec.get("depth"), spec.get("once", False),
