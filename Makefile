@@ -432,15 +432,15 @@ $(CHECK_TARGETS):
 # one run for memory (run 073). The rate's checks read that rate's
 # sign-off folder, so they wait for both runs. Each part runs whatever the
 # one before it gave, and the target fails if any did.
+# The rates' runs go one after the other: each takes up to about 28 GB
+# (the main process about 11 GB, the rtl check 6 to 7 GB and four timing
+# audits 2.6 GB each), and two side by side were stopped for memory on a
+# machine of 47 GB (runs 073 and 076).
 signoff: gds
-	@status=0; pids=""; \
+	@status=0; \
 	for rate in $(SIGNOFF_RATES); do \
 	  IFS=: read -r config out period <<< "$$rate"; \
-	  $(call SIGNOFF_RUN,$$config) --out $$out > $$out.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for rate in $(SIGNOFF_RATES); do \
-	  IFS=: read -r config out period <<< "$$rate"; \
+	  $(call SIGNOFF_RUN,$$config) --out $$out > $$out.log 2>&1 || status=1; \
 	  cat $$out.log; \
 	done; \
 	$(CHECKS) -k checks-once || status=1; \

@@ -142,11 +142,13 @@ Lane rates
 ----------
 
 One layout must sign off at both lane rates (*Ubrique-FTE specification*,
-Lane rates). ``make signoff`` runs the sign-off command on both configurations
-side by side, ``signoff/fte.toml`` at 941 ps into ``build/signoff/`` and
-``signoff/fte_1125.toml`` at 888 ps into ``build/signoff_1125/``, and
-prints their logs (``build/signoff.log``, ``build/signoff_1125.log``) when
-both have ended. Whatever their verdicts, it then runs:
+Lane rates). ``make signoff`` runs the sign-off command on both configurations,
+one after the other, ``signoff/fte.toml`` at 941 ps into ``build/signoff/``
+and ``signoff/fte_1125.toml`` at 888 ps into ``build/signoff_1125/``, and
+prints each log (``build/signoff.log``, ``build/signoff_1125.log``) when its
+run has ended. The two ran side by side up to release 1.7, and the 941 ps
+run was stopped for memory twice (runs 073 and 076). Whatever their
+verdicts, it then runs:
 
 * ``checks-once``, the checks that no clock period or workload rate enters,
 * ``checks-rate`` at 941 ps and then at 888 ps,
@@ -1115,25 +1117,88 @@ its fifth on ``active-4``:
 
 On release 1.6, whose RTL and proof cases are those of 1.5, the target
 ends 13 of 17 again, in 4,128 s beside the release run (run 073), with the
-same four cases undecided.
+same four cases undecided. On release 1.7, with the two property cases
+below, it ends 15 of 19 in 1,951 s at 3 jobs beside the 888 ps release run
+(run 077), the same four undecided. That run took the bad property case in
+an earlier form, which failed on a supporting assertion; the two property
+cases were then run again in the form given below, and the verdict taken
+again on all 19 status files.
+
+Survivor 94 of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutants group on release 1.7 leaves control mutant 94
+alive: ``rtl/rx_canceler.sv`` line 195, ``'!refill'`` stuck at 1 in
+``u_rx_canceler.g_sum[1].due``. A canceler with it adds the c of the
+refill words, in which ``select_phase`` stands at 0, to the coefficient
+sum of an enabled slot whose bin has phase 0. No test kills it, and none
+can if it changes no output, so it gets a proof instead:
+``proofs/rx_sums_refill.sv``, run by ``make mutant-proofs`` as two
+property cases.
+
+The proof top holds ``rx_seq`` and ``rx_canceler`` as ``fte`` connects
+them, under one clock, and beside the canceler's sums a copy of their
+logic with the fault, for every slot. It models the controller's
+estimates as the capture loads them (``place_ctrl``, ESTIMATES) and a
+window that holds every edge at which the controller can rank: from a
+``rank_start`` with ``rank_ok`` and the lane enabled at that edge and the
+one before, until the enable falls. The claim is that in the window the
+estimates from the design's sums equal those from the sums with the
+fault. Supporting assertions, proved with it, state which slots may hold
+different sums (only enabled slots, in the refill and ahead of the select
+stage in the first, clearing, sweep of epoch 0), that an estimate loaded
+from such a sum is loaded again at the capture of epoch 0, and how the
+sweep and phase counters of the sequencer and the select stage stand to
+each other. The canceler's coefficients are cut free in the model, so the
+claim holds for any coefficients, and the datapath that forms them stays
+out. The one-clock model rests on the loop and control gates: they shut
+only after the lane's enable has fallen, and with the enable low the
+registers that the claim reads stand still after one edge. The model is
+built with ``TAPS`` at 3, as the chip is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Result (run 077)
+     - Time (s)
+   * - ``refill-sums-property``, k-induction, depth 24
+     - proved
+     - proved
+     - 47
+   * - ``refill-sums-bad-property``, ``rank_ok`` forced to 1, bounded to
+       30 cycles, the claim alone
+     - failed
+     - failed: at step 21 the window is open and slot 2's estimates differ
+     - 6
+
+With the datapath in the model, the same induction had not ended after 20
+minutes (run 077), and the first form of the window, without the enable of
+the edge before, was broken by a trace in which the enable fell for one
+edge at the end of an epoch: ``rx_seq`` still raises ``rank_start`` with
+``rank_ok`` then, and ``place_ctrl`` does not start, since its
+``enable_q`` is 0.
 
 Open items
 ----------
 
-These stand open on release 1.7 (run 076) and concern the project's own
-checks and proofs rather than the chip:
+These stand open on release 1.7 (runs 076 and 077) and concern the
+project's own checks and proofs rather than the chip:
 
 - The sign-off's mutants group leaves survivor 94, ``'!refill'`` stuck at
-  1 in the due term of a coefficient sum in ``rx_canceler``. We expect it
-  to change no output, because the sums taken in refill words are
-  restarted at the clearing sweep of epoch 0, whose pass is never ranked.
-  That was not proved, and no test kills it. The bars of a release still
-  pass (the design's own bench catches 90% of the control mutants).
+  1 in the due term of a coefficient sum in ``rx_canceler``, which no
+  test kills. The property case above proves that it changes no estimate
+  that a ranking pass reads, on a model of two units with the coefficients
+  cut free; the sign-off still counts it as a survivor. The bars of a
+  release pass (the design's own bench catches 90% of the control
+  mutants).
 
-- ``make mutant-proofs`` ends 13 of 17 (4,128 s at 3 threads, beside the
-  release run): ``active-2`` and ``active-4`` and their induction cases get
-  no answer from the equivalence checker or from the property checker on
-  the gated canceler (runs 057 and 061).
+- ``make mutant-proofs`` ends 15 of 19 (1,951 s at 3 jobs, beside the
+  888 ps release run, run 077): ``active-2`` and ``active-4`` and their
+  induction cases get no answer from the equivalence checker or from the
+  property checker on the gated canceler (runs 057 and 061). The two
+  property cases of survivor 94 end as expected.
 - Since the ranking pass sums each slot's coefficients, the
   ``rx_canceler`` case of the gate proofs ends undecided, with the sums
   patched into its golden. The checker finds the decision registers
@@ -1149,11 +1214,14 @@ checks and proofs rather than the chip:
   ``fte`` as text; ``fte`` as a whole is not proved. ``make gate-proofs``
   took about 615 s in run 073, beside the 941 ps sign-off, against its
   budget of about 600 s.
-- ``make signoff`` runs both configurations at once, and each one's RTL
-  check takes 6 to 7 GB at the start, the main process about 10 GB and
-  its four timing audits at the end 2.6 GB each. With CI and the mutant
-  proofs beside it on 47 GB, the 941 ps run was stopped for memory in run
-  073 and again in run 076, where its last groups were run again alone.
+- A sign-off run's RTL check takes 6 to 7 GB, its main process about 11
+  GB and its timing audits 2.6 GB each. With two runs side by side and CI
+  and the mutant proofs beside them on 47 GB, the 941 ps run was stopped
+  for memory in run 073 and again in run 076. ``make signoff`` now runs
+  the two configurations one after the other; the 888 ps release run
+  beside the mutant proofs and the hand-off checks took up to 31.7 GB
+  (run 077, sampled every 30 s). No target guards the memory of other
+  work run beside it.
 - The placed WNS at SS with ideal clocks is -366.3 ps at 888 ps (-167.6
   ps in release 1.5 at 941 ps), far from the placement stage's aim of 5%
   of the period. Placement repairs no timing and keeps 20 ps of slew in
