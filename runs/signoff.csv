@@ -6,19 +6,19 @@ fte,bench_rx_words_per_cycle,1
 fte,bench_search_end_ns,1363
 fte,bench_search_start_ns,117.3
 fte,bench_tx_words_per_cycle,1
-fte,cell_area_um2,14259.7
+fte,cell_area_um2,14355.7
 fte,core_area_um2,27926.8
 fte,die_area_um2,28410.9
-fte,excepted_endpoints,6953
+fte,excepted_endpoints,5305
 fte,exceptions,19
-fte,hold_slack_ns,0.007329
+fte,hold_slack_ns,0.006813
 fte,max_delays_ns,0.941
 fte,period_ns,0.941
-fte,power_mw,135.738
-fte,setup_slack_ns,0.068546
-fte,synth_cells,82227
-fte,timed_endpoints,61085
-fte,wire_length_um,816742
+fte,power_mw,135.049
+fte,setup_slack_ns,0.073804
+fte,synth_cells,82870
+fte,timed_endpoints,61322
+fte,wire_length_um,798732
 fte_1125,bench_cycles,2052
 fte_1125,bench_idle_end_ns,1931.7
 fte_1125,bench_idle_start_ns,1513.9
