@@ -432,12 +432,16 @@ $(CHECK_TARGETS):
 # one run for memory (run 073). The rate's checks read that rate's
 # sign-off folder, so they wait for both runs. Each part runs whatever the
 # one before it gave, and the target fails if any did.
-# The rates' runs go one after the other: each takes up to about 28 GB
-# (the main process about 11 GB, the rtl check 6 to 7 GB and four timing
-# audits 2.6 GB each), and two side by side were stopped for memory on a
-# machine of 47 GB (runs 073 and 076).
+# The rates' runs go one after the other: one alone took up to 32.3 GB
+# (the 941 ps record run of run 077, sampled every 30 s), and two side by
+# side were stopped for memory on a machine of 47 GB (runs 073 and 076).
+# The recipe calls make, so make runs it even with -n; a dry run therefore
+# stops at its first line and starts no sign-off run (run 077).
 signoff: gds
-	@status=0; \
+	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then \
+	  echo "dry run: no sign-off run is started"; exit 0; \
+	fi; \
+	status=0; \
 	for rate in $(SIGNOFF_RATES); do \
 	  IFS=: read -r config out period <<< "$$rate"; \
 	  $(call SIGNOFF_RUN,$$config) --out $$out > $$out.log 2>&1 || status=1; \
