@@ -973,7 +973,7 @@ the repair after the tree spent 360 um2 where a trial layout of nearly the
 same synthesis spent 282 (run 075), so the cell area reached 14,356 um2,
 76 um2 over the goal at 941 ps.
 
-.. list-table:: Sign-off of release 1.7 at 888 ps (run 076) beside release 1.6 (run 073)
+.. list-table:: Sign-off of release 1.7 at 888 ps (runs 076 and 077) beside release 1.6 (run 073)
    :header-rows: 1
 
    * - Figure
@@ -1001,6 +1001,9 @@ same synthesis spent 282 (run 075), so the cell area reached 14,356 um2,
      - 6.10%
      - 6.33%
 
-The 941 ps run stopped for memory before its figures; its instance table
-sums to 115.85 mW, about 135.1 mW with the register files' fixed power.
+The 941 ps run of run 076 stopped for memory before its figures. Run 077
+signed the same layout off alone at both rates: at 888 ps SIGNOFF PASS
+with the release bars, with the figures above; at 941 ps SIGNOFF OPEN on
+the goals, with setup +73.8 ps, hold +6.8 ps, 135.05 mW (goal 133.9; 2.30
+mW of it leakage, 6.60 mW clock) and 14,356 um2 (goal 14,280).
 

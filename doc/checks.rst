@@ -147,8 +147,9 @@ one after the other, ``signoff/fte.toml`` at 941 ps into ``build/signoff/``
 and ``signoff/fte_1125.toml`` at 888 ps into ``build/signoff_1125/``, and
 prints each log (``build/signoff.log``, ``build/signoff_1125.log``) when its
 run has ended. The two ran side by side up to release 1.7, and the 941 ps
-run was stopped for memory twice (runs 073 and 076). Whatever their
-verdicts, it then runs:
+run was stopped for memory twice (runs 073 and 076). ``make -n signoff``
+prints the recipe and starts no run. Whatever their verdicts, it then
+runs:
 
 * ``checks-once``, the checks that no clock period or workload rate enters,
 * ``checks-rate`` at 941 ps and then at 888 ps,
@@ -1218,10 +1219,10 @@ project's own checks and proofs rather than the chip:
   GB and its timing audits 2.6 GB each. With two runs side by side and CI
   and the mutant proofs beside them on 47 GB, the 941 ps run was stopped
   for memory in run 073 and again in run 076. ``make signoff`` now runs
-  the two configurations one after the other; the 888 ps release run
-  beside the mutant proofs and the hand-off checks took up to 31.7 GB
-  (run 077, sampled every 30 s). No target guards the memory of other
-  work run beside it.
+  the two configurations one after the other. In run 077, sampled every
+  30 s, the 941 ps record run alone took up to 32.3 GB, and the 888 ps
+  release run beside the mutant proofs and the hand-off checks up to 31.7
+  GB. No target guards the memory of other work run beside it.
 - The placed WNS at SS with ideal clocks is -366.3 ps at 888 ps (-167.6
   ps in release 1.5 at 941 ps), far from the placement stage's aim of 5%
   of the period. Placement repairs no timing and keeps 20 ps of slew in

@@ -653,11 +653,13 @@ grid are those of 1.6, and the layout is new, so the timing views, the
 netlist, the parasitics and the GDS are new (run 076):
 
 - The power at the workload is 140.10 mW at 1.125 GHz (140.82 in 1.6),
-  and about 135.1 mW at 1.0625 GHz from the instance table of a run that
-  did not reach its verdict. The standard-cell area is 14,356 um2, 96 um2
+  and 135.05 mW at 1.0625 GHz (135.74 in 1.6). The standard-cell area is 14,356 um2, 96 um2
   more than in 1.6, of which 62.6 um2 come from the mends at synthesis.
-- Setup slack is +20.8 ps at 888 ps and hold slack +6.8 ps at FF. RCLK's
+- Setup slack is +20.8 ps at 888 ps and +73.8 ps at 941 ps, and hold
+  slack +6.8 ps at FF. RCLK's
   insertion is 337.5 ps and its skew 61.9 ps at SS, against 344.1 and
   74.9 ps in 1.6.
-- The hand-off views of this layout were not written in run 076, and
-  neither configuration reached SIGNOFF PASS (README, Status).
+- The hand-off views of this layout were written and read back at both
+  rates (run 077). The 1.125 GHz grade is signed off with the release
+  bars; at 1.0625 GHz the sign-off ends OPEN on the power and cell-area
+  goals (README, Status).

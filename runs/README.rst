@@ -771,3 +771,17 @@ router's marker count.
        release bars on the record alone (wire length and excepted
        endpoints against 1.6's record); the 941 ps run stopped for memory
        after 22 groups; CI passed in 1,806 s
+   * - 077
+     - 3
+     - sign-off of the layout of run 076 with its own record, alone at
+       each rate; hand-off views; proof of survivor 94
+     - +20.8 (888 ps), +73.8 (941 ps)
+     - 0
+     - +6.8
+     -
+     - 0
+     - 14,356 (cells)
+     - ``fte_1125`` SIGNOFF PASS with the release bars; ``fte`` SIGNOFF
+       OPEN on the power and cell-area goals; hand-off views read back at
+       both rates; survivor 94 changes no estimate that a pass reads;
+       ``make signoff`` runs the rates in turn
