@@ -32,7 +32,8 @@ beside it, and each had an output folder of its own.
        process); no verdict
    * - ``signoff run signoff/fte.toml --release -j 8``, again
      - documents only
-     - not ended when this record was written
+     - SIGNOFF FAIL on the goals alone (power and cell area, as in the
+       record run), 28 groups passed, record 22 of 22, 4,305 s
    * - ``make handoff``, then ``check-handoff`` (with ``check-abstract``)
      - the 888 ps runs
      - views written in 82 s; ABSTRACT CHECK PASS, HANDOFF CHECK PASS at
@@ -147,8 +148,8 @@ What failed or was not run
   ``make``, which runs it).
 
 - ``fte`` at 941 ps is not signed off: SIGNOFF OPEN on the power and
-  cell-area goals, both under their pending rows. Its release run, which
-  fails on an open goal, had not ended when this record was written.
+  cell-area goals, both under their pending rows, and SIGNOFF FAIL on
+  them alone with the release bars, which fail on an open goal.
 - ``make mutant-proofs`` ends 15 of 19: ``active-2`` and ``active-4`` and
   their induction cases stay undecided, as in releases 1.4 to 1.6.
 - ``make gate-proofs`` was not run again; it ended 27 of 28 in run 076 on

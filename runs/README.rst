@@ -782,6 +782,7 @@ router's marker count.
      - 0
      - 14,356 (cells)
      - ``fte_1125`` SIGNOFF PASS with the release bars; ``fte`` SIGNOFF
-       OPEN on the power and cell-area goals; hand-off views read back at
+       OPEN on the power and cell-area goals, FAIL on them alone with the
+       release bars; hand-off views read back at
        both rates; survivor 94 changes no estimate that a pass reads;
        ``make signoff`` runs the rates in turn
