@@ -42,6 +42,16 @@ FAULTS = {
     # the ranking pass of epoch 0 is allowed, whose estimates come from the
     # sums of the refill words
     "rank-epoch-0": ("rtl/rx_seq.sv", "rank_ok <= epoch_seen;", "rank_ok <= 1'b1;"),
+    # the replacement condition of the place step inverted: with a free slot
+    # found, the side's weakest slot is taken instead, and with every slot
+    # taken, the weakest is replaced only by a candidate no stronger than it
+    "replace-inverted": ("rtl/place_ctrl.sv",
+                         "if (!found && EST_BITS'(cand_estimate) > weakest[side_partner]) begin",
+                         "if (!(!found && EST_BITS'(cand_estimate) > weakest[side_partner])) begin"),
+    # with every slot taken, the weakest slot is never replaced
+    "replace-none": ("rtl/place_ctrl.sv",
+                     "if (!found && EST_BITS'(cand_estimate) > weakest[side_partner]) begin",
+                     "if (!found && 1'b0) begin"),
 }
 
 SEEN = "proofs/rx_canceler_seen.sv"

@@ -137,10 +137,14 @@ plusargs = ["+test=r1 +sclk=running", "+test=ltap_pair", "+test=empty_slots", "+
 #   payload, for a write, a tap request and a bin read, counts that drop.
 # - level_write: MEAN of an epoch in which LEVEL was written equals M(E) with
 #   one A for each word, in eight epochs.
+# - slots_full: seven echoes fill the six slots in order, strongest first,
+#   local side before partner side, and the weakest is never placed; an
+#   echo stronger than the weakest local slot's then replaces that slot, and
+#   nothing else changes. Two seeds, about 6 s.
 # - slot_kept: a slot placed on an echo of -1 LSB stays placed for 14 passes,
 #   for four seeds whose coefficient reads near 0 at the start of some pass.
 #   It takes about 20 s, so it comes last.
 [[extra_bench]]
 top = "fte_ports_tb"
 files = ["tb/fte_ports_tb.sv"]
-plusargs = ["+test=drop_count", "+test=level_write", "+test=slot_kept"]
+plusargs = ["+test=drop_count", "+test=level_write", "+test=slots_full", "+test=slot_kept"]

@@ -159,6 +159,7 @@ module fte_ports_tb;
   localparam int STREAM_NONE = 0;
   localparam int STREAM_RANDOM = 1;
   localparam int STREAM_ECHO = 2;
+  localparam int STREAM_ECHOES = 3;
   localparam int HISTORY = 1024;                  // symbols kept for the echo
 
   int stream_kind = STREAM_NONE;
@@ -230,9 +231,54 @@ module fte_ports_tb;
     return word;
   endfunction
 
+  // Several echoes, each of r/16 LSB at its own delay from its own first
+  // word on, with symbols at echoes_level times -3, -1, 1 and 3, in noise of
+  // 0.7 LSB rms.
+  int echo_delays [$];
+  int echo_sixteenths [$];
+  int echo_from [$];
+  int echoes_level = 32;
+
+  function automatic logic [7:0] echoes_sample(int level, int echo_sum);
+    longint value = longint'(16 * echoes_level * level - echo_sum) * 4096 + echo_noise();
+    return 8'((value + 32768) >>> 16);
+  endfunction
+
+  function automatic void echoes_prefix();
+    for (int j = 0; j < SYMBOLS; j++) begin
+      prefix_levels[j] = random_level();
+    end
+    for (int j = 0; j < SYMBOLS; j++) begin
+      int echo_sum = 0;
+      foreach (echo_delays[e]) begin
+        if (echo_from[e] <= 0) begin
+          echo_sum += echo_sixteenths[e] * prefix_levels[((j - echo_delays[e]) % SYMBOLS + SYMBOLS) % SYMBOLS];
+        end
+      end
+      prefix_word[8*j +: 8] = echoes_sample(prefix_levels[j], echo_sum);
+    end
+  endfunction
+
+  function automatic logic [399:0] echoes_word(int w);
+    logic [399:0] word;
+    for (int j = 0; j < SYMBOLS; j++) begin
+      int i = SYMBOLS * w + j;
+      int level = random_level();
+      int echo_sum = 0;
+      level_history[i % HISTORY] = level;
+      foreach (echo_delays[e]) begin
+        if (w >= echo_from[e]) begin
+          echo_sum += echo_sixteenths[e] * level_history[(i - echo_delays[e]) % HISTORY];
+        end
+      end
+      word[8*j +: 8] = echoes_sample(level, echo_sum);
+    end
+    return word;
+  endfunction
+
   function automatic logic [399:0] stream_word(int w);
     logic [399:0] word;
-    if (w == first_stream_word && stream_kind == STREAM_ECHO) begin
+    if (w == first_stream_word && (stream_kind == STREAM_ECHO || stream_kind == STREAM_ECHOES)) begin
       // the prefix words that the echo reaches back to
       for (int v = w - 16; v < w; v++) begin
         for (int j = 0; j < SYMBOLS; j++) begin
@@ -243,6 +289,7 @@ module fte_ports_tb;
     case (stream_kind)
       STREAM_RANDOM: word = random_word();
       STREAM_ECHO: word = echo_word(w);
+      STREAM_ECHOES: word = echoes_word(w);
       default: word = prefix_word;
     endcase
     if (keep_words) begin
@@ -801,6 +848,138 @@ module fte_ports_tb;
     end
   endtask
 
+  // SLOTS FULL
+  // 2 TAPS + 1 echoes, 1.5 LSB the strongest and 0.375 LSB the weakest, at
+  // delays at least four apart, with LEVEL 32 and an EPOCH whose pshift is 0.
+  // R_partner is then abs(C_dec) itself, far above R_local = 5 abs(C_err) at
+  // an echo's bin, so every candidate takes the local side. Each pass places
+  // the strongest echo that holds no slot, in the lowest free local slot,
+  // else the lowest free partner slot; once all 2 TAPS slots are taken, the
+  // weakest echo is weaker than every slot's estimate and is never placed.
+  // From the first word of epoch FULL_NEW_EPOCH on, an echo of 1.875 LSB stands
+  // too: the pass of that epoch must replace the weakest local slot, the one
+  // of the echo of rank TAPS - 1, with it, and every slot stays as it is
+  // after that (specification, Ranking pass). Slots are compared by enable
+  // and delay after every pass; the echoes hold still, so no slot is freed
+  // or moved. The samples stay inside 8 bits and every symbol is decided
+  // right, with all echoes of the stream at their largest and noise of 4
+  // sigma.
+  localparam logic [30:0] FULL_EPOCH = 31'h0000_2067;   // s 7, thr_mult 6, margin 2, pshift 0
+  localparam int FULL_SHIFT = 7;
+  localparam int FULL_EPOCH_WORDS = 32 << FULL_SHIFT;
+  localparam int FULL_ECHOES = 2 * TAPS + 1;
+  localparam int FULL_NEW_EPOCH = 2 * TAPS + 2;
+  localparam int FULL_PASSES = FULL_NEW_EPOCH + 3;
+  localparam int FULL_LEVEL = 32;
+  localparam int FULL_NEW_SIXTEENTHS = 30;
+  localparam int FULL_SEEDS = 2;
+  localparam int FULL_SEED_LIST [FULL_SEEDS] = '{1, 2};
+
+  function automatic string table_text(int delays [2 * TAPS]);
+    string text = "";
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      string name = k < TAPS ? $sformatf("LSLOT[%0d]", k) : $sformatf("PSLOT[%0d]", k - TAPS);
+      text = {text, delays[k] < 0 ? $sformatf(" %s empty,", name) : $sformatf(" %s d %0d,", name, delays[k])};
+    end
+    return text.substr(1, text.len() - 2);
+  endfunction
+
+  task automatic run_full(int full_seed);
+    int expected [2 * TAPS];
+    int held [2 * TAPS];
+    logic [30:0] lslots [TAPS];
+    logic [30:0] pslots [TAPS];
+    string delays_text = "";
+
+    stream_state = seeded(longint'(full_seed) + 100);
+    echo_delays.delete();
+    echo_sixteenths.delete();
+    echo_from.delete();
+    for (int e = 0; e <= FULL_ECHOES; e++) begin
+      int delay;
+      bit apart;
+      do begin
+        delay = draw_range(stream_state, 120, 590);
+        apart = 1;
+        foreach (echo_delays[f]) begin
+          if (delay - echo_delays[f] < 4 && echo_delays[f] - delay < 4) begin
+            apart = 0;
+          end
+        end
+      end while (!apart);
+      echo_delays.push_back(delay);
+      echo_sixteenths.push_back(e < FULL_ECHOES ? 6 + 18 * (FULL_ECHOES - 1 - e) / (FULL_ECHOES - 1)
+                                                : FULL_NEW_SIXTEENTHS);
+      echo_from.push_back(e < FULL_ECHOES ? 0 : epoch_start(FULL_NEW_EPOCH, FULL_EPOCH_WORDS));
+      delays_text = {delays_text, $sformatf(" %0d/16 LSB at d = %0d%s,", echo_sixteenths[e], delay,
+                                            e < FULL_ECHOES ? "" : $sformatf(" from epoch %0d", FULL_NEW_EPOCH))};
+    end
+    stream_kind = STREAM_ECHOES;
+    echoes_level = FULL_LEVEL;
+    echoes_prefix();
+    note($sformatf("seed %0d, echoes:%s", full_seed, delays_text.substr(0, delays_text.len() - 2)));
+
+    reg_write(REG_LEVEL, 31'(FULL_LEVEL));
+    reg_write(REG_EPOCH, FULL_EPOCH);
+    reg_write(REG_CTRL, 31'hD);
+
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      expected[k] = -1;
+    end
+    for (int epoch = 0; epoch < FULL_PASSES; epoch++) begin
+      bit same = 1;
+      if (epoch < 2 * TAPS) begin
+        expected[epoch] = echo_delays[epoch];
+      end else if (epoch == FULL_NEW_EPOCH) begin
+        expected[TAPS - 1] = echo_delays[FULL_ECHOES];
+      end
+
+      // slots after the apply of the pass
+      wait_rx_word(epoch_start(epoch + 1, FULL_EPOCH_WORDS) + 96 + 32);
+      for (int k = 0; k < TAPS; k++) begin
+        reg_read(REG_LSLOT + 8'(k), lslots[k]);
+        held[k] = lslots[k][30] ? int'(lslots[k][25:16]) : -1;
+        reg_read(REG_PSLOT + 8'(k), pslots[k]);
+        held[TAPS + k] = pslots[k][16] ? int'(pslots[k][15:6]) : -1;
+      end
+      for (int k = 0; k < 2 * TAPS; k++) begin
+        if (held[k] != expected[k]) begin
+          same = 0;
+        end
+      end
+      if (verbose) begin
+        note($sformatf("seed %0d, pass of epoch %0d: %s", full_seed, epoch, slot_text(lslots, pslots)));
+      end
+      if (!same) begin
+        fail($sformatf("seed %0d: after the pass of epoch %0d the slots read %s, expected %s",
+                       full_seed, epoch, table_text(held), table_text(expected)));
+        break;
+      end
+      if (epoch == FULL_NEW_EPOCH) begin
+        note($sformatf("seed %0d: the pass of epoch %0d replaced LSLOT[%0d] with the new echo: %s", full_seed,
+                       epoch, TAPS - 1, table_text(held)));
+      end else if (epoch == FULL_PASSES - 1) begin
+        note($sformatf("seed %0d: slots as expected after every pass up to that of epoch %0d", full_seed, epoch));
+      end
+    end
+
+    reg_write(REG_CTRL, '0);
+    wait_rx_down();
+    stream_kind = STREAM_NONE;
+  endtask
+
+  task automatic test_slots_full();
+    int full_seed = 0;
+    power_up();
+    if ($value$plusargs("full_seed=%d", full_seed)) begin
+      run_full(full_seed);
+    end else begin
+      for (int k = 0; k < FULL_SEEDS; k++) begin
+        run_full(FULL_SEED_LIST[k]);
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -817,6 +996,7 @@ module fte_ports_tb;
     case (test_name)
       "level_write": watchdog_ns = 12000.0;
       "slot_kept": watchdog_ns = 40000.0 * ECHO_SEEDS;
+      "slots_full": watchdog_ns = 5000.0 * FULL_PASSES * FULL_SEEDS;
       default: ;
     endcase
     clocks_go = 1;
@@ -825,6 +1005,7 @@ module fte_ports_tb;
       "drop_count": test_drop_count();
       "level_write": test_level_write();
       "slot_kept": test_slot_kept();
+      "slots_full": test_slots_full();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (4) @(negedge mclk);
