@@ -45,13 +45,13 @@ XCHECK_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 .PHONY: checks checks-once checks-rate check-xcheck check-slvt check-idle-power check-scan check-clock \
   check-clock-cts check-trunk check-cases check-handoff test-check-handoff check-timeout check-abstract test-check-abstract \
   check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-scan-clock \
-  check-mutant-cases
+  check-mutant-cases check-slots-full
 
 checks: checks-once checks-rate
 
 # Run once: simulations and cell counts that no clock period or workload rate enters.
 checks-once: check-xcheck check-slvt check-scan check-timeout check-ltap-pair check-apply check-empty-slots \
-  check-scan-clock
+  check-scan-clock check-slots-full
 
 checks-rate: check-idle-power check-clock check-trunk
 
@@ -162,6 +162,25 @@ check-empty-slots:
 	@mkdir -p $(CHECK_WORK)/empty_slots
 	@$(call bench_verdict,empty slots after a reset,$(CHECK_WORK)/empty_slots/bench.log,$(CHECK_BENCH_LIST),empty_slots)
 
+# SLOTS FULL
+# The port bench's slots_full test: seven echoes for the six slots, filled
+# in order, and then a stronger echo that must replace the weakest local
+# slot. The slots are read after every pass and compared by enable and delay.
+PORTS_BENCH = tb/fte_ports_tb.sv
+
+check-slots-full:
+	@mkdir -p $(CHECK_WORK)/slots_full
+	@log=$(CHECK_WORK)/slots_full/bench.log; \
+	timeout 900 $(CHECK_SIM) -f $(CHECK_BENCH_LIST) $(PORTS_BENCH) --top fte_ports_tb --seed 1 \
+	  +test=slots_full > $$log 2>&1; \
+	code=$$?; verdict=$$(grep -a '^BENCH ' $$log | tail -n 1); \
+	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	  grep -m 4 '^ERROR' $$log; \
+	  echo "slots full: FAIL (code $$code) $$verdict, see $$log"; exit 1; \
+	fi; \
+	grep '^NOTE.*replaced' $$log; \
+	echo "slots full: $$verdict"
+
 # SLOTS AROUND A REQUESTED APPLY
 # Every bench run with proofs/apply_window.sv bound into fte. The bench's own
 # verdict is not judged here, only the window line and the exit code.
@@ -271,13 +290,18 @@ POWER_RUN = python3 scripts/idle_power.py $(CASES)/scan_shift/two_chains.v --ver
 # SURVIVING MUTANTS
 # The two mutants that outlive the twelve sign-off runs at the release bars
 # (19 and 104 of release 1.4), each in a copy of the RTL, against the test
-# that kills it. The same tests on the unchanged RTL come first as controls.
+# that kills it, and the inverted replacement condition of the place step,
+# which passed every test of release 1.7, against slots_full, with a fault
+# that never replaces a slot, which only the replacement part of that test
+# can show. The same tests on the unchanged RTL come first as controls.
 check-mutant-cases:
 	$(call expect,pass,ltap_pair_unchanged,$(MAKE) --no-print-directory -f tools/checks.mk check-ltap-pair \
 	  CHECK_WORK=$(CASE_LOGS)/ltap_pair_unchanged)
 	$(call expect,pass,scan_clock_unchanged,$(MAKE) --no-print-directory -f tools/checks.mk check-scan-clock \
 	  CHECK_WORK=$(CASE_LOGS)/scan_clock_unchanged)
-	@python3 proofs/mutants.py tree request-repeat rclk-mux-sclk --dir $(CASE_LOGS)/mutants
+	$(call expect,pass,slots_full_unchanged,$(MAKE) --no-print-directory -f tools/checks.mk check-slots-full \
+	  CHECK_WORK=$(CASE_LOGS)/slots_full_unchanged)
+	@python3 proofs/mutants.py tree request-repeat rclk-mux-sclk replace-inverted replace-none --dir $(CASE_LOGS)/mutants
 	$(call expect,fail,ltap_pair_request_repeat,$(MAKE) --no-print-directory -f tools/checks.mk check-ltap-pair \
 	  CHECK_BENCH_LIST=$(CASE_LOGS)/mutants/request-repeat/bench.f CHECK_WORK=$(CASE_LOGS)/ltap_pair_request_repeat)
 	@grep -q "ERROR .*pcs_rx_data word" $(CASE_LOGS)/ltap_pair_request_repeat.log || \
@@ -286,6 +310,14 @@ check-mutant-cases:
 	  CHECK_BENCH_LIST=$(CASE_LOGS)/mutants/rclk-mux-sclk/bench.f CHECK_WORK=$(CASE_LOGS)/scan_clock_rclk_mux)
 	@grep -q "ERROR .*pcs_rx_data" $(CASE_LOGS)/scan_clock_rclk_mux.log || \
 	  { echo "not reported: pcs_rx_data against the model"; exit 1; }
+	$(call expect,fail,slots_full_replace_inverted,$(MAKE) --no-print-directory -f tools/checks.mk check-slots-full \
+	  CHECK_BENCH_LIST=$(CASE_LOGS)/mutants/replace-inverted/bench.f CHECK_WORK=$(CASE_LOGS)/slots_full_replace_inverted)
+	@grep -q "ERROR .*after the pass of epoch 3 the slots read" $(CASE_LOGS)/slots_full_replace_inverted.log || \
+	  { echo "not reported: the partner slot of the fourth echo"; exit 1; }
+	$(call expect,fail,slots_full_replace_none,$(MAKE) --no-print-directory -f tools/checks.mk check-slots-full \
+	  CHECK_BENCH_LIST=$(CASE_LOGS)/mutants/replace-none/bench.f CHECK_WORK=$(CASE_LOGS)/slots_full_replace_none)
+	@grep -q "ERROR .*after the pass of epoch 8 the slots read" $(CASE_LOGS)/slots_full_replace_none.log || \
+	  { echo "not reported: the replacement by the new echo"; exit 1; }
 
 check-cases: check-mutant-cases
 	$(call expect,pass,xcheck_gate_forced,$(call XCHECK_STUB,$(CASES)/xcheck/gate_forced.sv))
