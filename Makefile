@@ -414,7 +414,8 @@ ir-layers:
 # runs at LINE_PERIOD and reads the sign-off folder of that rate.
 CHECK_TARGETS := checks checks-once checks-rate check-xcheck check-slvt check-idle-power check-scan check-clock \
   check-trunk check-handoff check-clock-cts check-cases test-check-handoff check-timeout check-abstract \
-  test-check-abstract check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-scan-clock
+  test-check-abstract check-ltap-pair check-apply check-apply-109 check-empty-slots apply-window check-scan-clock \
+  check-slots-full
 CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk
 
 .PHONY: $(CHECK_TARGETS)

@@ -106,11 +106,20 @@ time-out is a failure, never a pass.
      - ``apply-window``
    * - Surviving mutants
      - the ``ltap_pair`` test and ``r1`` with sclk running, each on a copy of
-       the RTL with the mutant that it kills, and on the RTL as it is
-     - both fail on the mutants with a ``pcs_rx_data`` mismatch, both pass
-       on the RTL
+       the RTL with the mutant that it kills, the port bench's
+       ``slots_full`` on copies with two faults of the place step's
+       replacement, and all three on the RTL as it is
+     - the first two fail on their mutants with a ``pcs_rx_data``
+       mismatch, ``slots_full`` on its faults with the slots of the pass
+       named below; all pass on the RTL
      - RTL
      - ``check-mutant-cases``
+   * - Slots full
+     - the port bench's ``slots_full`` test in the simulator
+     - the slots after every pass as the specification's ranking pass
+       gives them
+     - RTL
+     - ``check-slots-full``
    * - Mutant proofs
      - units against copies of themselves with one fault, from reset
      - as listed in ``proofs/mutants.py``
@@ -892,8 +901,8 @@ Port bench
 ``tb/fte_ports_tb.sv`` drives the ports of ``fte`` itself, from generators
 of its own, so that the simulator and Verilator send the same samples for
 a seed, at either lane rate. Each test ends with ``TEST name PASS`` or
-``FAIL``, then the bench's verdict. Release 1.6 failed all three, at
-``TAPS`` = 3 and 5 (run 075).
+``FAIL``, then the bench's verdict. Release 1.6 failed the first three, at
+``TAPS`` = 3 and 5 (run 075); ``slots_full`` came later (run 078).
 
 .. list-table::
    :header-rows: 1
@@ -910,13 +919,58 @@ a seed, at either lane rate. Each test ends with ``TEST name PASS`` or
        equals M(E) computed from the samples sent, with one A for each
        word, whichever word the new A takes effect at (specification,
        Canceler).
+   * - ``slots_full``
+     - Seven echoes of 1.5 down to 0.375 LSB in steps of 3/16 LSB, at delays
+       of 120 to 590 UI at least four apart, with noise of 0.7 LSB rms,
+       ``LEVEL`` 32, ``EPOCH`` 0x2067 (s 7, ``thr_mult`` 6, ``margin`` 2,
+       ``pshift`` 0), ``CTRL`` 0xD, seeds 1 and 2. The pass of epoch E < 6
+       places echo E, the strongest that holds no slot, in ``LSLOT[E]``,
+       then in ``PSLOT[E - 3]``; the weakest echo is never placed. From the
+       first word of epoch 8 an echo of 1.875 LSB stands as well, and the
+       pass of epoch 8 must replace ``LSLOT[2]``, the weakest local slot,
+       with it. Every slot is compared by enable and delay after each pass
+       up to that of epoch 10 (specification, Ranking pass).
    * - ``slot_kept``
      - One echo of -1 LSB at a delay of 150 to 549 UI with noise of 0.7 LSB
        rms, ``LEVEL`` 40, ``EPOCH`` 0x302106, ``CTRL`` 0xD, seeds 4, 6, 7 and
        10: a slot placed at the echo stays for 14 passes (specification,
        Ranking pass).
 
-``slot_kept`` takes about 20 s in Verilator and comes last in the list.
+``slot_kept`` takes about 20 s in Verilator and comes last in the list;
+``slots_full`` takes about 6 s.
+
+``slots_full`` rests on these readings of the ranking pass. With
+``pshift`` 0, R_partner is abs(C_dec) itself, far above R_local = 5
+abs(C_err) at an echo, whose error signs are not correlated at its own
+lag, so every candidate takes the local side and a full local side sends
+it to the lowest free partner slot. The echoes stand still and lie apart,
+so no slot falls below the threshold or moves. Partner taps are not
+applied by a far end in this bench, so the partner slots' estimates only
+grow with their t and stay above every candidate. The samples stay inside
+8 bits and every symbol is decided right, with all echoes at their largest
+and noise of 4 sigma. Each local estimate adds back what its tap cancels,
+so the weakest local slot is that of the third echo. The expected slots
+held for seeds 1 to 24 in the simulator (run 078); a first version with
+echoes up to 2 LSB at ``LEVEL`` 40 let samples wrap past 8 bits, and its
+coefficients and first placements then did not follow the echoes.
+
+The test answers a fault at the ports of release 1.7 that passed every
+test of CI: the place step's condition for replacing a slot inverted
+(``rtl/place_ctrl.sv``, ``if (!(!found && EST_BITS'(cand_estimate) >
+weakest[side_partner]))``, fault ``replace-inverted`` in
+``proofs/mutants.py``). With a free slot found, it takes the index of the
+chosen side's weakest slot instead, and with every slot taken, it
+replaces the weakest slot only with a weaker candidate. In ``slot_kept``
+it passes, since a lone echo goes to ``LSLOT[0]`` either way; which of the
+testbench's runs reach the place step with a slot free and the weakest
+slot elsewhere was not examined. In ``slots_full`` the fourth
+echo goes to ``PSLOT[2]``, the index of the weakest local slot, instead of
+``PSLOT[0]``, and the run fails after the pass of epoch 3 at both seeds
+and at seeds 1 to 24 (run 078). The fault ``replace-none``, under which no
+slot is ever replaced, passes the fill and fails after the pass of epoch
+8, which shows the replacement part of the test on its own. ``make
+check-mutant-cases`` runs the test on the RTL and on copies with each
+fault.
 The fourth fault found at the ports of release 1.6, a reset's assertion
 reaching the far end's image gate, cannot be shown in simulation. The
 sign-off's crossing check with one entry for each reset reported the take
@@ -1228,6 +1282,12 @@ project's own checks and proofs rather than the chip:
   of the period. Placement repairs no timing and keeps 20 ps of slew in
   hand, and the repairs after the tree meet the clock.
 - The flow's own drop estimate at placement has no limit.
+- The port bench's ``slots_full`` rests on readings of the ranking pass
+  that are argued in its section and held for seeds 1 to 24, not proved:
+  every candidate takes the local side with ``pshift`` 0, and the partner
+  slots, whose taps no far end applies in this bench, keep estimates above
+  every candidate. It compares enable and delay, not coefficients or t,
+  and runs two seeds with ``TAPS`` = 3 only.
 - The sign-off's rtl check rests some compare points on random cycles; the
   flow's equivalence check proves the placed netlist in full.
 - The trunk report covers rising edges in ``func`` at SS and FF only.
