@@ -786,3 +786,16 @@ router's marker count.
        release bars; hand-off views read back at
        both rates; survivor 94 changes no estimate that a pass reads;
        ``make signoff`` runs the rates in turn
+   * - 078
+     - 3
+     - port bench test ``slots_full``, functional sign-off groups at both
+       rates and CI on commit f26855b
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``slots_full`` passes on the RTL (seeds 1 to 24) and fails on the
+       inverted replacement condition of the place step, which had
+       passed every test of CI; CI passed in 1,024 s
