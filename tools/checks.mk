@@ -291,9 +291,9 @@ POWER_RUN = python3 scripts/idle_power.py $(CASES)/scan_shift/two_chains.v --ver
 # The two mutants that outlive the twelve sign-off runs at the release bars
 # (19 and 104 of release 1.4), each in a copy of the RTL, against the test
 # that kills it, and the inverted replacement condition of the place step,
-# which passed every test of release 1.7, against slots_full, with a fault
-# that never replaces a slot, which only the replacement part of that test
-# can show. The same tests on the unchanged RTL come first as controls.
+# which every other bench run passes, against slots_full, with a fault that
+# never replaces a slot, which only the replacement part of that test can
+# show. The same tests on the unchanged RTL come first as controls.
 check-mutant-cases:
 	$(call expect,pass,ltap_pair_unchanged,$(MAKE) --no-print-directory -f tools/checks.mk check-ltap-pair \
 	  CHECK_WORK=$(CASE_LOGS)/ltap_pair_unchanged)
