@@ -950,20 +950,20 @@ grow with their t and stay above every candidate. The samples stay inside
 8 bits and every symbol is decided right, with all echoes at their largest
 and noise of 4 sigma. Each local estimate adds back what its tap cancels,
 so the weakest local slot is that of the third echo. The expected slots
-held for seeds 1 to 24 in the simulator (run 078); a first version with
-echoes up to 2 LSB at ``LEVEL`` 40 let samples wrap past 8 bits, and its
-coefficients and first placements then did not follow the echoes.
+held for seeds 1 to 24 in the simulator (run 078).
 
-The test answers a fault at the ports of release 1.7 that passed every
-test of CI: the place step's condition for replacing a slot inverted
-(``rtl/place_ctrl.sv``, ``if (!(!found && EST_BITS'(cand_estimate) >
-weakest[side_partner]))``, fault ``replace-inverted`` in
-``proofs/mutants.py``). With a free slot found, it takes the index of the
-chosen side's weakest slot instead, and with every slot taken, it
-replaces the weakest slot only with a weaker candidate. In ``slot_kept``
-it passes, since a lone echo goes to ``LSLOT[0]`` either way; which of the
-testbench's runs reach the place step with a slot free and the weakest
-slot elsewhere was not examined. In ``slots_full`` the fourth
+The test catches the place step's condition for replacing a slot
+inverted (``rtl/place_ctrl.sv``, ``if (!(!found &&
+EST_BITS'(cand_estimate) > weakest[side_partner]))``, fault
+``replace-inverted`` in ``proofs/mutants.py``). With a free slot found,
+that fault takes the index of the chosen side's weakest slot instead, and
+with every slot taken, it replaces the weakest slot only with a weaker
+candidate. The twelve runs of the testbench, the five of ``fte_clocks_tb``
+and the other three of the port bench all pass on it in the simulator
+(run 078); in ``slot_kept`` a lone echo goes to ``LSLOT[0]`` either way.
+Which of those runs reach the place step with a slot free and the weakest
+slot elsewhere was not examined. The sign-off's mutants group does not
+draw this fault. In ``slots_full`` the fourth
 echo goes to ``PSLOT[2]``, the index of the weakest local slot, instead of
 ``PSLOT[0]``, and the run fails after the pass of epoch 3 at both seeds
 and at seeds 1 to 24 (run 078). The fault ``replace-none``, under which no

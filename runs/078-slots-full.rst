@@ -1,9 +1,10 @@
 078 Port bench test slots_full
 ==============================
 
-A fault at the ports of release 1.7 passed every test of CI: the place
-step's condition for replacing a slot inverted in ``rtl/place_ctrl.sv``
-(fault ``replace-inverted`` in ``proofs/mutants.py``). With a free slot
+A fault at the ports of release 1.7 passes every run of the sign-off's
+benches: the place step's condition for replacing a slot inverted in
+``rtl/place_ctrl.sv`` (fault ``replace-inverted`` in
+``proofs/mutants.py``). With a free slot
 found, it takes the index of the chosen side's weakest slot instead of the
 lowest free one, and with every slot taken it replaces the weakest slot
 only with a weaker candidate. The port bench gains ``slots_full``
@@ -16,6 +17,11 @@ release 1.7 are unchanged.
    * - Run
      - Input
      - Result
+   * - The twelve runs of ``fte_tb``, the five of ``fte_clocks_tb`` and
+       ``drop_count``, ``level_write`` and ``slot_kept`` of the port bench,
+       in the simulator at 941 ps
+     - copy with ``replace-inverted``
+     - all 20 pass
    * - ``slots_full`` in the simulator, seeds 1 to 24 (``+full_seed``)
      - RTL of release 1.7
      - all 24 pass; every pass's slots as expected up to that of epoch 10
