@@ -52,6 +52,9 @@ release 1.7 are unchanged.
      - commit f26855b, ``SIGNOFF_CORES=4 THREADS=4``
      - 5 passed, 0 failed, 1,024 s; ``check-mutant-cases`` with the three
        ``slots_full`` cases as expected
+   * - ``make ci`` (``.ci/run``) on a fresh clone
+     - commit db81eba (comments and documents changed since f26855b)
+     - 5 passed, 0 failed, 1,043 s
 
 A first version sent echoes up to 2 LSB at ``LEVEL`` 40 with a new echo of
 2.5 LSB. Its samples wrapped past 8 bits, the local coefficients did not
